@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan of ``cqm`` was reviewed before any design work by reviewers who had no
+part in writing it and worked from the requirements and the plan alone. They
+worked concrete cases through it step by step, recomputed its budgets (area and
+pin counts against the floorplan, timing across boundaries and corners, the
+clock and power plans) and reported only the faults that they could show with a
+failing case. Findings that described the same fault were merged. The plan was
+changed for every finding below except R7, and the specification is the plan
+as changed.
+
+The reviews also checked the following and found them sound: record and entry
+widths, one read and one write per macro per cycle, the read-write bypass,
+completion-first ordering for a grant and a completion on an empty port, the
+merged increment and decrement, 11-bit counts for 1,024 events, the
+reserved-stripe arithmetic, pin counts against edge lengths, the counter and
+macro stage timing, the ``cfg_phase`` path into the clock gate, and the locked
+periods, budgets, layers and goals against the requirements.
+
+The result column will be filled in as the testbench and the runs produce
+results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 26 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - R1
+     - Eligibility lagged three cycles behind a plain count below limit compare
+       and relied on the scheduler holding off a queue it had just granted. A
+       queue with limit 4 and count 3 granted in cycles t, t + 1 and t + 2
+       reaches 6. A port at 15 receives three grants, so 18 events meet a
+       16-entry list, records are lost and counts leak.
+     - high
+     - The bit shown in cycle y + 1 counts every grant taken up to cycle y,
+       with the pins feeding the eligibility flops directly, and is high only
+       while count + ELIG_RESERVE (2) is within the limit, for a port within
+       the lower of its limit and 16. Nothing is asked of the scheduler.
+       Limits of 0 and 1 leave a queue never eligible.
+     - testbench: back-to-back grants to one queue and one port at their
+       limits, with an assertion in every cycle that no count exceeds its
+       limit. Run: placed timing of the paths from the grant pins to the
+       eligibility flops.
+     - pending
+   * - R2
+     - A four-entry release FIFO holds each slot about five cycles, six with a
+       registered ``cpl_ready``, so completions run at 80% or 67% against the
+       100% goal. The ready rule as first written also accepted a fifth
+       completion with ``release_ready`` low and lost it in cycle 7.
+     - high
+     - Eight entries. ``cpl_ready`` comes from a flop and is high only while
+       the free entries exceed the completions in flight by at least one.
+     - testbench: workload run with ``completion_rate_pct`` at 100, and a run
+       with long ``release_ready`` stalls in which the model sees every
+       release.
+     - pending
+   * - R3
+     - The credit pool was cleared when its update was taken. Pool 2 offers 5
+       with ``credit_ready`` low, a return raises it to 6, the take clears it
+       to 0, and one credit is lost for good.
+     - high
+     - The offer is held while ``credit_valid`` is high, and a take subtracts
+       the offered count.
+     - testbench: ``credit_ready`` stalls with returns to the offered pool,
+       with the model checking that every credit returns.
+     - pending
+   * - R4
+     - Error paths leaked state. One flipped bit in a queue field left a queue
+       with limit 1 stuck at its limit until a full core reset. A grant to a
+       full port was counted but not stored, so the counts stayed one high
+       after the port drained.
+     - medium
+     - A five-bit extended Hamming code (correct one, detect two) over queue
+       and pool, and one parity bit over hash and handle. A grant is counted
+       only if it is stored. An AXI error-injection register flips chosen
+       bits of the next history write, so every case can be reached from the
+       ports.
+     - testbench: injected single and double errors in each field, and a
+       grant to a full port after the scheduler's contract is broken.
+     - pending
+   * - R5
+     - The power grid had no M7 layer between the M6 straps and the M8 mesh,
+       which share a direction, so the rows never reached the M9 pins. M7
+       landings added by the tool would have fallen in the reserved stripes.
+     - medium
+     - M6 and M7 straps are placed only in the free part of each stripe
+       period, and M7 joins M6 to M8.
+     - run: sign-off power grid and IR-drop checks, and the reserved-track
+       section of the acceptance report.
+     - pending
+   * - R6
+     - ICGx1 driving a port's 13 pointer flops gives about 68 ps at the clock
+       pins at TT, against a limit of 60 ps.
+     - medium
+     - Clock gates use ICGx3 or larger.
+     - run: sign-off clock and electrical checks at TT.
+     - pending
+   * - R7
+     - A ceiling of 96,000 cells in the locked limits lets synthesis hold
+       144,000 cells, three times the requirement.
+     - medium
+     - No change. The requirement's 48,000 is an estimate that synthesis
+       settings move by half, so the locked value is a ceiling. The planned
+       size is held by setting NUM_QUEUES after the first synthesis and by
+       the project's own cell figure against 48,000 in the README.
+     - run: cell count of the first synthesis, in the run records.
+     - pending
+   * - R8
+     - The first outline, 165 by 103 um, gives 55.8% utilization by the plan's
+       own figures.
+     - low
+     - About 171 by 107 um, recomputed from the netlist at RTL freeze.
+     - run: the utilization script at the first floorplan and at freeze.
+     - pending
+   * - R9
+     - "Five or more pins" could be read to count supply pins, which pads
+       almost every cell.
+     - low
+     - Signal pins of the cell's LEF, with one definition for the padding
+       list, the placement and the acceptance report.
+     - run: the padding section of the acceptance report.
+     - pending
+   * - R10
+     - A plain divide-by-2 definition of cfg_clk models a 1.25 ns high phase
+       where the gate gives 0.625 ns.
+     - low
+     - ``create_generated_clock -edges {1 2 5}`` on the gate output.
+     - run: sign-off timing in the func mode.
+     - pending
+   * - R11
+     - The kit's ``fakeregfile_128x64`` model has one address and one clock
+       and ORs writes into the old word.
+     - low
+     - The project's own 1R1W model with the LEF's pins, named in the
+       sign-off configuration.
+     - testbench and gate-level simulation with that model.
+     - pending

@@ -1,0 +1,593 @@
+cqm specification
+=================
+
+The block ``cqm`` is the consumer-queue credit and inflight-limit manager of the
+load balancer. It records every event that the scheduler grants, keeps the event
+in the consumer port's history list until the consumer completes it, counts the
+events in flight per queue and per port against programmed limits, drives the
+eligibility vectors back to the scheduler, and returns credits to the
+producers' pools. Sustained throughput is one grant and one completion per
+cycle.
+
+The block is implemented flat, as one level named ``cqm``, on ASAP7 at 800 MHz.
+It is planned at about 48,000 standard cells and eight ``fakeregfile_128x64``
+macros (128 words of 64 bits, one read and one write port). What is seen at the
+ports and registers, cycle by cycle, is specified in the cqm interface
+specification.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 14 46
+
+   * - unit
+     - module
+     - clock
+     - job
+   * - grant ingress
+     - ``cqm_grant_ingress``
+     - core_clk
+     - accepts the 64-bit schedule record, registers it, and sends the
+       increment and the history write
+   * - history list
+     - ``cqm_history``
+     - core_clk
+     - 64 ports of 16 entries, with head, tail and occupancy in flops and the
+       entries in eight ``cqm_hist_ram`` macros of eight ports each
+   * - completion engine
+     - ``cqm_completion``
+     - core_clk
+     - pops the oldest entry of a port, checks its code, and sends the
+       release, the decrement and the credit return
+   * - counter bank
+     - ``cqm_counter_bank``
+     - core_clk
+     - NUM_QUEUES queue and 64 port counters with their limits, merged
+       update, registered eligibility
+   * - credit pools
+     - ``cqm_credit_pools``
+     - core_clk
+     - eight pools with programmed sizes, which collect returns and issue
+       credit updates
+   * - register access
+     - ``cqm_axi_slave``, ``cqm_csr``
+     - cfg_clk, core_clk
+     - AXI4-Lite slave and register map for limits, pool sizes, counters,
+       status and error injection
+
+The macros, the clock gates and the reset synchronizers sit behind wrappers
+(``cqm_hist_ram``, ``cqm_clock_gate``, ``cqm_cfg_clock`` and
+``cqm_reset_sync``). NUM_QUEUES is the sizing parameter. It is 128 as planned,
+and any value from 96 to 128 is accepted. It is set after the first synthesis
+to come nearest the planned cell count, and it does not change the throughput.
+Eligibility bits at or above NUM_QUEUES are held low.
+
+
+Records and history entries
+---------------------------
+
+The grant record and the release record share one 64-bit format.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - field
+     - bits
+     - meaning
+   * - port
+     - [63:58]
+     - consumer port, 0 to 63
+   * - queue
+     - [57:51]
+     - queue, 0 to NUM_QUEUES - 1
+   * - pool
+     - [50:48]
+     - producer credit pool, 0 to 7
+   * - hash
+     - [47:32]
+     - flow hash, carried unchanged
+   * - handle
+     - [31:0]
+     - event handle, carried unchanged
+
+A history entry is one 64-bit macro word. The port is given by the entry's
+address, so it is not stored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - entry bits
+     - content
+   * - [57:0]
+     - record bits [57:0]
+   * - [62:58]
+     - ``ecc[4:0]``, an extended Hamming code over the queue and pool fields
+   * - [63]
+     - even parity over entry bits [47:0] (hash and handle)
+
+The code covers ten data bits ``d[9:0]`` = record[57:48], so ``d0`` to ``d2``
+are the pool and ``d3`` to ``d9`` the queue. In a codeword of positions 1 to
+14, the check bits take positions 1, 2, 4 and 8, and ``d0`` to ``d9`` take
+positions 3, 5, 6, 7, 9, 10, 11, 12, 13 and 14 in that order. Each check bit is
+the XOR of the data bits whose position has its bit set:
+
+* ``ecc[0]`` (c1) = d0 ^ d1 ^ d3 ^ d4 ^ d6 ^ d8
+* ``ecc[1]`` (c2) = d0 ^ d2 ^ d3 ^ d5 ^ d6 ^ d9
+* ``ecc[2]`` (c4) = d1 ^ d2 ^ d3 ^ d7 ^ d8 ^ d9
+* ``ecc[3]`` (c8) = d4 ^ d5 ^ d6 ^ d7 ^ d8 ^ d9
+* ``ecc[4]`` = XOR of ``d[9:0]`` and ``ecc[3:0]`` (overall parity)
+
+On a read, the syndrome ``s`` is the sum of the positions k in {1, 2, 4, 8}
+whose stored check bit differs from the one recomputed from the stored data,
+and ``o`` is the XOR of the stored ``d[9:0]`` and ``ecc[4:0]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - o
+     - s
+     - outcome
+   * - 0
+     - 0
+     - clean
+   * - 1
+     - 0, 1, 2, 4 or 8
+     - single error in a check bit, data used as stored (corrected)
+   * - 1
+     - 3, 5, 6, 7, 9 to 14
+     - single error in the data bit at position s, which is flipped
+       (corrected)
+   * - 1
+     - 15
+     - double error
+   * - 0
+     - not 0
+     - double error
+
+A parity error in the hash or handle is reported when entry bit 63 differs from
+the XOR of entry bits [47:0].
+
+Queue and port counts and their limits are 11 bits wide. The history list holds
+at most 64 × 16 = 1,024 events, and all of them can belong to one queue, so a
+queue count must reach 1,024 = 2\ :sup:`10`, which takes 11 bits. A port holds
+at most 16 events, so its eligibility is held to the lower of its limit and 16.
+
+
+Pipeline
+--------
+
+Cycle numbers count core_clk cycles from the cycle in which a transfer is taken
+at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - cycle
+     - grant
+     - completion
+   * - 0
+     - record taken at the north pins, queue and port decoded into the
+       eligibility flops
+     - port taken at the south pins
+   * - 1
+     - eligibility at the pins counts the grant, list checked for room, tail
+       and occupancy updated, counters incremented, encoded entry registered
+       beside the macros
+     - head and occupancy looked up, list popped, read issued to one macro
+   * - 2
+     - macro word written
+     - macro data, or the bypass, selected, decoded and registered
+   * - 3
+     -
+     - counters decremented, release queued, credit returned to its pool,
+       error logs updated
+   * - 4
+     -
+     - release offered at the north pins
+   * - 5
+     -
+     - eligibility shows the decrement, and the earliest credit update is
+       offered
+
+Grant to eligibility at the pins takes one cycle, against the specification's
+limit of five. The eligibility flops sit under their pins and drive them
+directly. A retiming register there would widen the reservation described
+below, so there is none.
+
+The counter update is one cycle wide, so back-to-back grants to one queue need
+no forwarding. Every counter forms count + 1 and count - 1 from its own
+register while the queue number is decoded, so the critical path is the decode,
+the merge select and the write mux. A counter that receives an increment and a
+decrement in the same cycle keeps its value. Each counter and each limit
+register has its own clock gate.
+
+A completion that reads, in cycle 1, the entry that the macro writes at the end
+of the same cycle takes the data from the write register. The macro's
+read-during-write result is never used.
+
+A grant and a completion for the same port that reach the history list in the
+same cycle are ordered completion first. A completion that finds the list empty
+is accepted, pops nothing, sends no release and is logged as an error. A grant
+for a queue at or above NUM_QUEUES is stored, changes no queue counter and is
+logged. A single error in the queue or pool field is corrected and the
+completion proceeds normally. A double error pops the entry and decrements the
+port count, but leaves the queue count and the pool unchanged because their
+fields can't be trusted, and sends no release. A parity error in the hash or
+handle is logged and the release is still sent. An AXI register can flip
+chosen bits of the next history write, so every error case can be reached from
+the ports.
+
+
+Eligibility and ELIG_RESERVE
+----------------------------
+
+The frozen scheduler grants at most one event per cycle, to a queue and port
+whose bits it sampled high at the end of the previous cycle, and it can grant
+the same queue in consecutive cycles. The bit shown in cycle y + 1 counts every
+grant taken at the pins up to and including cycle y. It is high only while that
+count plus ELIG_RESERVE is within the limit, and for a port within the lower of
+its limit and 16.
+
+ELIG_RESERVE follows from the scheduler's one-cycle response. The bit shown in
+cycle y + 1 misses two grants, the one taken in cycle y + 1 on the bit of
+cycle y and the one taken in cycle y + 2 on this bit. With G(t) the grants
+taken up to cycle t, a grant in cycle t needs the bit of cycle t - 1 high, so
+G(t - 2) + 2 ≤ limit and G(t) ≤ G(t - 2) + 2 ≤ limit. ELIG_RESERVE is
+therefore 2, and a scheduler that answered one cycle later would need 3. No
+count passes its limit whatever the scheduler grants. A queue fills to its
+limit under back-to-back grants and to one below it under sparse grants, and a
+limit of 0 or 1 leaves a queue never eligible. Decrements are not anticipated,
+so a completion raises a bit two cycles after its decrement, which only delays
+eligibility.
+
+A grant for a queue or port whose bit was low is still counted and stored, and
+sets a sticky error bit. A grant that finds its port's list full, which can
+happen only after such an error, is dropped, logged with its queue and pool,
+and changes no counter. A limit written below the present count holds the bit
+low until the count falls. Limits reset to 0, so nothing is eligible until
+software programs them.
+
+
+Release FIFO and completion flow control
+----------------------------------------
+
+Releases leave through an eight-entry FIFO at the north edge. ``cpl_ready`` is
+driven from a flop. It is raised for the next cycle only while the free
+entries, counted from registered state, exceed the completions already in the
+pipeline by at least one. That count includes a transfer in the present cycle,
+so a completion that ``release_ready`` stalls is never lost.
+
+The depth follows from the time a completion holds its slot. The decision made
+in cycle -1 already reserves room for a transfer in cycle 0, and that
+completion stays in the pipeline in cycles 1 to 3 and in the FIFO in cycle 4,
+so a slot is held for six cycles. At one completion per cycle with
+``release_ready`` high, each decision sees one FIFO entry and four completions
+in the pipeline, so it needs 8 - 1 ≥ 4 + 1 with eight entries, or a depth of
+at least six. Eight entries sustain one completion per cycle and leave two to
+absorb short stalls of ``release_ready``. Four entries would have run at
+4 / 6, about 67%.
+
+
+Credit pools
+------------
+
+Each of the eight pools counts returned credits up to its programmed size. The
+pools offer one credit update per cycle on ``credit_valid``, chosen round robin
+among the pools that hold credits. The offered pool and count are held while
+``credit_valid`` is high. When the update is taken, the offered count is
+subtracted from the pool, so a return that arrives while an update waits is
+never lost. A return that would raise a pool above its size is dropped and
+logged. Pool sizes reset to 0.
+
+
+Clocks
+------
+
+``core_clk`` enters on the west edge at 800 MHz (1.25 ns). ``cfg_clk`` runs at
+400 MHz and is made inside the block by ``cqm_cfg_clock``, a clock gate on
+``core_clk`` that opens in every second cycle. Its enable is the input
+``cfg_phase``, which is high in each core cycle whose closing edge is a cfg_clk
+edge. The chip's AXI master is clocked on the same phase, so both ends agree
+without a clock output. Both clocks come from one tree and are synchronous, and
+there are no asynchronous clocks.
+
+The gate passes the high phase of ``core_clk``, so cfg_clk is high for 0.625 ns
+and low for 1.875 ns. The constraints therefore create cfg_clk on the gate
+output with ``create_generated_clock -edges {1 2 5}``, which rises on the first
+edge of core_clk, falls on its second and rises again on its fifth. A plain
+divide-by-2 definition would model a 1.25 ns high phase that the gate never
+produces, so pulse width and gating checks would be wrong. Because every
+cfg_clk edge is a core_clk edge, paths between the two domains are timed in one
+core cycle and need no exception.
+
+
+Resets
+------
+
+Each domain has its own asynchronous active-low reset, ``core_rst_n`` and
+``cfg_rst_n``. Each is synchronized by two flops in its own domain, and a third
+register drives the domain's synchronous reset, because ASAP7 scan flops have
+no asynchronous reset. A domain is in reset from the second of its clock edges
+after the input is first sampled low until the second edge after it is first
+sampled high. The clock must run during reset.
+
+* A core reset alone clears every counter, pointer, pool, limit, pool size,
+  error log, injection register and the release FIFO. It holds both
+  eligibility vectors low and holds ``grant_ready``, ``cpl_ready``,
+  ``release_valid`` and ``credit_valid`` low. The AXI slave keeps running but
+  accepts no access while the core domain is in reset. Macro contents are not
+  cleared, because no entry is read before it is written.
+* A cfg reset alone returns the AXI slave to idle and abandons an access in
+  progress without a response. Limits, counts and traffic are unaffected.
+
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - mode
+     - constraints
+     - clocks and settings
+   * - func
+     - ``constraints/func.sdc``
+     - core_clk 1.25 ns, cfg_clk 2.5 ns generated on the gate output,
+       ``scan_en`` held at 0
+   * - shift
+     - ``constraints/shift.sdc``
+     - core_clk 10 ns (100 MHz), ``scan_en`` held at 1, so every clock gate
+       passes every edge and cfg_clk equals core_clk
+
+In the RTL, ``scan_en`` is only the test enable of the clock gates, and
+``scan_out`` is tied low. The flops are swapped for scan flops after the
+floorplan and stitched by location into eight chains, of about 875 flops each
+at the estimate, after the first global placement.
+
+
+Port timing budgets
+-------------------
+
+Port delays count from the mean clock arrival at the registers. The block
+keeps the rest of the cycle, less the setup uncertainty of 40 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - ports
+     - outside
+     - inside
+     - what uses it
+   * - north (grant, eligibility, release)
+     - 500 ps
+     - 1,250 - 500 - 40 = 710 ps
+     - queue and port decode and a two-way select into the eligibility
+       flops, plus the wire across the band
+   * - south (completion, credit)
+     - 650 ps
+     - 1,250 - 650 - 40 = 560 ps
+     - wire only, every port has its flop under the pin
+   * - AXI4-Lite on cfg_clk
+     - 1,250 ps
+     - 2,500 - 1,250 - 40 = 1,210 ps
+     - wire only, every port is registered in the slave
+   * - clock phase, resets, scan
+     - 500 ps
+     - 710 ps
+     - ``cfg_phase`` to the gate's enable and to one flop
+   * - every port in shift
+     - 4 ns
+     - 10,000 - 4,000 - 40 = 5,960 ps
+     - scan in and out
+
+Each eligibility bit forms both compares, with and without a grant at the pins,
+before the grant's queue number arrives, so the pins only decode the queue and
+port numbers and select one of the two results. Hold is checked with 8 ps of
+uncertainty and input delays of 0.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of 1.6:1 with the long edges north and south, sized
+for 52% utilization counting padding and macros. The pre-synthesis estimate is:
+
+* 41,000 logic cells at about 0.11 um\ :sup:`2` with padding, 4,510 um\ :sup:`2`
+* 7,000 scan flops at 0.39 um\ :sup:`2` (``SDFHx1``, 1.35 um wide plus two
+  sites of 0.054 um, by 0.27 um), 2,730 um\ :sup:`2`
+* eight macros of 8.36 by 33.6 um, 2,247 um\ :sup:`2`
+
+This is 9,490 um\ :sup:`2` in all. At 52% the core needs 18,250 um\ :sup:`2`,
+so the width is √(18,250 × 1.6) = 171 um and the height 171 / 1.6 = 107 um.
+Snapped to 396 rows of 0.27 um and 3,167 sites of 0.054 um, this is 171.0 by
+106.9 um, at 51.9%. The outline will be recomputed from the synthesized netlist
+and fixed at RTL freeze.
+
+Bands and pins
+~~~~~~~~~~~~~~
+
+The counter bank fills the north band, laid out in the order of its eligibility
+pins, so each registered bit sits under its pin and its wire runs straight
+north on M5. ``elig_queue`` spans the west part of the north edge and
+``elig_port`` the east part, each in bit order from west to east. The grant and
+release pins lie between them, above the ingress stage and the release FIFO.
+
+The north edge carries 324 pins (66 grant, 192 eligibility and 66 release). Its
+171 um hold 171 / 0.048 = 3,562 M5 tracks. Even if the M5 straps took a fifth
+of them, about 2,850 would stay free, close to nine per pin. The segments are
+sized in proportion to their pin counts, about 68 um for ``elig_queue``, 70 um
+for grant and release and 34 um for ``elig_port``, or about 0.53 um (eleven
+tracks) per pin. The tight resource is therefore the routing under the edge,
+with the reserved stripes and the padding, not the pin count.
+
+The eight macros sit in the south band, 33.6 um high, flush with the south core
+edge. They form two groups of four and are mirrored in pairs, so that the
+west-edge M4 pins of two macros face one shared channel. The completion
+engine, the pointer array and the credit pools sit between the two groups,
+under the 24 completion and credit pins, so that read addresses and data travel
+at most half the row.
+
+The AXI slave, the register decode, the cfg_clk gate, the reset synchronizers
+and the scan ports sit at the west edge, which carries 133 pins on 107 um.
+
+Reserved tracks
+~~~~~~~~~~~~~~~
+
+A quarter of the M6 and M7 tracks are reserved for chip routes that cross the
+block to the mesh. M6 and M7 have a pitch of 0.064 um, so a period of 10.24 um
+holds 160 tracks, and a stripe of 2.56 um in every period takes 40 of them,
+25%. The stripes run over the whole block, horizontal on M6 and vertical on
+M7. They carry routing blockages in the layout, hold no signal, clock or supply
+shape, and are left open in the LEF abstract.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid consists
+of:
+
+* M1 and M2 rails along the rows
+* M5 straps over the rows and across the macros' M4 supply pins
+* M6 and M7 straps in the free 7.68 um of each stripe period, where M7 joins
+  M6 to M8 because those two share a direction
+* an M8 and M9 mesh, with the block's supply pins on M9
+
+Static drop must stay within 2.5% per rail with 3 mW per macro.
+
+Padding
+~~~~~~~
+
+Every scan flop and every cell with five or more pins gets one site (0.054 um)
+of padding on each side, through placement, legalization and every repair
+step. Pins are counted as the signal pins of the cell's LEF, because supply
+pins are rails with no pin access. The padding list, the placement settings and
+the acceptance report use this one definition.
+
+
+Clock tree
+----------
+
+One tree from ``core_clk`` serves every flop, the clock gates of the counters,
+limits and port pointers (192 + 192 + 64 = 448 with NUM_QUEUES at 128), the
+cfg_clk gate and the macros' ``wclk`` and ``rclk``.
+
+Every ``cqm_clock_gate`` uses ICGx3 or larger. The largest group behind one gate
+is a port's 13 pointer flops (head 4, tail 4, occupancy 5 bits), 13 × 0.48 =
+6.2 fF of clock pins, about 7.5 fF with its wire. From the kit's tables, at
+20 ps input slew, the slew at the clock pins is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25
+
+   * - gate
+     - TT
+     - SS
+   * - ICGx1
+     - 68 ps
+     - 110 ps
+   * - ICGx2
+     - 36 ps
+     - 58 ps
+   * - ICGx3
+     - 26 ps
+     - 42 ps
+
+The limit is 60 ps at TT. ICGx1 misses it, and ICGx3 is the smallest gate that
+stays under it at SS too. The cfg_clk gate uses the same cell.
+
+Nets from the root to the last buffer level route on M5 and M6 only, apart from
+pin access, and stay outside the reserved stripes, as the die's yield rules
+require. Skew is held within 80 ps, and the macros' clock pins are balanced to
+the flops that launch and capture their data.
+
+
+Targets
+-------
+
+The specification's targets are locked in ``signoff/cqm.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - target
+     - specification
+   * - core_clk
+     - 800 MHz (1.25 ns), setup at SS (0.63 V, 100 C) with 5% OCV, hold at SS
+       and FF (0.77 V, 0 C)
+   * - cfg_clk
+     - 400 MHz (2.5 ns), gated from core_clk and synchronous, no asynchronous
+       clocks
+   * - shift
+     - core_clk at 100 MHz (10 ns)
+   * - uncertainty
+     - 40 ps setup, 8 ps hold
+   * - skew and slew
+     - core_clk skew within 80 ps, clock-pin slew at most 60 ps at TT
+   * - port budgets
+     - 500 ps north, 650 ps south, 1,250 ps AXI4-Lite on cfg_clk, 500 ps for
+       the other west ports, 4 ns for every port in shift
+   * - throughput
+     - one grant and one completion per cycle (100%)
+   * - grant to eligibility
+     - at most five cycles
+   * - cells
+     - about 48,000 standard cells planned, 96,000 as the locked ceiling
+   * - outline
+     - rectangle of 1.6:1 at 52% utilization counting padding and macros,
+       fixed at RTL freeze
+   * - layers
+     - M1 to M7 for signals, M8 and M9 for power, clock above the leaves on M5
+       and M6, 25% of M6 and M7 tracks reserved
+   * - padding
+     - one site on each side of every scan flop and every cell with five or
+       more signal pins
+   * - Vt share
+     - SLVT at most 35% of instances, LVT unrestricted
+   * - IR drop
+     - static drop at most 2.5% per rail, with 3 mW per macro
+
+
+Verification and sign-off
+-------------------------
+
+The specification and a Python reference model come before the RTL. The
+top-level testbench is self-checking against the model and is written from the
+specification by an engineer other than the RTL's author. Its workload run
+sustains one grant and one completion per cycle, prints the figures
+``grant_rate_pct`` and ``completion_rate_pct``, and gives the activity for
+power. Other runs cover each reset alone in mid-traffic with an access in the
+first cycle after it ends, every error case through the injection registers,
+limit changes under traffic, the read-write bypass, back-to-back grants to one
+queue and one port at their limits, and credit updates held by
+``credit_ready``. The testbench asserts in every cycle that no count exceeds
+its limit. The macro model is the project's own, with the LEF's pins, because
+the kit ships none that matches.
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/``. The
+project's own scripts cover what it does not measure: a scan shift simulation
+through every chain, a four-state simulation in which no control output is
+unknown after reset, and a report from the routed database of the reserved
+tracks, the clock layers and the padding, with skew, SLVT share and
+utilization.
+
+
+Status
+------
+
+The RTL is not yet frozen. The outline above is the pre-synthesis estimate and
+will be recomputed from the real netlist. No run has produced a measured figure
+yet.
