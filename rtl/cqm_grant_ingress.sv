@@ -19,9 +19,11 @@ module cqm_grant_ingress #(
   output logic         err_bad_queue
 );
 
-  logic queue_eligible;
-  logic port_eligible;
-  logic queue_in_range;
+  logic [127:0] elig_queue_sampled;
+  logic [63:0]  elig_port_sampled;
+  logic         queue_eligible;
+  logic         port_eligible;
+  logic         queue_in_range;
 
   // pin handshake
   assign grant_ready = run;
@@ -29,9 +31,20 @@ module cqm_grant_ingress #(
   assign take_queue = grant_data[57:51];
   assign take_port = grant_data[63:58];
 
-  // checks against the bits the scheduler saw
-  assign queue_eligible = elig_queue[take_queue];
-  assign port_eligible = elig_port[take_port];
+  // the scheduler grants on the bits it sampled at the end of the previous cycle, so a grant
+  // is checked against those, not against the bits shown in its own cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      elig_queue_sampled <= '0;
+      elig_port_sampled <= '0;
+    end else begin
+      elig_queue_sampled <= elig_queue;
+      elig_port_sampled <= elig_port;
+    end
+  end
+
+  assign queue_eligible = elig_queue_sampled[take_queue];
+  assign port_eligible = elig_port_sampled[take_port];
 
   if (NUM_QUEUES >= 128) begin : full_range
     assign queue_in_range = 1'b1;
