@@ -1,0 +1,23 @@
+# tool commands and the synthesis step
+# Every other make file reaches the tools through these variables.
+
+SYNTH := gatesyn
+PNR := /usr/local/bin/laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+SYNTH_THREADS ?= 8
+
+build/cqm/synth/cqm.v: $(STAMP_DIR)/synth.sha
+	@mkdir -p build/cqm/synth
+	TMPDIR=/tmp \
+	SYNTH_TOP=cqm \
+	SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_SLOW_LIB)" \
+	SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	SYNTH_SDC=constraints/func.sdc \
+	SYNTH_OUT=build/cqm/synth \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH) --run-record build/cqm/synth/record.txt tools/synth.tcl > build/cqm/synth/synth.log 2>&1 \
+	  || { tail -30 build/cqm/synth/synth.log; exit 1; }
+	@grep -E "^(cells|area)" build/cqm/synth/counts.txt || true
