@@ -1,0 +1,47 @@
+# cqm: RTL to GDS on ASAP7
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+
+include mk/stamp.mk
+include tools/flow.mk
+
+export PLATFORM := asap7
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+MACRO_MODEL := sim/fakeregfile_128x64.sv
+
+# slow corner libraries: LVT for logic, RVT sequential for the instantiated clock gates
+SLOW_LIBS := $(foreach group,INVBUF_LVT_SS_nldm_220122 SIMPLE_LVT_SS_nldm_211120 AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz) \
+             $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+             $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+MACRO_SLOW_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+
+# cells that synthesis must not pick: the platform's weak cells, flops without a scan twin
+# or with asynchronous controls, latches, scan flops and gates (added later), RVT logic
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk Makefile))
+
+.PHONY: synth
+synth: build/cqm/synth/cqm.v
+
+-include flow/pnr.mk
+include tools/equiv.mk
+
+# continuous integration: function checks, the flow through placement and its checks,
+# equivalence, the early sign-off run and the floorplan targets
+.PHONY: ci ci-function ci-early ci-floorplan
+ci: ci-function place flow-checks flow-checks-fail equiv ci-early ci-floorplan
+
+ci-function:
+	signoff run signoff/cqm.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+
+ci-early: $(LAYOUT_RESULTS)/3_place.odb
+	signoff run signoff/cqm.toml --early $(LAYOUT_RESULTS)/3_place.def
+
+ci-floorplan: $(LAYOUT_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py
+	python3 -m pytest -q tests

@@ -1,0 +1,42 @@
+# history macros in the south band
+set block [ord::get_db_block]
+set master_name fakeregfile_128x64
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $master_name} {
+    lappend macros [$inst getName]
+  }
+}
+
+# bank m holds ports 8m to 8m+7, and its instance name sorts to place m
+set macros [lsort -dictionary $macros]
+if {[llength $macros] != 8} {
+  utl::error FLW 901 "expected 8 instances of $master_name, found [llength $macros]"
+}
+
+set master [[ord::get_db] findMaster $master_name]
+set width [ord::dbu_to_microns [$master getWidth]]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+
+# Each pair faces one pin channel, so the west macro of a pair is mirrored to turn its pins east.
+# A channel takes the pins of two macros, some 420 nets, with room for their hold buffers.
+set channel 14.04
+set pair_width [expr {2 * $width + $channel}]
+set group_width [expr {2 * $pair_width}]
+set group_left [list $core_left [expr {$core_right - $group_width}]]
+
+set index 0
+foreach name $macros {
+  set group [expr {$index / 4}]
+  set pair [expr {($index % 4) / 2}]
+  set side [expr {$index % 2}]
+  set x [expr {[lindex $group_left $group] + $pair * $pair_width + $side * ($width + $channel)}]
+  set orientation [expr {$side == 0 ? "MY" : "R0"}]
+  place_macro -macro_name $name -location [list $x $core_bottom] -orientation $orientation -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  puts [format "macro %-40s %6.2f %6.2f %s" $name $x $core_bottom $orientation]
+  incr index
+}

@@ -1,0 +1,3 @@
+# a constraint on a port that the block does not have, and nothing else constrained
+create_clock -name core_clk -period 1250 [get_ports core_clk]
+set_input_delay 500 -clock core_clk [get_ports grant_vaild]
