@@ -1,0 +1,2 @@
+export DIE_AREA = 0 0 90.288 56.430
+export CORE_AREA = 2.160 2.160 85.536 54.270
