@@ -8,6 +8,12 @@ EQUIV := eqcheck
 
 SYNTH_THREADS ?= 8
 
+# $(call SIM_THREAD_OPTIONS,N): the simulator's thread options
+SIM_THREAD_OPTIONS = --threads $(1) --build-threads $(1)
+
+# options of the router alone, sourced by the layout's hooks
+PNR_CTS_TCL := $(abspath tools/clock_tree.tcl)
+
 build/cqm/synth/cqm.v: $(STAMP_DIR)/synth.sha
 	@mkdir -p build/cqm/synth
 	TMPDIR=/tmp \
