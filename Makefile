@@ -30,11 +30,12 @@ synth: build/cqm/synth/cqm.v
 
 -include flow/pnr.mk
 include tools/equiv.mk
+include flow/sim.mk
 
 # continuous integration: function checks, the flow through placement and its checks,
 # equivalence, the early sign-off run and the floorplan targets
-.PHONY: ci ci-function ci-early ci-floorplan
-ci: ci-function place flow-checks flow-checks-fail equiv ci-early ci-floorplan
+.PHONY: ci ci-function ci-early ci-floorplan ci-sim
+ci: ci-function place flow-checks flow-checks-fail equiv ci-early ci-floorplan ci-sim
 
 ci-function:
 	signoff run signoff/cqm.toml --only lock,design,bench,mutants --out build/signoff/ci-function
@@ -45,3 +46,6 @@ ci-early: $(LAYOUT_RESULTS)/3_place.odb
 ci-floorplan: $(LAYOUT_RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py
 	python3 -m pytest -q tests
+
+ci-sim: $(LAYOUT_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory scan-sim scan-sim-fail reset-sim reset-sim-fail
