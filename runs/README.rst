@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is setup at the slow corner (SS, 0.63 V,
+100 C) in the functional mode, against 1,250 ps on core_clk with 40 ps of setup uncertainty
+and 5% derates. Before the clock tree, clocks are ideal and parasitics are estimated from
+placement. Hold is at the fast corner. Area is standard-cell area without fill, taps or macros.
+
+============== ================= ========= ========= ========= ======== ===== ========= ============================
+Run            Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area um2  Record
+============== ================= ========= ========= ========= ======== ===== ========= ============================
+synth-1        synthesis         -157.1    -1,596.5  n/a       n/a      n/a   7,131     `synth-1.rst`_
+place-1        placement         -146.2    -436.0    n/a       n/a      n/a   n/a       `place-1.rst`_
+synth-2        synthesis         -18.7     -330.3    n/a       n/a      n/a   7,288     `place-2.rst`_
+place-2        placement         +172.5    0.0       n/a       n/a      n/a   8,137     `place-2.rst`_
+============== ================= ========= ========= ========= ======== ===== ========= ============================
+
+.. _synth-1.rst: synth-1.rst
+.. _place-1.rst: place-1.rst
+.. _place-2.rst: place-2.rst
