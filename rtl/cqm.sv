@@ -232,6 +232,7 @@ module cqm #(
   ) u_counter_bank (
     .clk          (core_clk),
     .rst          (core_reset),
+    .run          (core_run),
     .run_next     (core_rst_n_sync),
     .scan_en      (scan_en),
     .take         (take),

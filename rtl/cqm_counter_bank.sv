@@ -4,6 +4,7 @@ module cqm_counter_bank #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         run,
   input  logic         run_next,
   input  logic         scan_en,
 
@@ -150,7 +151,7 @@ module cqm_counter_bank #(
       end
 
       always_ff @(posedge clk) begin
-        eligible <= run_next & eligible_next;
+        eligible <= run & run_next & eligible_next;
       end
 
       assign queue_count[q] = count;
@@ -235,7 +236,7 @@ module cqm_counter_bank #(
     end
 
     always_ff @(posedge clk) begin
-      eligible <= run_next & eligible_next;
+      eligible <= run & run_next & eligible_next;
     end
 
     assign port_count[p] = count;
