@@ -1,0 +1,787 @@
+NUM_PORTS = 64
+ENTRIES = 16
+POOLS = 8
+FIFO_DEPTH = 8
+COUNT_MASK = 0x7FF
+
+INPUTS = [
+    ("core_rst_n", 1), ("cfg_rst_n", 1), ("cfg_phase", 1), ("scan_en", 1), ("scan_in", 8),
+    ("grant_valid", 1), ("grant_data", 64),
+    ("release_ready", 1),
+    ("cpl_valid", 1), ("cpl_port", 6),
+    ("credit_ready", 1),
+    ("s_axi_awvalid", 1), ("s_axi_awaddr", 12), ("s_axi_awprot", 3),
+    ("s_axi_wvalid", 1), ("s_axi_wdata", 32), ("s_axi_wstrb", 4),
+    ("s_axi_bready", 1),
+    ("s_axi_arvalid", 1), ("s_axi_araddr", 12), ("s_axi_arprot", 3),
+    ("s_axi_rready", 1),
+]
+
+OUTPUTS = [
+    ("scan_out", 8), ("grant_ready", 1), ("elig_queue", 128), ("elig_port", 64),
+    ("release_valid", 1), ("release_data", 64), ("cpl_ready", 1),
+    ("credit_valid", 1), ("credit_pool", 3), ("credit_count", 11),
+    ("s_axi_awready", 1), ("s_axi_wready", 1), ("s_axi_bvalid", 1), ("s_axi_bresp", 2),
+    ("s_axi_arready", 1), ("s_axi_rvalid", 1), ("s_axi_rdata", 32), ("s_axi_rresp", 2),
+]
+
+# register map
+ID_VALUE = 0x43514D01
+REG_ID = 0x000
+REG_CONFIG = 0x004
+REG_ERR_STATUS = 0x008
+REG_INJECT_LO = 0x00C
+REG_INJECT_HI = 0x010
+REG_INJECT_ARM = 0x014
+REG_DROP_LOG = 0x018
+REG_EMPTY_LOG = 0x01C
+REG_ECC_LOG = 0x020
+REG_PARITY_LOG = 0x024
+REG_OVERFLOW_LOG = 0x028
+REG_POOL_SIZE = 0x100
+REG_POOL_CREDIT = 0x140
+REG_QUEUE_LIMIT = 0x400
+REG_QUEUE_COUNT = 0x600
+REG_PORT_LIMIT = 0x800
+REG_PORT_COUNT = 0x900
+
+OKAY = 0
+SLVERR = 2
+
+# status bits
+ERR_INELIG_QUEUE = 1 << 0
+ERR_INELIG_PORT = 1 << 1
+ERR_DROP = 1 << 2
+ERR_BAD_QUEUE = 1 << 3
+ERR_EMPTY = 1 << 4
+ERR_SINGLE = 1 << 5
+ERR_DOUBLE = 1 << 6
+ERR_PARITY = 1 << 7
+ERR_OVERFLOW = 1 << 8
+
+# axi engine states
+IDLE, WR1, WRESP, RD1, RD2, RRESP = range(6)
+
+DATA_POSITIONS = (3, 5, 6, 7, 9, 10, 11, 12, 13, 14)
+
+
+def parity(value):
+    return bin(value).count("1") & 1
+
+
+def make_record(port, queue, pool, flow_hash, handle):
+    return (port << 58) | (queue << 51) | (pool << 48) | (flow_hash << 32) | handle
+
+
+def record_fields(record):
+    return {
+        "port": (record >> 58) & 0x3F,
+        "queue": (record >> 51) & 0x7F,
+        "pool": (record >> 48) & 0x7,
+        "hash": (record >> 32) & 0xFFFF,
+        "handle": record & 0xFFFFFFFF,
+    }
+
+
+def hamming_checks(data):
+    checks = 0
+    for index, k in enumerate((1, 2, 4, 8)):
+        bit = 0
+        for i, position in enumerate(DATA_POSITIONS):
+            if position & k:
+                bit ^= (data >> i) & 1
+        checks |= bit << index
+    return checks
+
+
+def encode_entry(record):
+    data = (record >> 48) & 0x3FF
+    checks = hamming_checks(data)
+    ecc = checks | ((parity(data) ^ parity(checks)) << 4)
+    entry = record & ((1 << 58) - 1)
+    entry |= ecc << 58
+    entry |= parity(entry & ((1 << 48) - 1)) << 63
+    return entry
+
+
+def decode_entry(entry):
+    data = (entry >> 48) & 0x3FF
+    ecc = (entry >> 58) & 0x1F
+    syndrome_bits = (ecc & 0xF) ^ hamming_checks(data)
+    syndrome = 0
+    for index, k in enumerate((1, 2, 4, 8)):
+        if (syndrome_bits >> index) & 1:
+            syndrome += k
+    overall = parity(data) ^ parity(ecc)
+    single = False
+    double = False
+    if overall == 0 and syndrome != 0:
+        double = True
+    elif overall == 1:
+        if syndrome == 15:
+            double = True
+        else:
+            single = True
+            if syndrome in DATA_POSITIONS:
+                data ^= 1 << DATA_POSITIONS.index(syndrome)
+    parity_error = ((entry >> 63) & 1) != parity(entry & ((1 << 48) - 1))
+    corrected = (entry & ((1 << 48) - 1)) | (data << 48)
+    return corrected, single, double, parity_error
+
+
+def saturate(count):
+    return count if count >= 255 else count + 1
+
+
+def register_mapped(address):
+    address &= 0xFFC
+    if address <= REG_OVERFLOW_LOG:
+        return True
+    if REG_POOL_SIZE <= address < REG_POOL_SIZE + 4 * POOLS:
+        return True
+    if REG_POOL_CREDIT <= address < REG_POOL_CREDIT + 4 * POOLS:
+        return True
+    if REG_QUEUE_LIMIT <= address < REG_QUEUE_COUNT + 4 * 128:
+        return True
+    if REG_PORT_LIMIT <= address < REG_PORT_COUNT + 4 * NUM_PORTS:
+        return True
+    return False
+
+
+class ContractError(AssertionError):
+    pass
+
+
+class CqmModel:
+    def __init__(self, num_queues=128, elig_reserve=2):
+        assert 96 <= num_queues <= 128
+        self.num_queues = num_queues
+        self.elig_reserve = elig_reserve
+        self.cycle = 0
+        self.allow_break = False
+
+        # reset synchronizers start unknown
+        self.core_sync = [None, None]
+        self.core_reset = None
+        self.core_reset_last = None
+        self.core_known = False
+        self.cfg_sync = [None, None]
+        self.cfg_reset = None
+        self.cfg_known = False
+
+        self._reset_core()
+        self._reset_cfg()
+        self.core_ok = None
+
+        self._reset_checks()
+        self.stats = {}
+        self.previous_elig_queue = 0
+        self.previous_elig_port = 0
+
+    # state
+
+    def _reset_checks(self):
+        self.limit_history = [[0] * self.num_queues for _ in range(4)]
+        self.port_limit_history = [[0] * NUM_PORTS for _ in range(4)]
+        self.queue_broken = [False] * self.num_queues
+        self.port_broken = [False] * NUM_PORTS
+
+    def _reset_core(self):
+        nq = self.num_queues
+        self.phase_q = 0
+        self.queue_count = [0] * nq
+        self.port_count = [0] * NUM_PORTS
+        self.queue_limit = [0] * nq
+        self.port_limit = [0] * NUM_PORTS
+        self.elig_queue = 0
+        self.elig_port = 0
+        self.elig_queue_sampled = 0
+        self.elig_port_sampled = 0
+        self.g1 = None
+        self.c1 = None
+        self.c2 = None
+        self.d3 = None
+        self.write_request = None
+        self.lists = [[] for _ in range(NUM_PORTS)]
+        self.head = [0] * NUM_PORTS
+        self.tail = [0] * NUM_PORTS
+        self.fifo = []
+        self.cpl_ready = 0
+        self.pool_credit = [0] * POOLS
+        self.pool_size = [0] * POOLS
+        self.credit_valid = 0
+        self.credit_pool = 0
+        self.credit_count = 0
+        self.round_robin = 0
+        self.err_status = 0
+        self.drop_log = [0, 0, 0, 0]
+        self.empty_log = [0, 0]
+        self.ecc_log = [0, 0, 0, 0]
+        self.parity_log = [0, 0, 0]
+        self.overflow_log = [0, 0]
+        self.inject_lo = 0
+        self.inject_hi = 0
+        self.inject_arm = 0
+        self.read_data = 0
+
+    def _reset_cfg(self):
+        self.aw_full = 0
+        self.aw_addr = 0
+        self.w_full = 0
+        self.w_data = 0
+        self.w_strb = 0
+        self.ar_full = 0
+        self.ar_addr = 0
+        self.state = IDLE
+        self.bvalid = 0
+        self.bresp = 0
+        self.rvalid = 0
+        self.rdata = 0
+        self.rresp = 0
+        self.awready_q = 0
+        self.wready_q = 0
+        self.arready_q = 0
+        self.core_ok = 0
+
+    @property
+    def core_run(self):
+        return 0 if self.core_reset is None else int(not self.core_reset)
+
+    # outputs
+
+    def outputs(self):
+        run = self.core_run
+        slave = int(self.cfg_reset == 0)
+        core_ok = self.core_ok or 0
+        return {
+            "scan_out": 0,
+            "grant_ready": run,
+            "elig_queue": self.elig_queue if run else 0,
+            "elig_port": self.elig_port if run else 0,
+            "release_valid": int(len(self.fifo) > 0) & run,
+            "release_data": self.fifo[0] if self.fifo else 0,
+            "cpl_ready": self.cpl_ready & run,
+            "credit_valid": self.credit_valid & run,
+            "credit_pool": self.credit_pool,
+            "credit_count": self.credit_count,
+            "s_axi_awready": self.awready_q & core_ok & slave,
+            "s_axi_wready": self.wready_q & core_ok & slave,
+            "s_axi_bvalid": self.bvalid & slave,
+            "s_axi_bresp": self.bresp,
+            "s_axi_arready": self.arready_q & core_ok & slave,
+            "s_axi_rvalid": self.rvalid & slave,
+            "s_axi_rdata": self.rdata,
+            "s_axi_rresp": self.rresp,
+        }
+
+    def care(self, outputs):
+        core = self.core_known or self.core_reset == 1
+        cfg = self.cfg_reset == 1 or (self.cfg_known and self.core_ok is not None)
+        return {
+            "scan_out": False,
+            "grant_ready": self.core_reset is not None,
+            "elig_queue": core,
+            "elig_port": core,
+            "release_valid": core,
+            "release_data": core and outputs["release_valid"] == 1,
+            "cpl_ready": core,
+            "credit_valid": core,
+            "credit_pool": core and outputs["credit_valid"] == 1,
+            "credit_count": core and outputs["credit_valid"] == 1,
+            "s_axi_awready": cfg,
+            "s_axi_wready": cfg,
+            "s_axi_bvalid": self.cfg_known,
+            "s_axi_bresp": self.cfg_known and outputs["s_axi_bvalid"] == 1,
+            "s_axi_arready": cfg,
+            "s_axi_rvalid": self.cfg_known,
+            "s_axi_rdata": self.cfg_known and outputs["s_axi_rvalid"] == 1,
+            "s_axi_rresp": self.cfg_known and outputs["s_axi_rvalid"] == 1,
+        }
+
+    # register map
+
+    def read_register(self, address):
+        address &= 0xFFC
+        nq = self.num_queues
+        if address == REG_ID:
+            return ID_VALUE
+        if address == REG_CONFIG:
+            return (nq & 0xFF) | (NUM_PORTS << 8) | (self.elig_reserve << 16)
+        if address == REG_ERR_STATUS:
+            return self.err_status
+        if address == REG_INJECT_LO:
+            return self.inject_lo
+        if address == REG_INJECT_HI:
+            return self.inject_hi
+        if address == REG_INJECT_ARM:
+            return self.inject_arm
+        if address == REG_DROP_LOG:
+            count, queue, pool, port = self.drop_log
+            return count | (queue << 8) | (pool << 16) | (port << 24)
+        if address == REG_EMPTY_LOG:
+            count, port = self.empty_log
+            return count | (port << 8)
+        if address == REG_ECC_LOG:
+            single, double, port, entry = self.ecc_log
+            return single | (double << 8) | (port << 16) | (entry << 24)
+        if address == REG_PARITY_LOG:
+            count, port, entry = self.parity_log
+            return count | (port << 8) | (entry << 16)
+        if address == REG_OVERFLOW_LOG:
+            count, pool = self.overflow_log
+            return count | (pool << 8)
+        if REG_POOL_SIZE <= address < REG_POOL_SIZE + 4 * POOLS:
+            return self.pool_size[(address - REG_POOL_SIZE) >> 2]
+        if REG_POOL_CREDIT <= address < REG_POOL_CREDIT + 4 * POOLS:
+            return self.pool_credit[(address - REG_POOL_CREDIT) >> 2]
+        if REG_QUEUE_LIMIT <= address < REG_QUEUE_LIMIT + 4 * 128:
+            queue = (address - REG_QUEUE_LIMIT) >> 2
+            return self.queue_limit[queue] if queue < nq else 0
+        if REG_QUEUE_COUNT <= address < REG_QUEUE_COUNT + 4 * 128:
+            queue = (address - REG_QUEUE_COUNT) >> 2
+            return self.queue_count[queue] if queue < nq else 0
+        if REG_PORT_LIMIT <= address < REG_PORT_LIMIT + 4 * NUM_PORTS:
+            return self.port_limit[(address - REG_PORT_LIMIT) >> 2]
+        if REG_PORT_COUNT <= address < REG_PORT_COUNT + 4 * NUM_PORTS:
+            return self.port_count[(address - REG_PORT_COUNT) >> 2]
+        return 0
+
+    @classmethod
+    def _merge(cls, old, data, strobe, width_mask):
+        byte_mask = cls._strobe_mask(strobe)
+        return ((old & ~byte_mask) | (data & byte_mask)) & width_mask
+
+    @staticmethod
+    def _strobe_mask(strobe):
+        byte_mask = 0
+        for i in range(4):
+            if (strobe >> i) & 1:
+                byte_mask |= 0xFF << (8 * i)
+        return byte_mask
+
+    # one core cycle
+
+    def step(self, inputs):
+        x = {name: inputs.get(name, 0) for name, _ in INPUTS}
+        outputs = self.outputs()
+        care = self.care(outputs)
+        cfg_edge = x["cfg_phase"] == 1
+        read_data = self.read_data
+        self.events_mask = 0
+        self.axi_write_done = False
+        self.inject_taken = False
+
+        # core domain
+        if self.core_reset is None:
+            assert not self.core_known
+        elif self.core_reset:
+            self._reset_core()
+            self._reset_checks()
+            self.core_known = True
+        else:
+            assert self.core_known, "core logic left reset without having been reset"
+            assert self.cfg_known, "core logic running beside a cfg domain that was never reset"
+            self._core_edge(x, outputs)
+
+        # cfg domain at its own edges
+        if cfg_edge:
+            if self.cfg_reset is None:
+                assert not self.cfg_known
+            elif self.cfg_reset:
+                self._reset_cfg()
+                self.cfg_known = True
+            else:
+                assert self.cfg_known, "cfg logic left reset without having been reset"
+                self._cfg_edge(x, outputs, read_data)
+
+        # reset synchronizers
+        self.core_reset_last = self.core_reset
+        self.core_reset = None if self.core_sync[1] is None else int(not self.core_sync[1])
+        self.core_sync = [x["core_rst_n"], self.core_sync[0]]
+        if cfg_edge:
+            self.cfg_reset = None if self.cfg_sync[1] is None else int(not self.cfg_sync[1])
+            self.cfg_sync = [x["cfg_rst_n"], self.cfg_sync[0]]
+
+        # a scan shift leaves every register unknown until each domain is reset again
+        if x["scan_en"]:
+            self.core_sync = [None, None]
+            self.core_reset = None
+            self.core_known = False
+            self.cfg_sync = [None, None]
+            self.cfg_reset = None
+            self.cfg_known = False
+            self.core_ok = None
+
+        self.previous_elig_queue = outputs["elig_queue"] if care["elig_queue"] else 0
+        self.previous_elig_port = outputs["elig_port"] if care["elig_port"] else 0
+        self.cycle += 1
+        return outputs
+
+    def _core_edge(self, x, outputs):
+        nq = self.num_queues
+        events = 0
+
+        # register access from the cfg engine, sampled before this edge
+        axi_write = self.state == WR1 and self.phase_q
+        axi_read = self.state == RD1 and self.phase_q
+        read_value = self.read_register(self.ar_addr) if axi_read else None
+
+        # grant at the pins (cycle 0)
+        take = x["grant_valid"] and outputs["grant_ready"]
+        pin_queue = pin_port = None
+        if take:
+            fields = record_fields(x["grant_data"])
+            pin_queue = fields["queue"]
+            pin_port = fields["port"]
+            queue_ok = (self.elig_queue_sampled >> pin_queue) & 1
+            port_ok = (self.elig_port_sampled >> pin_port) & 1
+            queue_shown = (outputs["elig_queue"] >> pin_queue) & 1
+            port_shown = (outputs["elig_port"] >> pin_port) & 1
+            if (queue_ok and not queue_shown) or (port_ok and not port_shown):
+                self._count("grant as its bit falls")
+            if (queue_shown and not queue_ok) or (port_shown and not port_ok):
+                self._count("grant as its bit rises")
+            if not queue_ok:
+                events |= ERR_INELIG_QUEUE
+            if not port_ok:
+                events |= ERR_INELIG_PORT
+            if pin_queue >= nq:
+                events |= ERR_BAD_QUEUE
+            self._check_contract(pin_queue, pin_port)
+
+        cpl_take = x["cpl_valid"] and outputs["cpl_ready"]
+
+        # completion stage 1: lookup and pop, ahead of the grant push
+        next_c2 = None
+        if self.c1 is not None:
+            port = self.c1
+            if not self.lists[port]:
+                events |= ERR_EMPTY
+                self.empty_log = [saturate(self.empty_log[0]), port]
+                next_c2 = {"empty": True, "port": port}
+            else:
+                index, entry = self.lists[port].pop(0)
+                assert index == self.head[port]
+                write = self.write_request
+                if write is not None and write[0] == port:
+                    self._count("bypass" if write[1] == index else "read of the port being written")
+                elif write is not None and write[0] >> 3 == port >> 3:
+                    self._count("read beside write")
+                self.head[port] = (self.head[port] + 1) % ENTRIES
+                next_c2 = {"empty": False, "port": port, "index": index, "entry": entry}
+
+        # grant stage 1: store or drop
+        inc_queue = inc_port = None
+        inject_taken = False
+        next_write = None
+        if self.g1 is not None:
+            fields = record_fields(self.g1)
+            port = fields["port"]
+            if len(self.lists[port]) < ENTRIES:
+                entry = encode_entry(self.g1)
+                if self.inject_arm:
+                    entry ^= (self.inject_hi << 32) | self.inject_lo
+                    inject_taken = True
+                index = self.tail[port]
+                self.lists[port].append((index, entry))
+                self.tail[port] = (index + 1) % ENTRIES
+                next_write = (port, index, entry)
+                inc_port = port
+                if fields["queue"] < nq:
+                    inc_queue = fields["queue"]
+            else:
+                self._count("drop")
+                events |= ERR_DROP
+                self.drop_log = [saturate(self.drop_log[0]), fields["queue"], fields["pool"], port]
+
+        # completion stage 2: decode
+        next_d3 = None
+        if self.c2 is not None:
+            next_d3 = dict(self.c2)
+            if not self.c2["empty"]:
+                corrected, single, double, parity_error = decode_entry(self.c2["entry"])
+                next_d3.update(record=corrected, single=single, double=double, parity=parity_error)
+
+        # completion stage 3: decrement, return, release
+        dec_queue = dec_port = None
+        return_pool = None
+        push = None
+        if self.d3 is not None and not self.d3["empty"]:
+            port = self.d3["port"]
+            dec_port = port
+            fields = record_fields(self.d3["record"])
+            if self.d3["single"]:
+                events |= ERR_SINGLE
+                self.ecc_log[0] = saturate(self.ecc_log[0])
+            if self.d3["double"]:
+                events |= ERR_DOUBLE
+                self.ecc_log = [self.ecc_log[0], saturate(self.ecc_log[1]), port, self.d3["index"]]
+            else:
+                if fields["queue"] < nq:
+                    dec_queue = fields["queue"]
+                return_pool = fields["pool"]
+                push = (port << 58) | self.d3["record"]
+            if self.d3["parity"]:
+                events |= ERR_PARITY
+                self.parity_log = [saturate(self.parity_log[0]), port, self.d3["index"]]
+
+        # case counts
+        for name in ("single", "double", "parity"):
+            if self.d3 is not None and self.d3.get(name):
+                self._count(name)
+        if events & ERR_EMPTY:
+            self._count("empty")
+        if events & (ERR_INELIG_QUEUE | ERR_INELIG_PORT):
+            assert self.allow_break, f"cycle {self.cycle}: a legal grant flagged as ineligible"
+        if inc_queue is not None and self.queue_count[inc_queue] + 1 == self.queue_limit[inc_queue]:
+            self._count("queue filled to limit")
+        if inc_port is not None and self.port_count[inc_port] + 1 == min(self.port_limit[inc_port], ENTRIES):
+            self._count("port filled to limit")
+        if inc_queue is not None and dec_queue == inc_queue:
+            self._count("queue inc and dec merged")
+
+        # counters and eligibility
+        reserve = self.elig_reserve
+        new_elig_queue = 0
+        for q in range(nq):
+            count = self.queue_count[q]
+            inc = 1 if inc_queue == q else 0
+            pin = 1 if pin_queue == q else 0
+            if count + inc + pin + reserve <= self.queue_limit[q]:
+                new_elig_queue |= 1 << q
+        new_elig_port = 0
+        for p in range(NUM_PORTS):
+            count = self.port_count[p]
+            inc = 1 if inc_port == p else 0
+            pin = 1 if pin_port == p else 0
+            if count + inc + pin + reserve <= min(self.port_limit[p], ENTRIES):
+                new_elig_port |= 1 << p
+        if inc_queue is not None:
+            self.queue_count[inc_queue] += 1
+        if dec_queue is not None:
+            self.queue_count[dec_queue] -= 1
+        if inc_port is not None:
+            self.port_count[inc_port] += 1
+        if dec_port is not None:
+            self.port_count[dec_port] -= 1
+        for q in (inc_queue, dec_queue):
+            if q is not None:
+                assert 0 <= self.queue_count[q] <= COUNT_MASK, "queue count wrapped"
+        for p in (inc_port, dec_port):
+            if p is not None:
+                assert 0 <= self.port_count[p] <= ENTRIES, "port count out of range"
+        self._check_limits(inc_queue, inc_port, pin_queue, pin_port)
+
+        # release fifo and cpl_ready
+        inflight = int(bool(cpl_take)) + (self.c1 is not None) + (self.c2 is not None) + (self.d3 is not None)
+        free = FIFO_DEPTH - len(self.fifo)
+        next_cpl_ready = int(free >= inflight + 1)
+        if not next_cpl_ready:
+            self._count("cpl_ready low")
+        if len(self.fifo) == FIFO_DEPTH:
+            self._count("release fifo full")
+        if outputs["release_valid"] and x["release_ready"]:
+            self.fifo.pop(0)
+        if push is not None:
+            self.fifo.append(push)
+        assert len(self.fifo) <= FIFO_DEPTH, "release fifo overflow"
+
+        # credit pools
+        taken = outputs["credit_valid"] and x["credit_ready"]
+        available = list(self.pool_credit)
+        if taken:
+            available[self.credit_pool] -= self.credit_count
+            assert available[self.credit_pool] >= 0
+        accepted = None
+        if return_pool is not None:
+            if outputs["credit_valid"] and not taken and return_pool == self.credit_pool:
+                self._count("return to the held pool")
+            if available[return_pool] + 1 > self.pool_size[return_pool]:
+                self._count("overflow")
+                events |= ERR_OVERFLOW
+                self.overflow_log = [saturate(self.overflow_log[0]), return_pool]
+            else:
+                accepted = return_pool
+        if not outputs["credit_valid"] or taken:
+            self.credit_valid = 0
+            for i in range(POOLS):
+                pool = (self.round_robin + i) % POOLS
+                if available[pool] > 0:
+                    self.credit_valid = 1
+                    self.credit_pool = pool
+                    self.credit_count = available[pool]
+                    self.round_robin = (pool + 1) % POOLS
+                    break
+        self.pool_credit = available
+        if accepted is not None:
+            self.pool_credit[accepted] += 1
+
+        # register writes
+        clear = 0
+        arm_written = False
+        if axi_write:
+            clear, arm_written = self._write_register(self.aw_addr, self.w_data, self.w_strb)
+
+        # status and injection
+        if clear & events:
+            self._count("clear meets event")
+        if inject_taken and arm_written:
+            self._count("arm write meets history write")
+        if axi_write and (inc_queue is not None or dec_queue is not None) and (
+                self.aw_addr & 0xC00) == REG_QUEUE_LIMIT and (self.aw_addr - REG_QUEUE_LIMIT) >> 2 in (inc_queue, dec_queue):
+            self._count("limit write meets count change")
+        if axi_read and (self.ar_addr & 0xE00) == REG_QUEUE_COUNT and (self.ar_addr - REG_QUEUE_COUNT) >> 2 in (inc_queue, dec_queue):
+            self._count("count read meets count change")
+        self.err_status = ((self.err_status & ~clear) | events) & 0x1FF
+        if inject_taken and not arm_written:
+            self.inject_arm = 0
+        if read_value is not None:
+            self.read_data = read_value
+
+        # pipeline registers
+        self.g1 = x["grant_data"] if take else None
+        self.c1 = x["cpl_port"] if cpl_take else None
+        self.c2 = next_c2
+        self.d3 = next_d3
+        self.write_request = next_write
+        self.elig_queue = new_elig_queue
+        self.elig_port = new_elig_port
+        self.elig_queue_sampled = outputs["elig_queue"]
+        self.elig_port_sampled = outputs["elig_port"]
+        self.cpl_ready = next_cpl_ready
+        self.phase_q = x["cfg_phase"]
+
+        self.events_mask = events
+        self.axi_write_done = axi_write
+        self.inject_taken = inject_taken
+
+    def _write_register(self, address, data, strobe):
+        address &= 0xFFC
+        nq = self.num_queues
+        clear = 0
+        arm_written = False
+        if address == REG_ERR_STATUS:
+            clear = data & self._strobe_mask(strobe) & 0x1FF
+        elif address == REG_INJECT_LO:
+            self.inject_lo = self._merge(self.inject_lo, data, strobe, 0xFFFFFFFF)
+        elif address == REG_INJECT_HI:
+            self.inject_hi = self._merge(self.inject_hi, data, strobe, 0xFFFFFFFF)
+        elif address == REG_INJECT_ARM:
+            if strobe & 1:
+                self.inject_arm = data & 1
+                arm_written = True
+        elif REG_POOL_SIZE <= address < REG_POOL_SIZE + 4 * POOLS:
+            pool = (address - REG_POOL_SIZE) >> 2
+            self.pool_size[pool] = self._merge(self.pool_size[pool], data, strobe, COUNT_MASK)
+        elif REG_QUEUE_LIMIT <= address < REG_QUEUE_LIMIT + 4 * 128:
+            queue = (address - REG_QUEUE_LIMIT) >> 2
+            if queue < nq:
+                self.queue_limit[queue] = self._merge(self.queue_limit[queue], data, strobe, COUNT_MASK)
+        elif REG_PORT_LIMIT <= address < REG_PORT_LIMIT + 4 * NUM_PORTS:
+            port = (address - REG_PORT_LIMIT) >> 2
+            self.port_limit[port] = self._merge(self.port_limit[port], data, strobe, COUNT_MASK)
+        return clear, arm_written
+
+    def _cfg_edge(self, x, outputs, read_data):
+        aw_full, w_full, ar_full, state = self.aw_full, self.w_full, self.ar_full, self.state
+
+        # the readies of the coming cfg cycle need the core out of reset in both of its core cycles
+        if 0 in self.core_sync:
+            self.core_ok = 0
+        elif None in self.core_sync:
+            self.core_ok = None
+        else:
+            self.core_ok = 1
+
+        # handshakes
+        if x["s_axi_awvalid"] and outputs["s_axi_awready"]:
+            self.aw_full = 1
+            self.aw_addr = x["s_axi_awaddr"]
+        if x["s_axi_wvalid"] and outputs["s_axi_wready"]:
+            self.w_full = 1
+            self.w_data = x["s_axi_wdata"]
+            self.w_strb = x["s_axi_wstrb"]
+        if x["s_axi_arvalid"] and outputs["s_axi_arready"]:
+            self.ar_full = 1
+            self.ar_addr = x["s_axi_araddr"]
+
+        # engine, on the flags before this edge
+        mapped = register_mapped
+        if state == IDLE:
+            if aw_full and w_full:
+                self.state = WR1
+            elif ar_full:
+                self.state = RD1
+        elif state == WR1:
+            self.bvalid = 1
+            self.bresp = OKAY if mapped(self.aw_addr) else SLVERR
+            self.state = WRESP
+        elif state == WRESP:
+            if self.bvalid and x["s_axi_bready"]:
+                self.bvalid = 0
+                self.aw_full = 0
+                self.w_full = 0
+                self.state = IDLE
+        elif state == RD1:
+            self.state = RD2
+        elif state == RD2:
+            self.rvalid = 1
+            self.rdata = read_data
+            self.rresp = OKAY if mapped(self.ar_addr) else SLVERR
+            self.state = RRESP
+        elif state == RRESP:
+            if self.rvalid and x["s_axi_rready"]:
+                self.rvalid = 0
+                self.ar_full = 0
+                self.state = IDLE
+
+        # ready registers from the flags after this edge
+        self.awready_q = int(not self.aw_full)
+        self.wready_q = int(not self.w_full)
+        self.arready_q = int(not self.ar_full)
+
+    def _count(self, name):
+        self.stats[name] = self.stats.get(name, 0) + 1
+
+    # contract checks
+
+    def _check_contract(self, queue, port):
+        queue_ok = queue < self.num_queues and (self.previous_elig_queue >> queue) & 1
+        port_ok = (self.previous_elig_port >> port) & 1
+        if queue_ok and port_ok:
+            return
+        if not self.allow_break:
+            raise ContractError(
+                f"cycle {self.cycle}: grant to queue {queue} port {port} on a low eligibility bit")
+        if queue < self.num_queues and not queue_ok:
+            self.queue_broken[queue] = True
+        if not port_ok:
+            self.port_broken[port] = True
+
+    def _check_limits(self, inc_queue, inc_port, pin_queue, pin_port):
+        # the bound of an increment at the end of cycle n is the limit of cycle n-3
+        self.limit_history.pop(0)
+        self.limit_history.append(list(self.queue_limit))
+        self.port_limit_history.pop(0)
+        self.port_limit_history.append(list(self.port_limit))
+        if inc_queue is not None and not self.queue_broken[inc_queue]:
+            bound = self.limit_history[0][inc_queue]
+            assert self.queue_count[inc_queue] <= bound, (
+                f"cycle {self.cycle}: queue {inc_queue} count {self.queue_count[inc_queue]} over limit {bound}")
+        if inc_port is not None and not self.port_broken[inc_port]:
+            bound = min(self.port_limit_history[0][inc_port], ENTRIES)
+            assert self.port_count[inc_port] <= bound, (
+                f"cycle {self.cycle}: port {inc_port} count {self.port_count[inc_port]} over limit {bound}")
+        for q in range(self.num_queues):
+            if self.queue_broken[q] and self.queue_count[q] == 0 and q != pin_queue and not self._queue_pending(q):
+                self.queue_broken[q] = False
+        for p in range(NUM_PORTS):
+            if (self.port_broken[p] and self.port_count[p] == 0 and not self.lists[p] and p != pin_port
+                    and not self._port_pending(p)):
+                self.port_broken[p] = False
+
+    def _queue_pending(self, queue):
+        return self.g1 is not None and record_fields(self.g1)["queue"] == queue
+
+    def _port_pending(self, port):
+        return self.g1 is not None and record_fields(self.g1)["port"] == port

@@ -1,0 +1,1500 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import random
+import sys
+from collections import deque
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from cqm_model import (  # noqa: E402
+    CqmModel, INPUTS, OUTPUTS, NUM_PORTS, ENTRIES, POOLS, make_record, record_fields, register_mapped,
+    REG_ID, REG_CONFIG, REG_ERR_STATUS, REG_INJECT_LO, REG_INJECT_HI, REG_INJECT_ARM, REG_DROP_LOG,
+    REG_EMPTY_LOG, REG_ECC_LOG, REG_PARITY_LOG, REG_OVERFLOW_LOG, REG_POOL_SIZE, REG_POOL_CREDIT,
+    REG_QUEUE_LIMIT, REG_QUEUE_COUNT, REG_PORT_LIMIT, REG_PORT_COUNT, ID_VALUE, OKAY, SLVERR,
+    ERR_INELIG_QUEUE, ERR_INELIG_PORT, ERR_DROP, ERR_EMPTY, ERR_SINGLE, ERR_DOUBLE, ERR_PARITY,
+    ERR_OVERFLOW, WR1, RD1,
+)
+
+LINE_BITS = 512
+CONTROL = [("present", 1), ("window", 1)]
+MAX_CYCLES = 8192
+COMMAND = "python3 model/gen_cases.py"
+
+
+def line_layout():
+    fields = CONTROL + INPUTS + [("expect_" + name, width) for name, width in OUTPUTS]
+    fields.append(("care", len(OUTPUTS)))
+    used = sum(width for _, width in fields)
+    return [("spare", LINE_BITS - used)] + fields
+
+
+def queue_limit(q):
+    return REG_QUEUE_LIMIT + 4 * q
+
+
+def queue_count(q):
+    return REG_QUEUE_COUNT + 4 * q
+
+
+def port_limit(p):
+    return REG_PORT_LIMIT + 4 * p
+
+
+def port_count(p):
+    return REG_PORT_COUNT + 4 * p
+
+
+def pool_size(i):
+    return REG_POOL_SIZE + 4 * i
+
+
+def pool_credit(i):
+    return REG_POOL_CREDIT + 4 * i
+
+
+class AxiOp:
+    def __init__(self, kind, address, data=0, strobe=0xF, expect=None, w_delay=0, concurrent=False):
+        self.kind = kind
+        self.address = address
+        self.data = data
+        self.strobe = strobe
+        self.expect = expect
+        self.w_delay = w_delay
+        self.concurrent = concurrent
+        self.sequence = 0
+        self.result = None
+        self.response = None
+
+
+class Harness:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.model = CqmModel()
+        self.lines = []
+        self.cycle = 0
+        self.window = False
+        self.window_cycles = 0
+        self.window_grants = 0
+        self.window_completions = 0
+
+        self.drive = {name: 0 for name, _ in INPUTS}
+        self.prev_outputs = None
+        self.prev_care = None
+
+        # traffic agents
+        self.scheduler = None
+        self.consumer = None
+        self.release_ready = lambda h: 1
+        self.credit_ready = lambda h: 1
+        self.forced_grant = None
+        self.forced_completion = None
+        self.completion_hold = None
+        self.handle = 1
+        self.pending = [deque() for _ in range(NUM_PORTS)]
+        self.grants = 0
+        self.completions = 0
+        self.releases = []
+        self.credits = [0] * POOLS
+
+        # axi master
+        self.write_ops = deque()
+        self.read_ops = deque()
+        self.write_current = None
+        self.read_current = None
+        self.w_delay = 0
+        self.handshakes = {}
+        self.bready = lambda h: 1
+        self.rready = lambda h: 1
+        self.axi_hold = False
+        self.sequence = 0
+        self.written = set()
+        self.read_addresses = set()
+        self.taken_at = {}
+
+    # stimulus of one cycle
+
+    def step(self, **overrides):
+        model = self.model
+        outputs = model.outputs()
+        care = model.care(outputs)
+        x = self.drive
+        x["cfg_phase"] = self.cycle & 1
+
+        if not (self.cycle & 1):
+            self._axi_update()
+
+        # scheduler
+        x["grant_valid"] = 0
+        record = None
+        if self.forced_grant is not None:
+            record = self.forced_grant
+            self.forced_grant = None
+        elif self.scheduler is not None and self.prev_outputs is not None:
+            record = self.scheduler(self)
+        if record is not None:
+            x["grant_valid"] = 1
+            x["grant_data"] = record
+
+        # consumer
+        if self.completion_hold is None:
+            if self.forced_completion is not None:
+                self.completion_hold = self.forced_completion
+                self.forced_completion = None
+            elif self.consumer is not None:
+                self.completion_hold = self.consumer(self)
+        x["cpl_valid"] = int(self.completion_hold is not None)
+        if self.completion_hold is not None:
+            x["cpl_port"] = self.completion_hold
+
+        x["release_ready"] = self.release_ready(self)
+        x["credit_ready"] = self.credit_ready(self)
+        x.update(overrides)
+
+        model.step(x)
+        self._record(x, outputs, care)
+
+        # pin-level view, completion first
+        if x["cpl_valid"] and outputs["cpl_ready"]:
+            port = x["cpl_port"]
+            if self.pending[port]:
+                self.pending[port].popleft()
+            self.completion_hold = None
+            self.completions += 1
+            if self.window:
+                self.window_completions += 1
+        if x["grant_valid"] and outputs["grant_ready"]:
+            fields = record_fields(x["grant_data"])
+            if len(self.pending[fields["port"]]) < ENTRIES:
+                self.pending[fields["port"]].append((fields["queue"], self.cycle))
+            self.grants += 1
+            if self.window:
+                self.window_grants += 1
+        if outputs["release_valid"] and x["release_ready"] and care["release_valid"]:
+            self.releases.append(outputs["release_data"])
+        if outputs["credit_valid"] and x["credit_ready"] and care["credit_valid"]:
+            self.credits[outputs["credit_pool"]] += outputs["credit_count"]
+        if model.core_reset_last:
+            for port_list in self.pending:
+                port_list.clear()
+            self.completion_hold = None
+
+        # handshakes at cfg edges
+        if x["cfg_phase"]:
+            for channel, valid, ready in (("aw", "s_axi_awvalid", "s_axi_awready"), ("w", "s_axi_wvalid", "s_axi_wready"),
+                                          ("ar", "s_axi_arvalid", "s_axi_arready")):
+                if x[valid] and outputs[ready]:
+                    self.taken_at[channel] = self.cycle
+            self.handshakes = {
+                "aw": x["s_axi_awvalid"] and outputs["s_axi_awready"],
+                "w": x["s_axi_wvalid"] and outputs["s_axi_wready"],
+                "b": x["s_axi_bready"] and outputs["s_axi_bvalid"],
+                "ar": x["s_axi_arvalid"] and outputs["s_axi_arready"],
+                "r": x["s_axi_rready"] and outputs["s_axi_rvalid"],
+                "bresp": outputs["s_axi_bresp"],
+                "rdata": outputs["s_axi_rdata"],
+                "rresp": outputs["s_axi_rresp"],
+            }
+
+        if self.window:
+            self.window_cycles += 1
+        self.prev_outputs = outputs
+        self.prev_care = care
+        self.cycle += 1
+        assert self.cycle <= MAX_CYCLES, f"{self.name}: more than {MAX_CYCLES} cycles"
+        return outputs
+
+    def _record(self, x, outputs, care):
+        values = {"present": 1, "window": int(self.window)}
+        values.update(x)
+        for name, _ in OUTPUTS:
+            values["expect_" + name] = outputs[name] if care[name] else 0
+        mask = 0
+        for name, _ in OUTPUTS:
+            mask = (mask << 1) | int(care[name])
+        values["care"] = mask
+        word = 0
+        for name, width in line_layout():
+            value = values.get(name, 0)
+            assert 0 <= value < (1 << width), (name, value)
+            word = (word << width) | value
+        self.lines.append(word)
+
+    # axi master, driven just after cfg edges
+
+    def _axi_update(self):
+        x = self.drive
+        handshakes = self.handshakes
+        self.handshakes = {}
+        if self.axi_hold:
+            for name in ("s_axi_awvalid", "s_axi_wvalid", "s_axi_arvalid", "s_axi_bready", "s_axi_rready"):
+                x[name] = 0
+            return
+
+        # write channel
+        op = self.write_current
+        if op is not None:
+            if handshakes.get("aw"):
+                x["s_axi_awvalid"] = 0
+            if handshakes.get("w"):
+                x["s_axi_wvalid"] = 0
+            if handshakes.get("b"):
+                op.response = handshakes["bresp"]
+                self._finish(op)
+                self.write_current = None
+            elif self.w_delay > 0:
+                self.w_delay -= 1
+                if self.w_delay == 0:
+                    x["s_axi_wvalid"] = 1
+        if self.write_current is None and self.write_ops and self._may_start(self.write_ops[0]):
+            op = self.write_ops.popleft()
+            self.write_current = op
+            self.w_delay = op.w_delay
+            x["s_axi_awvalid"] = 1
+            x["s_axi_awaddr"] = op.address
+            x["s_axi_awprot"] = self.rng.randrange(8)
+            x["s_axi_wdata"] = op.data
+            x["s_axi_wstrb"] = op.strobe
+            x["s_axi_wvalid"] = int(op.w_delay == 0)
+        x["s_axi_bready"] = int(self.write_current is not None and bool(self.bready(self)))
+
+        # read channel
+        op = self.read_current
+        if op is not None:
+            if handshakes.get("ar"):
+                x["s_axi_arvalid"] = 0
+            if handshakes.get("r"):
+                op.result = handshakes["rdata"]
+                op.response = handshakes["rresp"]
+                self._finish(op)
+                self.read_current = None
+        if self.read_current is None and self.read_ops and self._may_start(self.read_ops[0]):
+            op = self.read_ops.popleft()
+            self.read_current = op
+            x["s_axi_arvalid"] = 1
+            x["s_axi_araddr"] = op.address
+            x["s_axi_arprot"] = self.rng.randrange(8)
+        x["s_axi_rready"] = int(self.read_current is not None and bool(self.rready(self)))
+
+    # accesses run in program order unless marked concurrent
+    def _may_start(self, op):
+        if op.concurrent:
+            return True
+        for other in (self.write_current, self.read_current):
+            if other is not None and other.sequence < op.sequence:
+                return False
+        for queue in (self.write_ops, self.read_ops):
+            if queue and queue[0].sequence < op.sequence:
+                return False
+        return True
+
+    def _finish(self, op):
+        if op.kind == "w":
+            self.written.add(op.address & 0xFFC)
+        else:
+            self.read_addresses.add(op.address & 0xFFC)
+        mapped = register_mapped(op.address)
+        assert op.response == (OKAY if mapped else SLVERR), (self.name, hex(op.address), op.response)
+        if op.expect is not None:
+            expected = op.expect(op.result) if callable(op.expect) else op.result == op.expect
+            assert expected, (f"{self.name} cycle {self.cycle}: read {op.address:#05x} gave "
+                              f"{op.result:#x}, expected {op.expect if not callable(op.expect) else 'check'}")
+
+    def _sequence(self, op):
+        self.sequence += 1
+        op.sequence = self.sequence
+
+    def write(self, address, data, strobe=0xF, w_delay=0, concurrent=False):
+        op = AxiOp("w", address, data, strobe, w_delay=w_delay, concurrent=concurrent)
+        self._sequence(op)
+        self.write_ops.append(op)
+        return op
+
+    def read(self, address, expect=None, concurrent=False):
+        op = AxiOp("r", address, expect=expect, concurrent=concurrent)
+        self._sequence(op)
+        self.read_ops.append(op)
+        return op
+
+    def axi_busy(self):
+        return bool(self.write_ops or self.read_ops or self.write_current or self.read_current)
+
+    # sequencing
+
+    def run(self, cycles):
+        for _ in range(cycles):
+            self.step()
+
+    def run_until(self, condition, limit=2000):
+        for _ in range(limit):
+            if condition():
+                return
+            self.step()
+        raise AssertionError(f"{self.name}: condition not met within {limit} cycles at cycle {self.cycle}")
+
+    def settle_axi(self, limit=3000):
+        self.run_until(lambda: not self.axi_busy(), limit)
+
+    def to_phase(self, phase):
+        while (self.cycle & 1) != phase:
+            self.step()
+
+    def power_up(self, scan_pulse=False):
+        self.drive["core_rst_n"] = 0
+        self.drive["cfg_rst_n"] = 0
+        if scan_pulse:
+            self.run(2)
+            self.drive["scan_en"] = 1
+            self.run(3)
+            self.drive["scan_en"] = 0
+        self.run(12)
+        self.drive["core_rst_n"] = 1
+        self.drive["cfg_rst_n"] = 1
+        self.run_until(lambda: self.model.core_run and self.model.cfg_reset == 0 and self.model.awready_q, 40)
+
+    def pending_ports(self, exclude_recent=0):
+        ports = []
+        for port in range(NUM_PORTS):
+            if self.pending[port] and self.pending[port][0][1] <= self.cycle - 1 - exclude_recent:
+                ports.append(port)
+        return ports
+
+    def outstanding(self):
+        return sum(len(port_list) for port_list in self.pending)
+
+    def drain(self, limit=1500):
+        self.scheduler = None
+        if self.consumer is None:
+            self.consumer = random_consumer(1.0)
+        self.run_until(lambda: self.outstanding() == 0 and self.completion_hold is None, limit)
+        self.run_until(lambda: not self.model.fifo and self.model.d3 is None and self.model.c2 is None
+                       and self.model.c1 is None, 200)
+        self.consumer = None
+
+    def eligible_queues(self, among=None):
+        if self.prev_outputs is None or not self.prev_care["elig_queue"]:
+            return []
+        bits = self.prev_outputs["elig_queue"]
+        candidates = among if among is not None else range(128)
+        return [q for q in candidates if (bits >> q) & 1]
+
+    def eligible_ports(self, among=None):
+        if self.prev_outputs is None or not self.prev_care["elig_port"]:
+            return []
+        bits = self.prev_outputs["elig_port"]
+        candidates = among if among is not None else range(NUM_PORTS)
+        return [p for p in candidates if (bits >> p) & 1]
+
+    def record(self, port, queue, pool=None):
+        if pool is None:
+            pool = self.rng.randrange(POOLS)
+        handle = self.handle
+        self.handle = (self.handle * 1103515245 + 12345) & 0xFFFFFFFF
+        return make_record(port, queue, pool, self.rng.randrange(1 << 16), handle)
+
+    def grant(self, port, queue, pool=None, allow_break=False):
+        record = self.record(port, queue, pool)
+        self.forced_grant = record
+        self.model.allow_break = allow_break
+        outputs = self.step()
+        self.model.allow_break = False
+        assert outputs["grant_ready"], f"{self.name}: grant not taken at cycle {self.cycle - 1}"
+        return record
+
+    def complete(self, port, wait=True):
+        self.forced_completion = port
+        self.step()
+        if wait:
+            self.run_until(lambda: self.completion_hold is None, 200)
+
+
+    # output
+
+    def write_file(self, directory, seed):
+        layout = line_layout()
+        digits = LINE_BITS // 4
+        path = os.path.join(directory, self.name + ".hex")
+        with open(path, "w") as handle:
+            handle.write(f"// generated by {COMMAND} (run {self.name}, seed {seed}); do not edit\n")
+            handle.write("// fields, most significant first: "
+                         + " ".join(f"{name}:{width}" for name, width in layout) + "\n")
+            for word in self.lines:
+                handle.write(f"{word:0{digits}x}\n")
+        return path
+
+
+# traffic policies
+
+def random_scheduler(queues=None, ports=None, rate=1.0, pools=None):
+    def choose(h):
+        if h.rng.random() >= rate:
+            return None
+        eligible_queues = h.eligible_queues(queues)
+        eligible_ports = h.eligible_ports(ports)
+        if not eligible_queues or not eligible_ports:
+            return None
+        pool = h.rng.choice(pools) if pools else None
+        return h.record(h.rng.choice(eligible_ports), h.rng.choice(eligible_queues), pool)
+    return choose
+
+
+def random_consumer(rate=1.0, min_age=0, ports=None):
+    def choose(h):
+        if h.rng.random() >= rate:
+            return None
+        candidates = h.pending_ports(min_age)
+        if ports is not None:
+            candidates = [p for p in candidates if p in ports]
+        if not candidates:
+            return None
+        return h.rng.choice(candidates)
+    return choose
+
+
+def program(h, queue_limits=None, port_limits=None, pool_sizes=None):
+    for port, value in (port_limits or {}).items():
+        h.write(port_limit(port), value)
+    for queue, value in (queue_limits or {}).items():
+        h.write(queue_limit(queue), value)
+    for pool, value in (pool_sizes or {}).items():
+        h.write(pool_size(pool), value)
+
+
+# runs
+
+def run_workload(h):
+    h.power_up()
+    h.read(REG_ID, ID_VALUE)
+    h.read(REG_CONFIG, 128 | (64 << 8) | (2 << 16))
+    program(h, port_limits={p: 16 + (p % 8) for p in range(NUM_PORTS)},
+            pool_sizes={i: 256 + i for i in range(POOLS)})
+    program(h, queue_limits={q: 64 + q for q in range(8)})
+    h.settle_axi()
+
+    # traffic starts on the first queues while the rest are programmed
+    h.scheduler = random_scheduler()
+    h.consumer = None
+    program(h, queue_limits={q: 64 + q for q in range(8, 128)})
+    h.run_until(lambda: h.outstanding() >= 48, 200)
+    h.consumer = random_consumer(1.0)
+    h.run(40)
+
+    # steady window
+    h.window = True
+    start = h.cycle
+    h.settle_axi()
+    for q in range(128):
+        h.read(queue_count(q))
+    h.settle_axi()
+    h.run_until(lambda: h.cycle - start >= 1200, 1300)
+    h.window = False
+    assert h.window_grants == h.window_cycles, (h.window_grants, h.window_cycles)
+    assert h.window_completions == h.window_cycles, (h.window_completions, h.window_cycles)
+    h.settle_axi()
+
+    h.drain()
+    h.run(12)
+    for q in range(0, 128, 9):
+        h.read(queue_count(q), 0)
+    for i in range(POOLS):
+        h.read(pool_credit(i), 0)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.run(4)
+
+
+def start_traffic(h, queues, ports, pools=None, rate=1.0, complete_rate=1.0, min_age=0):
+    h.scheduler = random_scheduler(queues, ports, rate, pools)
+    h.consumer = random_consumer(complete_rate, min_age)
+
+
+# core_rst_n is held low for `low` cycles, placed so that the first cycle after the reset has the
+# given parity, and hook(cycle, first) runs before every step until `after` cycles past the reset
+def pulse_core_reset(h, low, parity, hook=None, after=0):
+    while (h.cycle + low + 3) & 1 != parity:
+        h.step()
+    start = h.cycle
+    first = start + low + 3
+    h.drive["core_rst_n"] = 0
+    for cycle in range(start, first + after):
+        if cycle == start + low:
+            h.drive["core_rst_n"] = 1
+        if hook is not None:
+            hook(cycle, first)
+        assert bool(h.model.core_reset) == (start + 3 <= cycle < first), (cycle, start, first)
+        h.step()
+    return first
+
+
+def run_core_reset(h):
+    h.power_up()
+    program(h, port_limits={p: 16 for p in range(16)}, queue_limits={q: 12 for q in range(32)},
+            pool_sizes={i: 64 for i in range(POOLS)})
+    h.settle_axi()
+    start_traffic(h, range(32), range(16), min_age=6)
+    h.run(120)
+
+    # a write response held across the reset, and a read sampled inside it
+    h.bready = lambda h: 0
+    h.write(queue_limit(3), 9)
+    h.run_until(lambda: h.model.bvalid, 40)
+    h.to_phase(0)
+    h.read(queue_limit(0), 0, concurrent=True)
+    h.run_until(lambda: h.model.ar_full, 20)
+    h.drive["core_rst_n"] = 0
+    h.run(3)
+    assert h.model.core_reset
+    h.bready = lambda h: 1
+    h.run_until(lambda: not h.axi_busy(), 40)
+
+    # the scheduler keeps presenting while grant_ready is low
+    h.scheduler = None
+    h.consumer = None
+    held = h.record(2, 3)
+    while h.cycle & 1:
+        h.step(grant_valid=1, grant_data=held, cpl_valid=1, cpl_port=2)
+    h.run(2)
+
+    # the next write and read wait at the pins for the end of the reset
+    h.write(queue_limit(4), 10)
+    h.read(queue_limit(4), 10, concurrent=True)
+    h.run(2)
+    h.drive["core_rst_n"] = 1
+    for _ in range(3):
+        assert not h.model.core_run
+        h.step(grant_valid=1, grant_data=held)
+    assert h.model.core_run and (h.cycle & 1) == 1, (h.model.core_run, h.cycle)
+    assert h.drive["s_axi_awvalid"] and h.drive["s_axi_arvalid"]
+
+    # first cycle after the reset: a grant (all limits are zero again). It ends a cfg cycle that
+    # began in the reset, so the address handshakes wait for the end of the next cfg cycle.
+    first = h.cycle
+    h.model.allow_break = True
+    h.step(grant_valid=1, grant_data=held)
+    h.model.allow_break = False
+    assert not h.model.aw_full and not h.model.ar_full
+    h.run(2)
+    assert h.taken_at["aw"] == h.taken_at["w"] == h.taken_at["ar"] == first + 2, (h.taken_at, first)
+    h.settle_axi()
+    h.read(REG_ERR_STATUS, ERR_INELIG_QUEUE | ERR_INELIG_PORT)
+    h.read(queue_count(3), 1)
+    h.read(port_count(2), 1)
+    h.read(queue_limit(3), 0)
+    h.read(pool_size(0), 0)
+    h.read(REG_DROP_LOG, 0)
+    h.settle_axi()
+
+    # traffic again after programming
+    program(h, port_limits={p: 16 for p in range(16)}, queue_limits={q: 12 for q in range(32)},
+            pool_sizes={i: 64 for i in range(POOLS)})
+    h.settle_axi()
+    start_traffic(h, range(32), range(16), min_age=4)
+    h.run(200)
+
+    # a two-cycle reset in mid-traffic, ending where a cfg cycle begins: a write and a read
+    # offered during it are taken at the end of the second cycle after it
+    def offer(cycle, first):
+        if cycle == first - 2:
+            h.write(queue_limit(5), 11)
+            h.read(queue_limit(5), 11, concurrent=True)
+    h.to_phase(0)
+    first = pulse_core_reset(h, 2, 0, offer)
+    assert h.axi_busy() and not h.model.aw_full
+    h.run(2)
+    assert h.taken_at["aw"] == h.taken_at["ar"] == first + 1, (h.taken_at, first)
+    h.drain()
+    h.settle_axi()
+    h.read(queue_count(3), 0)
+    h.read(port_count(2), 0)
+    h.write(REG_ERR_STATUS, 0x1FF)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+
+    # a one-cycle reset in mid-traffic: limits and counts are cleared, and no eligibility bit may
+    # show its old value in the first cycle after the reset
+    program(h, port_limits={p: 16 for p in range(16)}, queue_limits={q: 12 for q in range(32)},
+            pool_sizes={i: 64 for i in range(POOLS)})
+    h.settle_axi()
+    start_traffic(h, range(32), range(16), min_age=4)
+    h.run(150)
+    h.to_phase(0)
+    pulse_core_reset(h, 1, 1)
+    h.drain()
+    h.settle_axi()
+    h.write(REG_ERR_STATUS, 0x1FF)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+
+    # an access held behind a response whose ready is low starts (its E1) at a chosen edge around the
+    # end of a reset. A write takes effect only if the core runs in the cycles that end at E1 and M1,
+    # and a read returns its value only if the core runs from E1 to M2.
+    for kind, parity, offset in (("read", 0, -1), ("read", 1, 0), ("write", 0, -1), ("write", 1, 0), ("write", 0, 1)):
+        h.to_phase(0)
+        if kind == "read":
+            h.bready = lambda h: 0
+            h.write(pool_size(1), 5)
+            h.run_until(lambda: h.model.bvalid, 40)
+            h.read(REG_ID, ID_VALUE if offset >= 0 else 0, concurrent=True)
+            h.run_until(lambda: h.model.ar_full, 20)
+        else:
+            h.rready = lambda h: 0
+            h.read(REG_CONFIG)
+            h.run_until(lambda: h.model.rvalid, 40)
+            h.write(queue_limit(21), 7, concurrent=True)
+            h.run_until(lambda: h.model.aw_full and h.model.w_full, 20)
+
+        def release(cycle, first):
+            edge = first + offset
+            assert edge & 1
+            if cycle == edge - 3:
+                h.bready = lambda h: 1
+                h.rready = lambda h: 1
+            if cycle == edge + 1:
+                assert h.model.state == (RD1 if kind == "read" else WR1), (cycle, first, h.model.state)
+        pulse_core_reset(h, 5, parity, release, after=offset + 2)
+        h.settle_axi()
+        if kind == "write":
+            h.read(queue_limit(21), 7 if offset >= 0 else 0)
+            h.write(queue_limit(21), 0)
+            h.settle_axi()
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.run(4)
+
+
+def run_cfg_reset(h):
+    h.power_up()
+    program(h, port_limits={p: 16 for p in range(16)}, queue_limits={q: 20 for q in range(32)},
+            pool_sizes={i: 80 for i in range(POOLS)})
+    h.settle_axi()
+    start_traffic(h, range(32), range(16), min_age=8)
+    h.run(100)
+
+    def cfg_reset(cycles):
+        h.to_phase(0)
+        h.drive["cfg_rst_n"] = 0
+        h.axi_hold = True
+        h.run_until(lambda: h.model.cfg_reset, 20)
+        h.run(cycles)
+        h.drive["cfg_rst_n"] = 1
+        h.write_current = None
+        h.read_current = None
+        h.run_until(lambda: h.model.cfg_reset == 0, 20)
+        assert (h.cycle & 1) == 0
+        h.axi_hold = False
+
+    # an address taken without its data, and a read response left waiting
+    h.to_phase(0)
+    h.write(queue_limit(5), 3, w_delay=100)
+    h.rready = lambda h: 0
+    h.read(queue_limit(6), 20, concurrent=True)
+    h.run_until(lambda: h.model.aw_full and h.model.rvalid, 60)
+    h.run(6)
+    h.write_ops.clear()
+    h.read_ops.clear()
+    cfg_reset(30)
+    h.rready = lambda h: 1
+
+    # first cycle after the reset ends: the next access is presented at once
+    h.write(queue_limit(7), 17)
+    h.read(queue_limit(5), 20, concurrent=True)
+    h.step()
+    assert h.drive["s_axi_awvalid"] and h.drive["s_axi_arvalid"]
+    h.settle_axi()
+    h.read(queue_limit(7), 17)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+
+    # a write already performed when its response is dropped
+    h.bready = lambda h: 0
+    h.write(queue_limit(8), 4)
+    h.run_until(lambda: h.model.bvalid, 40)
+    h.run(4)
+    cfg_reset(12)
+    h.bready = lambda h: 1
+    h.read(queue_limit(8), 4)
+    h.read(REG_CONFIG)
+    h.settle_axi()
+
+    h.run(60)
+    h.drain()
+    for q in range(0, 32, 3):
+        h.read(queue_count(q), 0)
+    h.settle_axi()
+    h.run(4)
+
+
+def run_grant_errors(h):
+    h.power_up()
+    program(h, port_limits={p: 6 for p in range(8)}, queue_limits={q: 10 for q in range(16)},
+            pool_sizes={i: 400 for i in range(POOLS)})
+    h.settle_axi()
+    h.run(4)
+
+    # grants on low bits
+    h.grant(1, 40, pool=2, allow_break=True)
+    h.run(3)
+    h.grant(20, 2, pool=3, allow_break=True)
+    h.run(3)
+    h.read(REG_ERR_STATUS, ERR_INELIG_QUEUE | ERR_INELIG_PORT)
+    h.read(queue_count(40), 1)
+    h.read(port_count(20), 1)
+    h.settle_axi()
+
+    # write-one-to-clear, byte by byte
+    h.write(REG_ERR_STATUS, 0x1, strobe=0x1)
+    h.read(REG_ERR_STATUS, ERR_INELIG_PORT)
+    h.write(REG_ERR_STATUS, 0x2, strobe=0x2)
+    h.read(REG_ERR_STATUS, ERR_INELIG_PORT)
+    h.write(REG_ERR_STATUS, 0xFFFFFFFF)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.complete(1)
+    h.complete(20)
+    h.run(8)
+    h.read(queue_count(40), 0)
+    h.read(port_count(20), 0)
+    h.settle_axi()
+
+    # back-to-back grants at a limit of 3. The third is taken as both bits fall, on bits that the
+    # scheduler saw high, and flags nothing.
+    h.write(queue_limit(60), 3)
+    h.write(port_limit(12), 3)
+    h.settle_axi()
+    h.run(4)
+    for i in range(3):
+        assert h.eligible_queues([60]) and h.eligible_ports([12])
+        h.grant(12, 60, pool=4)
+    assert h.model.stats["grant as its bit falls"] == 1
+    h.run(3)
+    h.read(REG_ERR_STATUS, 0)
+    h.read(queue_count(60), 3)
+    h.read(port_count(12), 3)
+    h.settle_axi()
+
+    # the next grant comes on bits that were low, and sets both
+    assert not h.eligible_queues([60]) and not h.eligible_ports([12])
+    h.grant(12, 60, pool=4, allow_break=True)
+    h.run(3)
+    h.read(REG_ERR_STATUS, ERR_INELIG_QUEUE | ERR_INELIG_PORT)
+    h.write(REG_ERR_STATUS, 0x1FF)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+
+    # a grant in the first cycle in which the bits show high again was decided on low bits
+    for i in range(3):
+        h.complete(12, wait=False)
+    h.run_until(lambda: (h.model.outputs()["elig_queue"] >> 60) & 1, 40)
+    assert (h.model.outputs()["elig_port"] >> 12) & 1 and not h.eligible_queues([60])
+    h.grant(12, 60, pool=4, allow_break=True)
+    assert h.model.stats["grant as its bit rises"] == 1
+    h.run(3)
+    h.read(REG_ERR_STATUS, ERR_INELIG_QUEUE | ERR_INELIG_PORT)
+    h.write(REG_ERR_STATUS, 0x1FF)
+    h.settle_axi()
+    h.complete(12)
+    h.complete(12)
+    h.run(8)
+    h.read(queue_count(60), 0)
+    h.read(port_count(12), 0)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+
+    # a full port after the contract is broken: sixteen stored, the rest dropped
+    for i in range(16 + 262):
+        h.grant(30, 41, pool=5, allow_break=True)
+    h.grant(30, 42, pool=6, allow_break=True)
+    h.run(4)
+    h.read(port_count(30), 16)
+    h.read(queue_count(41), 16)
+    h.read(queue_count(42), 0)
+    h.read(REG_DROP_LOG, 255 | (42 << 8) | (6 << 16) | (30 << 24))
+    h.read(REG_ERR_STATUS, ERR_INELIG_QUEUE | ERR_INELIG_PORT | ERR_DROP)
+    h.settle_axi()
+    for i in range(16):
+        h.complete(30, wait=False)
+    h.run_until(lambda: h.completion_hold is None, 50)
+    h.run(8)
+    h.read(port_count(30), 0)
+    h.read(queue_count(41), 0)
+    h.write(REG_ERR_STATUS, 0x1FF)
+    h.settle_axi()
+
+    # completions to empty ports, back to back until the count saturates
+    for i in range(258):
+        h.complete(50, wait=False)
+    h.complete(51)
+    h.run(6)
+    h.read(REG_EMPTY_LOG, 255 | (51 << 8))
+    h.read(REG_ERR_STATUS, ERR_EMPTY)
+    h.write(REG_ERR_STATUS, ERR_EMPTY)
+    h.settle_axi()
+
+    # a grant and a completion for one empty port in the same cycle: completion first
+    h.run(2)
+    h.forced_completion = 3
+    h.grant(3, 4, pool=1)
+    assert h.completion_hold is None
+    h.run(6)
+    h.read(REG_EMPTY_LOG, 255 | (3 << 8))
+    h.read(port_count(3), 1)
+    h.read(REG_ERR_STATUS, ERR_EMPTY)
+    h.settle_axi()
+    h.complete(3)
+    h.run(8)
+    h.read(port_count(3), 0)
+    h.read(queue_count(4), 0)
+
+    # ordinary traffic still flows
+    h.settle_axi()
+    start_traffic(h, range(16), range(8), min_age=3)
+    h.run(150)
+    h.drain()
+    h.read(REG_DROP_LOG, 255 | (42 << 8) | (6 << 16) | (30 << 24))
+    h.read(REG_ERR_STATUS, ERR_EMPTY)
+    h.settle_axi()
+    h.run(4)
+
+
+def inject(h, mask):
+    h.write(REG_INJECT_LO, mask & 0xFFFFFFFF)
+    h.write(REG_INJECT_HI, mask >> 32)
+    h.write(REG_INJECT_ARM, 1)
+    h.settle_axi()
+
+
+def run_ecc_errors(h):
+    h.power_up()
+    program(h, port_limits={p: 16 for p in list(range(16)) + [33]}, queue_limits={q: 50 for q in range(16)},
+            pool_sizes={i: 100 for i in range(7)})
+    h.write(pool_size(7), 2)
+    h.settle_axi()
+    h.run(4)
+
+    port = 9
+    corrected = 0
+    doubles = 0
+    parities = 0
+    cases = [("single", [bit]) for bit in range(48, 63)]
+    cases += [
+        ("double", [51, 55]), ("double", [52, 48]), ("double", [59, 60]), ("double", [57, 62]),
+        ("double", [50, 58]), ("double", [48, 49, 52]),
+        ("parity", [40]), ("parity", [3]), ("parity", [31]), ("parity", [63]),
+        ("single parity", [50, 10]), ("double parity", [51, 52, 33]),
+    ]
+    for number, (kind, bits) in enumerate(cases):
+        mask = 0
+        for bit in bits:
+            mask |= 1 << bit
+        queue = number % 16
+        pool = number % 7
+
+        # a few older entries first, so the entry index moves
+        for i in range(number % 3):
+            h.grant(port, 15, pool=0)
+        for i in range(number % 3):
+            h.complete(port)
+        inject(h, mask)
+        if number % 4 == 0:
+            h.read(REG_INJECT_ARM, 1)
+            h.settle_axi()
+        credit_before = h.credits[pool]
+
+        # alternate between the bypass and the macro read
+        h.grant(port, queue, pool=pool)
+        if number % 2:
+            h.run(4)
+        h.complete(port)
+        h.run(10)
+        if "single" in kind:
+            corrected += 1
+        if "double" in kind:
+            doubles += 1
+            h.read(queue_count(queue), 1)
+            h.read(REG_ECC_LOG, lambda value, d=doubles: (value >> 8) & 0xFF == d and (value >> 16) & 0x3F == port)
+            assert h.credits[pool] == credit_before
+        if "parity" in kind:
+            parities += 1
+            h.read(REG_PARITY_LOG, lambda value, p=parities: value & 0xFF == p)
+        if number % 4 == 3:
+            h.read(REG_INJECT_ARM, 0)
+            h.read(port_count(port), 0)
+            h.read(REG_ECC_LOG, lambda value, c=corrected, d=doubles: value & 0xFFFF == c | (d << 8))
+        h.settle_axi()
+
+    h.read(REG_ERR_STATUS, ERR_SINGLE | ERR_DOUBLE | ERR_PARITY)
+    h.read(REG_INJECT_LO)
+    h.read(REG_INJECT_HI)
+    h.settle_axi()
+
+    # a double error in the bypassed word of another port and entry
+    inject(h, (1 << 54) | (1 << 56))
+    for i in range(5):
+        h.grant(33, 2, pool=1)
+    h.complete(33)
+    h.complete(33)
+    h.complete(33)
+    h.complete(33)
+    h.complete(33)
+    h.run(10)
+    h.read(REG_ECC_LOG, lambda value: (value >> 16) & 0x3F == 33 and (value >> 24) & 0xF == 0)
+    h.read(REG_PARITY_LOG)
+    h.settle_axi()
+
+    # pool overflow: size 2 with credit_ready low takes two returns and drops the third
+    h.credit_ready = lambda h: 0
+    h.run(4)
+    for i in range(3):
+        h.grant(4, 6, pool=7)
+    for i in range(3):
+        h.complete(4)
+    h.run(8)
+    h.read(pool_credit(7), 2)
+    h.read(REG_OVERFLOW_LOG, 1 | (7 << 8))
+    h.read(REG_ERR_STATUS, ERR_SINGLE | ERR_DOUBLE | ERR_PARITY | ERR_OVERFLOW)
+    h.settle_axi()
+    h.credit_ready = lambda h: 1
+    h.run(6)
+    h.read(pool_credit(7), 0)
+
+    # a pool of size zero drops every return until the log count saturates
+    h.write(pool_size(6), 0)
+    h.settle_axi()
+    start_traffic(h, range(16), range(16), pools=[6], min_age=2)
+    h.run_until(lambda: h.model.overflow_log[0] == 255, 600)
+    h.run(20)
+    h.drain()
+    h.read(REG_OVERFLOW_LOG, 255 | (6 << 8))
+    h.read(pool_credit(6), 0)
+    h.settle_axi()
+
+    # ECC_LOG and PARITY_LOG counts saturate. The mask is kept, so each INJECT_ARM write arms one
+    # stored grant, and 260 events would wrap any of the counts.
+    program(h, queue_limits={q: 100 for q in range(16, 32)})
+    h.settle_axi()
+    for mask, kind in (((1 << 50) | (1 << 10), "single"), ((1 << 51) | (1 << 55), "double")):
+        h.write(REG_INJECT_LO, mask & 0xFFFFFFFF)
+        h.write(REG_INJECT_HI, mask >> 32)
+        h.settle_axi()
+        goal = h.model.stats[kind] + 260
+        start_traffic(h, range(16, 32), range(16), pools=range(6), min_age=2)
+        while h.model.stats[kind] < goal:
+            if not h.write_ops:
+                h.write(REG_INJECT_ARM, 1)
+            h.step()
+        h.drain()
+    assert h.model.stats["parity"] >= 260
+    h.read(REG_ECC_LOG, lambda value: value & 0xFFFF == 0xFFFF)
+    h.read(REG_PARITY_LOG, lambda value: value & 0xFF == 0xFF)
+    h.write(REG_ERR_STATUS, 0x1FF)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.run(4)
+
+
+def run_limits(h):
+    h.power_up()
+    program(h, port_limits={p: 16 for p in range(16)}, queue_limits={q: 30 for q in range(8)},
+            pool_sizes={i: 300 for i in range(POOLS)})
+    h.settle_axi()
+
+    # counts build up, then the limits move under the traffic
+    start_traffic(h, range(8), range(16), complete_rate=0.7, min_age=25)
+    h.run(80)
+
+    def count_of(queue):
+        return h.model.queue_count[queue]
+
+    h.write(queue_limit(2), 3)
+    h.settle_axi()
+    assert count_of(2) > 3, count_of(2)
+    h.read(queue_count(2))
+    h.run(40)
+    h.write(queue_limit(2), 0)
+    h.write(queue_limit(3), 1)
+    h.write(port_limit(1), 2)
+    h.settle_axi()
+    h.run(120)
+    h.read(queue_count(2))
+    h.read(queue_count(3))
+    h.read(port_count(1))
+    h.write(port_limit(1), 0)
+    h.write(port_limit(2), 1)
+    h.write(queue_limit(4), 2)
+    h.settle_axi()
+    h.run_until(lambda: count_of(2) == 0 and count_of(3) == 0 and h.model.port_count[1] == 0
+                and h.model.port_count[2] == 0, 600)
+    h.run(40)
+
+    # limits of 0 and 1 keep the bits low under load, 2 allows one at a time
+    h.read(queue_count(4))
+    h.write(queue_limit(2), 30)
+    h.write(port_limit(1), 40)
+    h.write(port_limit(2), 3)
+    h.write(queue_limit(3), 2)
+    h.settle_axi()
+    h.run(150)
+    h.drain()
+    h.run(4)
+
+    # every port limit written and read back
+    for p in range(NUM_PORTS):
+        h.write(port_limit(p), (p * 37 + 3) & 0x7FF)
+    for p in range(NUM_PORTS):
+        h.read(port_limit(p), (p * 37 + 3) & 0x7FF)
+    h.settle_axi()
+    for p in range(NUM_PORTS):
+        h.read(port_count(p), 0)
+    h.settle_axi()
+    h.run(4)
+
+
+def run_back_to_back(h):
+    h.power_up()
+    program(h, port_limits={p: 16 for p in range(16)}, pool_sizes={i: 200 for i in range(POOLS)})
+    h.settle_axi()
+
+    def one_queue(queue, ports):
+        def choose(h):
+            if not h.eligible_queues([queue]):
+                return None
+            eligible_ports = h.eligible_ports(ports)
+            if not eligible_ports:
+                return None
+            return h.record(h.rng.choice(eligible_ports), queue)
+        return choose
+
+    def one_port(port, queues):
+        def choose(h):
+            if not h.eligible_ports([port]):
+                return None
+            eligible_queues = h.eligible_queues(queues)
+            if not eligible_queues:
+                return None
+            return h.record(port, h.rng.choice(eligible_queues))
+        return choose
+
+    # one queue granted back to back fills to its limit
+    for queue, limit in ((10, 2), (11, 3), (12, 4), (13, 7), (14, 1), (15, 0)):
+        h.write(queue_limit(queue), limit)
+        h.settle_axi()
+        h.scheduler = one_queue(queue, range(16))
+        h.consumer = None
+        h.run(20)
+        assert h.model.queue_count[queue] == max(limit, 0) if limit >= 2 else h.model.queue_count[queue] == 0
+        h.read(queue_count(queue), limit if limit >= 2 else 0)
+        h.settle_axi()
+        h.drain()
+
+    # sparse grants stop one below the limit
+    h.scheduler = None
+    h.consumer = None
+    h.write(queue_limit(13), 7)
+    h.settle_axi()
+    for i in range(20):
+        if h.eligible_queues([13]):
+            h.grant(i % 16, 13)
+        h.run(3)
+    assert h.model.queue_count[13] == 6, h.model.queue_count[13]
+    h.drain()
+
+    # one port granted back to back fills to the lower of its limit and 16
+    for port, limit in ((5, 16), (6, 9), (7, 40), (8, 2)):
+        h.write(port_limit(port), limit)
+        for q in range(20, 40):
+            h.write(queue_limit(q), 100)
+        h.settle_axi()
+        h.scheduler = one_port(port, range(20, 40))
+        h.consumer = None
+        h.run(30)
+        assert h.model.port_count[port] == min(limit, 16), (port, h.model.port_count[port])
+        h.read(port_count(port), min(limit, 16))
+        h.settle_axi()
+        h.drain()
+
+    # a queue and a port both at their limits, with completions freeing room
+    h.write(queue_limit(50), 5)
+    h.write(port_limit(9), 5)
+    h.settle_axi()
+    h.scheduler = one_queue(50, [9])
+    h.consumer = None
+    h.run(20)
+    assert h.model.queue_count[50] == 5 and h.model.port_count[9] == 5
+    h.consumer = random_consumer(0.3)
+    h.run(200)
+    h.drain()
+    h.read(queue_count(50), 0)
+
+    # every grant above was legal, the last ones at a limit taken as their bits fell
+    assert h.model.stats["grant as its bit falls"] >= 10, h.model.stats
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.run(4)
+
+
+def run_bypass(h):
+    h.power_up()
+    program(h, port_limits={p: 16 for p in range(NUM_PORTS)}, queue_limits={q: 100 for q in range(16)},
+            pool_sizes={i: 500 for i in range(POOLS)})
+    h.settle_axi()
+    h.run(4)
+
+    # completion one cycle after the grant: the entry is read while the macro writes it
+    for port in range(0, NUM_PORTS, 3):
+        h.forced_grant = h.record(port, port % 16)
+        h.step()
+        h.complete(port)
+        h.run(2)
+    h.run(8)
+
+    # completion two cycles after the grant: read from the macro just written
+    for port in range(1, NUM_PORTS, 5):
+        h.grant(port, port % 16)
+        h.step()
+        h.complete(port)
+        h.run(2)
+    h.run(8)
+
+    # the same port granted and completed every cycle, one behind
+    port = 12
+    h.forced_grant = h.record(port, 3)
+    h.step()
+    for i in range(60):
+        h.forced_grant = h.record(port, i % 16)
+        h.forced_completion = port
+        h.step()
+        assert h.completion_hold is None
+    h.complete(port)
+    h.run(8)
+
+    # an older entry read while the macro writes the newer one of the same port
+    for port in (17, 40, 63):
+        h.grant(port, 1)
+        h.run(4)
+        h.forced_grant = h.record(port, 2)
+        h.step()
+        h.forced_completion = port
+        h.step()
+        h.complete(port)
+        h.run(4)
+
+    # the older entry popped in the cycle of the push, then the bypass for the newer one
+    for port in (18, 41, 62):
+        h.grant(port, 1)
+        h.run(4)
+        h.forced_grant = h.record(port, 2)
+        h.forced_completion = port
+        h.step()
+        h.complete(port)
+        h.run(4)
+
+    # a write to another word of the same macro while the port reads
+    for port, neighbour in ((24, 25), (31, 30), (56, 63)):
+        h.grant(port, 5)
+        h.grant(port, 6)
+        h.run(4)
+        h.forced_grant = h.record(neighbour, 7)
+        h.step()
+        h.forced_completion = port
+        h.step()
+        h.complete(port)
+        h.complete(neighbour)
+        h.run(4)
+
+    # pointers wrap: many passes through one port with the list partly full
+    start_traffic(h, range(16), [44, 45], min_age=0)
+    h.run(300)
+    h.drain()
+    for port in (0, 12, 44, 45, 63):
+        h.read(port_count(port), 0)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.run(4)
+
+
+def run_stalls(h):
+    h.power_up()
+    program(h, port_limits={p: 16 for p in range(32)}, queue_limits={q: 200 for q in range(32)},
+            pool_sizes={i: 2047 for i in range(POOLS)})
+    h.settle_axi()
+    start_traffic(h, range(32), range(32), min_age=2)
+    h.run(60)
+
+    # release_ready held low: the fifo fills and cpl_ready falls
+    h.release_ready = lambda h: 0
+    h.run(120)
+    assert len(h.model.fifo) == 8 and not h.model.cpl_ready
+    h.release_ready = lambda h: 1
+    h.run(40)
+    h.release_ready = lambda h: int(h.rng.random() < 0.5)
+    h.run(200)
+    h.release_ready = lambda h: int((h.cycle // 37) % 3 != 0)
+    h.run(200)
+    h.release_ready = lambda h: 1
+
+    # credit_ready held low while returns keep reaching the offered pool
+    h.credit_ready = lambda h: 0
+    h.run(150)
+    assert h.model.credit_valid
+    h.credit_ready = lambda h: 1
+    h.run(40)
+    h.credit_ready = lambda h: int(h.rng.random() < 0.3)
+    h.run(200)
+    h.credit_ready = lambda h: int(h.rng.random() < 0.5)
+    h.release_ready = lambda h: int(h.rng.random() < 0.6)
+    h.run(200)
+    h.credit_ready = lambda h: 1
+    h.release_ready = lambda h: 1
+
+    h.drain()
+    h.run(20)
+    returned = [0] * POOLS
+    for release in h.releases:
+        returned[record_fields(release)["pool"]] += 1
+    assert returned == h.credits, (returned, h.credits)
+    for i in range(POOLS):
+        h.read(pool_credit(i), 0)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.run(4)
+
+
+def run_axi_race(h):
+    h.power_up()
+    program(h, port_limits={4: 16, 5: 16}, queue_limits={3: 30, 9: 30},
+            pool_sizes={i: 100 for i in range(POOLS)})
+    h.settle_axi()
+
+    # one queue and one port busy every cycle while their registers are read
+    start_traffic(h, [3], [4], pools=[2], min_age=3)
+    h.run(40)
+    for i in range(12):
+        h.read(queue_count(3))
+        h.read(port_count(4))
+        h.read(pool_credit(2))
+    h.settle_axi()
+
+    # limit writes land on a counter that moves every cycle
+    start_traffic(h, [3, 9], [4, 5], pools=[2], min_age=1)
+    for value in (5, 30, 2, 25, 0x704, 0x706):
+        h.write(queue_limit(3), value)
+        h.write(port_limit(4), value & 0xFF)
+        h.read(queue_count(3))
+        h.read(queue_limit(3), value & 0x7FF)
+        h.settle_axi()
+        h.run(10)
+    h.write(queue_limit(3), 0x0300, strobe=0x2)
+    h.read(queue_limit(3), 0x306)
+    h.write(queue_limit(3), 0x3C, strobe=0x1)
+    h.read(queue_limit(3), 0x33C)
+    h.write(queue_limit(3), 0x1E00, strobe=0x2)
+    h.read(queue_limit(3), 0x63C)
+    h.write(port_limit(4), 0x10, strobe=0xC)
+    h.read(port_limit(4), 0x6)
+    h.write(port_limit(4), 0x10, strobe=0x1)
+    h.settle_axi()
+    h.run(40)
+
+    # a pool size write against returns to that pool
+    h.write(pool_size(2), 1)
+    h.credit_ready = lambda h: int(h.rng.random() < 0.2)
+    h.run(60)
+    h.write(pool_size(2), 100)
+    h.settle_axi()
+    h.credit_ready = lambda h: 1
+
+    # a clear of ERR_STATUS in the same edge as a new event keeps the bit
+    h.scheduler = None
+    h.consumer = None
+    h.drain()
+    h.grant(6, 100, allow_break=True)
+    h.settle_axi()
+    h.write(REG_ERR_STATUS, ERR_INELIG_QUEUE)
+    h.run_until(lambda: h.model.state == WR1 and h.model.phase_q == 1, 20)
+    h.forced_grant = h.record(7, 101)
+    h.model.allow_break = True
+    h.step()
+    h.model.allow_break = False
+    assert h.model.axi_write_done and h.model.events_mask & ERR_INELIG_QUEUE
+    assert h.model.err_status & ERR_INELIG_QUEUE
+    h.read(REG_ERR_STATUS, lambda value: value & ERR_INELIG_QUEUE)
+    h.write(REG_ERR_STATUS, 0x1FF)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+
+    # the same for an empty completion, which the completion engine reports in its own cycle
+    h.write(REG_ERR_STATUS, ERR_EMPTY)
+    h.run_until(lambda: h.model.state == 0 and h.model.aw_full and h.model.w_full and h.model.phase_q == 0, 20)
+    h.forced_completion = 60
+    h.step()
+    assert h.completion_hold is None
+    h.step()
+    assert h.model.axi_write_done and h.model.events_mask & ERR_EMPTY
+    h.read(REG_ERR_STATUS, ERR_EMPTY)
+    h.write(REG_ERR_STATUS, 0x1FF)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+
+    # INJECT_ARM written in the edge in which a history write takes the mask: the write wins
+    h.complete(6)
+    h.complete(7)
+    h.write(REG_INJECT_LO, 1 << 5)
+    h.write(REG_INJECT_HI, 0)
+    h.write(REG_INJECT_ARM, 1)
+    h.settle_axi()
+    h.write(REG_INJECT_ARM, 1)
+    h.run_until(lambda: h.model.state == 0 and h.model.aw_full and h.model.w_full and h.model.phase_q == 0, 20)
+    h.forced_grant = h.record(4, 3)
+    h.step()
+    assert h.model.g1 is not None and h.model.phase_q == 1 and h.model.state == WR1
+    h.step()
+    assert h.model.axi_write_done and h.model.inject_taken
+    assert h.model.inject_arm == 1
+    h.settle_axi()
+    h.read(REG_INJECT_ARM, 1)
+    h.settle_axi()
+    h.grant(4, 3)
+    h.run(3)
+    h.read(REG_INJECT_ARM, 0)
+    h.complete(4)
+    h.complete(4)
+    h.run(8)
+    h.read(REG_PARITY_LOG, lambda value: value & 0xFF == 2)
+
+    # reads and writes interleaved with traffic on the same counters
+    start_traffic(h, [3, 9], [4, 5], min_age=2)
+    h.write(queue_limit(3), 30)
+    h.write(port_limit(4), 16)
+    for i in range(8):
+        h.read(queue_count(9))
+        h.write(queue_limit(9), 10 + i)
+        h.read(port_count(5))
+    h.settle_axi()
+    h.drain()
+    h.read(queue_count(3), 0)
+    h.read(queue_count(9), 0)
+    h.settle_axi()
+    h.run(4)
+
+
+def run_registers(h):
+    # scan_en is raised only while both domains are held in reset, which they then clear again
+    h.power_up(scan_pulse=True)
+    h.read(REG_ID, ID_VALUE)
+    h.read(REG_CONFIG, 128 | (64 << 8) | (2 << 16))
+    h.settle_axi()
+
+    # every queue limit written and read back
+    for q in range(128):
+        h.write(queue_limit(q), (q * 13 + 5) & 0x7FF)
+    for q in range(128):
+        h.read(queue_limit(q), (q * 13 + 5) & 0x7FF)
+    h.settle_axi()
+
+    # pools, injection and logs
+    for i in range(POOLS):
+        h.write(pool_size(i), 0x7FF - i)
+    for i in range(POOLS):
+        h.read(pool_size(i), 0x7FF - i)
+        h.read(pool_credit(i), 0)
+    h.write(pool_size(0), 0xFFFFFFFF, strobe=0x1)
+    h.read(pool_size(0), 0x7FF)
+    h.write(pool_size(0), 0x12345, strobe=0x2)
+    h.read(pool_size(0), 0x3FF)
+    h.write(REG_INJECT_LO, 0xA5A5F00F)
+    h.write(REG_INJECT_HI, 0x0123ABCD)
+    h.write(REG_INJECT_HI, 0xFFFF0000, strobe=0x8)
+    h.read(REG_INJECT_LO, 0xA5A5F00F)
+    h.read(REG_INJECT_HI, 0xFF23ABCD)
+    h.write(REG_INJECT_LO, 0)
+    h.write(REG_INJECT_HI, 0)
+    h.write(REG_INJECT_ARM, 0xFFFFFFFE)
+    h.read(REG_INJECT_ARM, 0)
+    for address in (REG_DROP_LOG, REG_EMPTY_LOG, REG_ECC_LOG, REG_PARITY_LOG, REG_OVERFLOW_LOG, REG_ERR_STATUS):
+        h.read(address, 0)
+    h.settle_axi()
+
+    # read-only registers ignore writes, unmapped ones answer SLVERR
+    for address in (REG_ID, REG_CONFIG, REG_DROP_LOG, REG_ECC_LOG, pool_credit(3), queue_count(7), port_count(9)):
+        h.write(address, 0xFFFFFFFF)
+    h.read(REG_ID, ID_VALUE)
+    h.read(queue_count(7), 0)
+    h.read(port_count(9), 0)
+    h.read(pool_credit(3), 0)
+    for address in (0x02C, 0x0FC, 0x120, 0x13C, 0x160, 0x3FC, 0xA00, 0xFFC, 0x200):
+        h.write(address, 0x55)
+        h.read(address, 0)
+    h.read(queue_limit(5) | 0x3, (5 * 13 + 5) & 0x7FF)
+    h.write(queue_limit(6) | 0x2, 0x44)
+    h.read(queue_limit(6), 0x44)
+    h.settle_axi()
+
+    # a little traffic over every queue
+    program(h, port_limits={p: 16 for p in range(0, 64, 8)})
+    h.settle_axi()
+    start_traffic(h, range(128), range(0, 64, 8), min_age=2)
+    h.run(100)
+    h.drain()
+    for q in range(0, 128, 11):
+        h.read(queue_count(q), 0)
+    h.settle_axi()
+    h.run(4)
+
+
+RUNS = {
+    "workload": (run_workload, 1),
+    "core_reset": (run_core_reset, 2),
+    "cfg_reset": (run_cfg_reset, 3),
+    "grant_errors": (run_grant_errors, 4),
+    "ecc_errors": (run_ecc_errors, 5),
+    "limits": (run_limits, 6),
+    "back_to_back": (run_back_to_back, 7),
+    "bypass": (run_bypass, 8),
+    "stalls": (run_stalls, 9),
+    "axi_race": (run_axi_race, 10),
+    "registers": (run_registers, 11),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--stats", action="store_true", help="print event counts of each run")
+    parser.add_argument("runs", nargs="*")
+    args = parser.parse_args()
+    names = args.runs or list(RUNS)
+    os.makedirs(args.out, exist_ok=True)
+    written = set()
+    read = set()
+    for name in names:
+        function, seed = RUNS[name]
+        h = Harness(name, seed)
+        function(h)
+        path = h.write_file(args.out, seed)
+        written |= h.written
+        read |= h.read_addresses
+        print(f"{name}: {len(h.lines)} cycles, {h.grants} grants, {h.completions} completions -> {os.path.relpath(path)}")
+        if args.stats:
+            for key in sorted(h.model.stats):
+                print(f"    {key}: {h.model.stats[key]}")
+    if not args.runs:
+        report_register_coverage(written, read)
+
+
+def report_register_coverage(written, read):
+    readable = [a for a in range(0, 0x1000, 4) if register_mapped(a)]
+    writable = [REG_ERR_STATUS, REG_INJECT_LO, REG_INJECT_HI, REG_INJECT_ARM]
+    writable += [pool_size(i) for i in range(POOLS)]
+    writable += [queue_limit(q) for q in range(128)] + [port_limit(p) for p in range(NUM_PORTS)]
+    missing_read = [a for a in readable if a not in read]
+    missing_write = [a for a in writable if a not in written]
+    print(f"registers read {len(readable) - len(missing_read)}/{len(readable)}, "
+          f"written {len(writable) - len(missing_write)}/{len(writable)}")
+    assert not missing_read, "never read: " + " ".join(f"{a:#05x}" for a in missing_read)
+    assert not missing_write, "never written: " + " ".join(f"{a:#05x}" for a in missing_write)
+
+
+if __name__ == "__main__":
+    main()
