@@ -400,9 +400,13 @@ and never stalls the scheduler outside reset. For a grant with port p and queue
 q taken in cycle 0:
 
 #. At the end of cycle 0, ERR_STATUS bit 0 is set if ``elig_queue[q]`` was 0 in
-   cycle 0, bit 1 if ``elig_port[p]`` was 0 in cycle 0, and bit 3 if q is at or
-   above NUM_QUEUES. Such a queue also sets bit 0, because its eligibility bit
-   is always 0.
+   cycle -1, bit 1 if ``elig_port[p]`` was 0 in cycle -1, and bit 3 if q is at
+   or above NUM_QUEUES. Such a queue also sets bit 0, because its eligibility
+   bit is always 0. The bits of cycle -1 are those on which the scheduler
+   decided, and the block keeps a registered copy of them, which is 0 after a
+   core reset. The last of back-to-back grants at a limit, taken in the cycle
+   in which its bits fall, therefore sets neither bit, and a grant taken in
+   the first cycle in which a bit shows high again sets it.
 #. In cycle 1 the grant is stored if port p's list holds fewer than 16 entries
    after the completion handled in the same cycle, if any, has been popped.
 #. A stored grant is appended to the list at the end of cycle 1, and at that
@@ -616,10 +620,17 @@ the edge:
      - ``rready``
      - ``rvalid`` and ``ar_full`` cleared, IDLE
 
-``s_axi_awready`` is ``awready_q`` while both domains are out of reset, and 0
-otherwise, with the core domain taken in the present core cycle.
-``s_axi_wready`` and ``s_axi_arready`` follow their own registers likewise. A
-write held together with a read at an IDLE edge goes first.
+The slave also holds ``core_ok``, which is 0 after a cfg reset. At each
+cfg_clk edge that ends a cfg cycle out of reset, it is loaded with 1 if the
+core domain is out of reset in both core cycles of the cfg cycle that the edge
+begins, and with 0 otherwise. The block takes this from the first two stages
+of the core reset synchronizer, which show the core reset two cycles and one
+cycle ahead. ``s_axi_awready`` is ``awready_q`` and ``core_ok`` while the cfg
+domain is out of reset, and 0 during a cfg reset. ``s_axi_wready`` and
+``s_axi_arready`` follow their own registers likewise, and ``s_axi_bvalid``
+and ``s_axi_rvalid`` are their registers while the cfg domain is out of reset.
+Every AXI4-Lite output is therefore driven by cfg_clk registers alone. A write
+held together with a read at an IDLE edge goes first.
 
 Responses and strobes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -761,11 +772,11 @@ a core reset.
      - set at the end of
      - log
    * - 0
-     - grant to a queue whose eligibility bit was 0
+     - grant to a queue whose eligibility bit was 0 in cycle -1
      - grant cycle 0
      -
    * - 1
-     - grant to a port whose eligibility bit was 0
+     - grant to a port whose eligibility bit was 0 in cycle -1
      - grant cycle 0
      -
    * - 2
@@ -812,8 +823,8 @@ register takes its reset value. The clock must run during the reset.
 * ``grant_ready`` is 0 in every cycle of the reset.
 * ``cpl_ready``, ``release_valid``, ``credit_valid`` and every eligibility bit
   are 0 in every cycle of the reset and in the first cycle after it.
-* No AXI4-Lite handshake completes at a cfg_clk edge that ends a core cycle of
-  the reset.
+* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 in every cfg
+  cycle that holds a core cycle of the reset.
 * After the reset, every register has its reset value, every history list and
   the release FIFO are empty, and the round-robin pointer and the injection arm
   are 0. Grants, completions, releases and credits in flight are lost.
@@ -828,8 +839,10 @@ In the first cycle after the reset, a grant is taken and sets ERR_STATUS bits 0
 and 1, because every eligibility bit is 0. A completion offered in that cycle
 is taken in the next one at the earliest, and finds its port's list empty
 unless a grant for that port was taken in an earlier cycle. An AXI4-Lite
-handshake at a cfg_clk edge that ends that cycle is accepted and proceeds
-normally.
+request offered in that cycle is taken at the end of the first cfg cycle whose
+two core cycles both follow the reset. If the first cycle after the reset
+begins a cfg cycle, that is the end of the second cycle after the reset, and
+otherwise the end of the third.
 
 Cfg domain
 ~~~~~~~~~~
@@ -898,7 +911,8 @@ Requests that meet
      - The write goes first.
    * - core reset and an access
      - See Resets. In the first cycle after the reset, a grant is taken, a
-       completion waits one cycle, and an AXI4-Lite handshake is taken.
+       completion waits one cycle, and an AXI4-Lite request waits for the
+       first cfg cycle that lies wholly after the reset.
    * - cfg reset and an access
      - See Resets. In the first cfg cycle after the reset no AXI4-Lite
        handshake completes, and in the second one it does.

@@ -247,12 +247,15 @@ limit of 0 or 1 leaves a queue never eligible. Decrements are not anticipated,
 so a completion raises a bit two cycles after its decrement, which only delays
 eligibility.
 
-A grant for a queue or port whose bit was low is still counted and stored, and
-sets a sticky error bit. A grant that finds its port's list full, which can
-happen only after such an error, is dropped, logged with its queue and pool,
-and changes no counter. A limit written below the present count holds the bit
-low until the count falls. Limits reset to 0, so nothing is eligible until
-software programs them.
+A grant for a queue or port whose bit was low in the cycle before the grant is
+still counted and stored, and sets a sticky error bit. The check uses a
+registered copy of the vectors, the bits that the scheduler sampled, because
+the bits shown in the grant's own cycle already count the grants in flight.
+The last of back-to-back grants at a limit therefore sets nothing. A grant
+that finds its port's list full, which can happen only after such an error, is
+dropped, logged with its queue and pool, and changes no counter. A limit
+written below the present count holds the bit low until the count falls.
+Limits reset to 0, so nothing is eligible until software programs them.
 
 
 Release FIFO and completion flow control
@@ -321,9 +324,13 @@ sampled high. The clock must run during reset.
 * A core reset alone clears every counter, pointer, pool, limit, pool size,
   error log, injection register and the release FIFO. It holds both
   eligibility vectors low and holds ``grant_ready``, ``cpl_ready``,
-  ``release_valid`` and ``credit_valid`` low. The AXI slave keeps running but
-  accepts no access while the core domain is in reset. Macro contents are not
-  cleared, because no entry is read before it is written.
+  ``release_valid`` and ``credit_valid`` low. The AXI slave keeps running. Its
+  ready outputs are gated by a cfg_clk register loaded from the first two
+  stages of the core reset synchronizer, so they are low in every cfg cycle
+  that holds a core cycle of the reset, and no core_clk register drives an AXI
+  output. They rise with the first cfg cycle that lies wholly after the reset.
+  Macro contents are not cleared, because no entry is read before it is
+  written.
 * A cfg reset alone returns the AXI slave to idle and abandons an access in
   progress without a response. Limits, counts and traffic are unaffected.
 
@@ -379,7 +386,7 @@ keeps the rest of the cycle, less the setup uncertainty of 40 ps.
    * - AXI4-Lite on cfg_clk
      - 1,250 ps
      - 2,500 - 1,250 - 40 = 1,210 ps
-     - wire only, every port is registered in the slave
+     - wire and one AND gate, every output comes from cfg_clk registers
    * - clock phase, resets, scan
      - 500 ps
      - 710 ps
