@@ -1,10 +1,14 @@
 include = "signoff/cqm.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/cqm/results/asap7/cqm/base"
+netlist = "build/cqm/synth/cqm.v"
+
 [files]
-synth = "build/cqm/synth/cqm.v"
-def = "build/cqm/final/cqm.def"
-gds = "build/cqm/final/cqm.gds"
+synth = "$netlist"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -35,3 +39,8 @@ scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "in scan shift the resets are held inactive by the tester and the synchronizers are not on a chain"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "AXI4-Lite protection is not used and registers are word-aligned, so the two low address bits are ignored"

@@ -1,0 +1,310 @@
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+SCRIPTS = REPOSITORY / "scripts"
+CASES = REPOSITORY / "tests" / "cases" / "own_checks"
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+LEF = PLATFORM / "lef"
+LIB = PLATFORM / "lib" / "NLDM"
+LEFS = [LEF / "asap7_tech_1x_201209.lef", LEF / "asap7sc7p5t_28_L_1x_220121a.lef",
+        LEF / "asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+
+def run(script, *arguments, timeout=120):
+    result = subprocess.run([sys.executable, str(SCRIPTS / script), *map(str, arguments)],
+                            capture_output=True, text=True, timeout=timeout, cwd=REPOSITORY)
+    return result.returncode, result.stdout + result.stderr
+
+
+def edit(text, old, new):
+    assert old in text, f"{old!r} is not in the case"
+    return text.replace(old, new, 1)
+
+
+def verdict(output, name):
+    found = re.search(rf"^(PASS|FAIL) {re.escape(name)}:", output, re.MULTILINE)
+    return found.group(1) if found else None
+
+
+# acceptance report
+
+@pytest.fixture
+def routed():
+    return (CASES / "cqm_routed.def").read_text()
+
+
+def acceptance(tmp_path, text):
+    layout = tmp_path / "cqm.def"
+    layout.write_text(text)
+    report = tmp_path / "acceptance.rst"
+    code, output = run("acceptance_report.py", "--def", layout, "--lef", *LEFS, "--out", report)
+    return code, output, report
+
+
+def test_acceptance_good_case_passes(tmp_path, routed):
+    code, output, report = acceptance(tmp_path, routed)
+    assert code == 0, output
+    for name in ("reserved tracks", "clock trunk layers", "padding"):
+        assert verdict(output, name) == "PASS", output
+    assert "2 trunk and 3 leaf" in output
+    assert "4 padded instances" in output
+    text = report.read_text()
+    assert text.startswith("Acceptance report\n")
+    assert "**FAIL**" not in text
+
+
+def test_signal_wire_in_reserved_stripe(tmp_path, routed):
+    bad = edit(routed, "NEW M7 ( 7008 7488 ) ( 7008 7680 ) VIA67\n      NEW M6 ( 7008 7680 )",
+               "NEW M7 ( 7008 7488 ) ( 7008 7680 ) ( 5008 7680 ) VIA67\n      NEW M6 ( 5008 7680 )")
+    code, output, report = acceptance(tmp_path, bad)
+    assert code != 0
+    assert verdict(output, "reserved tracks") == "FAIL"
+    assert "n_1: signal wire on M7" in output
+    assert verdict(output, "padding") == "PASS"
+    assert "**FAIL**" in report.read_text()
+
+
+def test_supply_strap_in_reserved_stripe(tmp_path, routed):
+    bad = edit(routed, "NEW M6 544 + SHAPE STRIPE ( 1080 10800 ) ( 19400 10800 )",
+               "NEW M6 544 + SHAPE STRIPE ( 1080 5120 ) ( 19400 5120 )")
+    code, output, _ = acceptance(tmp_path, bad)
+    assert code != 0
+    assert verdict(output, "reserved tracks") == "FAIL"
+    assert "1 supply wire" in output
+
+
+def test_stripe_missing_from_blockages(tmp_path, routed):
+    bad = edit(routed, "    - LAYER M7 RECT ( 14080 0 ) ( 16640 20480 ) ;\n", "")
+    code, output, _ = acceptance(tmp_path, bad)
+    assert code != 0
+    assert verdict(output, "reserved tracks") == "FAIL"
+    assert "M7: a whole period above the last stripe" in output
+
+
+def test_stripe_of_wrong_width(tmp_path, routed):
+    bad = edit(routed, "- LAYER M6 RECT ( 0 14080 ) ( 20480 16640 )", "- LAYER M6 RECT ( 0 14080 ) ( 20480 16576 )")
+    code, output, _ = acceptance(tmp_path, bad)
+    assert code != 0
+    assert "M6: stripe widths" in output
+
+
+def test_clock_trunk_on_m7(tmp_path, routed):
+    bad = edit(routed, "      NEW M6 ( 8148 10000 ) VIA56\n",
+               "      NEW M6 ( 8148 10000 ) VIA67\n      NEW M7 ( 8148 10000 ) ( 8148 12000 )\n"
+               "      NEW M6 ( 8148 10000 ) VIA56\n")
+    code, output, _ = acceptance(tmp_path, bad)
+    assert code != 0
+    assert verdict(output, "clock trunk layers") == "FAIL"
+    assert "clknet_0: wire on M7" in output
+    assert verdict(output, "reserved tracks") == "PASS"
+
+
+def test_clock_trunk_stub_far_from_pins(tmp_path, routed):
+    bad = edit(routed, "      NEW M3 ( 8148 7152 ) VIA23\n", "      NEW M3 ( 8148 7152 ) ( 8148 9000 )\n"
+               "      NEW M3 ( 8148 7152 ) VIA23\n")
+    code, output, _ = acceptance(tmp_path, bad)
+    assert code != 0
+    assert verdict(output, "clock trunk layers") == "FAIL"
+    assert re.search(r"clknet_0: wire on M3 .* um from the nearest pin", output)
+
+
+def test_leaf_net_may_use_low_layers(tmp_path, routed):
+    # clknet_1 ends on flop clock pins only, so its long M2 run is allowed
+    code, output, _ = acceptance(tmp_path, routed)
+    assert "NEW M2 ( 8400 7420 ) ( 2250 7420 )" in routed
+    assert verdict(output, "clock trunk layers") == "PASS"
+
+
+def test_padded_cells_abutting(tmp_path, routed):
+    bad = edit(routed, "- ff_1 SDFHx1_ASAP7_75t_L + PLACED ( 3564 7290 ) FS", "- ff_1 SDFHx1_ASAP7_75t_L + PLACED ( 3510 7290 ) FS")
+    code, output, _ = acceptance(tmp_path, bad)
+    assert code != 0
+    assert verdict(output, "padding") == "FAIL"
+    assert "ff_1: west gap 0.000 um to ff_0" in output
+
+
+def test_five_pin_cell_next_to_tap(tmp_path, routed):
+    bad = edit(routed, "- u_inv INVx1_ASAP7_75t_L + PLACED ( 5508 7290 ) FS", "- u_inv INVx1_ASAP7_75t_L + PLACED ( 5454 7290 ) FS")
+    code, output, _ = acceptance(tmp_path, bad)
+    assert code != 0
+    assert "u_and: east gap 0.000 um to u_inv" in output
+
+
+def test_filler_is_no_neighbour(tmp_path, routed):
+    assert "- fill_0 FILLER_ASAP7_75t_L + SOURCE DIST + PLACED ( 9450 7560 ) N" in routed
+    code, output, _ = acceptance(tmp_path, routed)
+    assert verdict(output, "padding") == "PASS"
+
+
+def test_unrouted_design_fails(tmp_path, routed):
+    nets = routed[routed.index("NETS 8 ;"):]
+    unrouted = re.sub(r"\s*\+ ROUTED[^;]*;", " ;", nets)
+    code, output, _ = acceptance(tmp_path, routed.replace(nets, unrouted))
+    assert code != 0
+    assert verdict(output, "reserved tracks") == "FAIL"
+    assert verdict(output, "clock trunk layers") == "FAIL"
+    assert "not a routed database" in output
+
+
+def test_missing_special_nets_fail(tmp_path, routed):
+    start = routed.index("SPECIALNETS 2 ;")
+    end = routed.index("END SPECIALNETS\n") + len("END SPECIALNETS\n")
+    code, output, _ = acceptance(tmp_path, routed[:start] + routed[end:])
+    assert code != 0
+    assert "no SPECIALNETS section" in output
+
+
+def test_cut_short_def_fails(tmp_path, routed):
+    code, output, _ = acceptance(tmp_path, routed[:routed.index("NETS 8 ;")])
+    assert code != 0
+    assert "FAIL" in output and "PASS" not in output
+
+
+def test_missing_def_fails(tmp_path):
+    code, output = run("acceptance_report.py", "--def", tmp_path / "none.def", "--lef", *LEFS)
+    assert code != 0
+    assert "not found" in output
+    assert "PASS" not in output
+
+
+# threshold-voltage share
+
+def vt_share(tmp_path, text):
+    layout = tmp_path / "cqm.def"
+    layout.write_text(text)
+    return run("vt_share.py", "--def", layout, "--lef", *LEFS, "--out", tmp_path / "vt_share.rst")
+
+
+def test_vt_share_good_case_passes(tmp_path):
+    code, output = vt_share(tmp_path, (CASES / "cqm_placed.def").read_text())
+    assert code == 0, output
+    assert "1 SLVT of 6 standard-cell instances, 16.67%" in output
+    assert "LVT 5, RVT 0" in output
+
+
+def test_too_many_slvt_cells(tmp_path):
+    text = (CASES / "cqm_placed.def").read_text()
+    for master in ("INVx1", "NAND2xp5", "DFFHQNx1"):
+        text = edit(text, f"{master}_ASAP7_75t_L ", f"{master}_ASAP7_75t_SL ")
+    code, output = vt_share(tmp_path, text)
+    assert code != 0
+    assert verdict(output, "vt share") == "FAIL"
+    assert "4 SLVT of 6" in output
+
+
+def test_unknown_master_fails_vt_share(tmp_path):
+    text = edit((CASES / "cqm_placed.def").read_text(), "INVx1_ASAP7_75t_L ", "INVx1_ASAP7_75t_X ")
+    code, output = vt_share(tmp_path, text)
+    assert code != 0
+    assert "not measured" in output
+
+
+# utilization
+
+def utilization(tmp_path, text):
+    layout = tmp_path / "cqm.def"
+    layout.write_text(text)
+    return run("utilization.py", "--def", layout, "--lef", *LEFS, "--out", tmp_path / "utilization.rst")
+
+
+def test_utilization_good_case_passes(tmp_path):
+    code, output = utilization(tmp_path, (CASES / "cqm_placed.def").read_text())
+    assert code == 0, output
+    assert "52.11%" in output
+
+
+def test_utilization_too_high(tmp_path):
+    text = edit((CASES / "cqm_placed.def").read_text(), "END COMPONENTS",
+                "    - ff_2 SDFHx1_ASAP7_75t_L + PLACED ( 2592 1350 ) FS ;\nEND COMPONENTS")
+    code, output = utilization(tmp_path, text)
+    assert code != 0
+    assert verdict(output, "utilization") == "FAIL"
+    assert "71.13%" in output
+
+
+def test_utilization_without_rows_fails(tmp_path):
+    text = "\n".join(line for line in (CASES / "cqm_placed.def").read_text().splitlines() if not line.startswith("ROW"))
+    code, output = utilization(tmp_path, text + "\n")
+    assert code != 0
+    assert "not measured" in output
+
+
+# clock skew
+
+def clock_libs(corner):
+    return [LIB / f"asap7sc7p5t_INVBUF_LVT_{corner}_nldm_220122.lib.gz", LIB / f"asap7sc7p5t_SEQ_LVT_{corner}_nldm_220123.lib"]
+
+
+def clock_skew(tmp_path, text, parasitics=None):
+    layout = tmp_path / "cqm.def"
+    layout.write_text(text)
+    extra = []
+    if parasitics is not None:
+        (tmp_path / "cqm.spef").write_text(parasitics)
+        extra = ["--spef", tmp_path / "cqm.spef"]
+    return run("clock_skew.py", "--def", layout, "--lef", *LEFS, "--slow-lib", *clock_libs("SS"),
+               "--fast-lib", *clock_libs("FF"), "--sdc", CASES / "clock.sdc", "--rc", PLATFORM / "setRC.tcl",
+               "--work", tmp_path / "skew", "--out", tmp_path / "skew.rst", *extra, timeout=600)
+
+
+def test_clock_skew_good_case_passes(tmp_path):
+    code, output = clock_skew(tmp_path, (CASES / "cqm_clock.def").read_text())
+    assert code == 0, output
+    assert re.search(r"slow: skew \d+\.\d ps over 2 clock pins", output)
+    assert "worst pairs at fast" in output
+
+
+def test_clock_skew_buffer_chain(tmp_path):
+    # ten buffers in front of one flop
+    text = (CASES / "cqm_clock.def").read_text()
+    chain = 10
+    components = "".join(f"    - chain_{index} BUFx2_ASAP7_75t_L + PLACED ( {6480 + 378 * index} 1350 ) FS ;\n"
+                         for index in range(chain))
+    nets = "".join(f"    - chain_net_{index} ( chain_{index} Y ) ( {f'chain_{index + 1} A' if index + 1 < chain else 'ff_1 CLK'} ) + USE CLOCK ;\n"
+                   for index in range(chain))
+    text = edit(text, "COMPONENTS 3 ;", f"COMPONENTS {3 + chain} ;")
+    text = edit(text, "END COMPONENTS", components + "END COMPONENTS")
+    text = edit(text, "( ff_1 CLK ) + USE CLOCK ;", "( chain_0 A ) + USE CLOCK ;")
+    text = edit(text, "NETS 2 ;", f"NETS {2 + chain} ;")
+    text = edit(text, "END NETS", nets + "END NETS")
+    code, output = clock_skew(tmp_path, text)
+    assert code != 0, output
+    assert verdict(output, "clock skew") == "FAIL"
+    assert "ff_1/CLK" in output
+    assert "**FAIL**" in (tmp_path / "skew.rst").read_text()
+
+
+def test_clock_skew_from_spef(tmp_path):
+    code, output = clock_skew(tmp_path, (CASES / "cqm_clock.def").read_text(), (CASES / "cqm_clock.spef").read_text())
+    assert code == 0, output
+    assert "(spef " in output
+
+
+def test_clock_skew_from_spef_with_a_slow_branch(tmp_path):
+    parasitics = edit((CASES / "cqm_clock.spef").read_text(), "4 clknet_0:2 ff_1:CLK 10", "4 clknet_0:2 ff_1:CLK 400000")
+    code, output = clock_skew(tmp_path, (CASES / "cqm_clock.def").read_text(), parasitics)
+    assert code != 0
+    assert verdict(output, "clock skew") == "FAIL"
+    assert re.search(r"slow: skew \d+\.\d ps .*\(spef ", output)
+
+
+def test_clock_skew_without_clock_fails(tmp_path):
+    text = edit((CASES / "cqm_clock.def").read_text(), "- core_clk ( PIN core_clk ) ( clkbuf_0 A ) + USE CLOCK ;",
+                "- core_clk ( PIN core_clk ) + USE CLOCK ;")
+    code, output = clock_skew(tmp_path, text)
+    assert code != 0
+    assert verdict(output, "clock skew") == "FAIL"
+
+
+def test_clock_skew_missing_def_fails(tmp_path):
+    code, output = run("clock_skew.py", "--def", tmp_path / "none.def", "--lef", *LEFS, "--slow-lib", *clock_libs("SS"),
+                       "--fast-lib", *clock_libs("FF"), "--sdc", CASES / "clock.sdc", "--rc", PLATFORM / "setRC.tcl",
+                       "--work", tmp_path / "skew")
+    assert code != 0
+    assert "not measured" in output
