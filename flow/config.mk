@@ -8,6 +8,7 @@ LAYOUT_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
 export SYNTH_NETLIST_FILES = $(LAYOUT_NETLIST)
 export SDC_FILE = $(LAYOUT_SDC)
 export LAYOUT_SDC
+export LAYOUT_SHIFT_SDC
 export LAYOUT_REPORTS
 export RESERVED_PERIOD_TRACKS
 export RESERVED_TRACKS
@@ -48,13 +49,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LAYOUT_DIR)/cts_hook.tcl
 export POST_CTS_TCL = $(LAYOUT_DIR)/post_cts_hook.tcl
 # ps, the unit of the libraries
-export HOLD_SLACK_MARGIN = 20
+export CLOCK_SKEW_LIMIT = 80
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
+export MAX_CLK_ROUTING_LAYER = M6
 export FASTROUTE_TCL = $(LAYOUT_DIR)/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/route_hook.tcl
+export PRE_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/detail_route_hook.tcl
 
 # final
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/final_hook.tcl

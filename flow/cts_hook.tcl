@@ -17,7 +17,7 @@ foreach inst [[ord::get_db_block] getInsts] {
       continue
     }
     if {[sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} {
-      lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+      lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
       $iterm disconnect
     }
   }

@@ -26,7 +26,21 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 set channel 14.04
 set pair_width [expr {2 * $width + $channel}]
 set group_width [expr {2 * $pair_width}]
-set group_left [list $core_left [expr {$core_right - $group_width}]]
+
+# The east group keeps the west group's offset to the vertical tracks over the pins. Where an
+# M5 track crossed the pins of a macro edge, its vias left hundreds of spacing violations.
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set m3_pitch [[[ord::get_db_tech] findLayer M3] getPitch]
+set m5_pitch [[[ord::get_db_tech] findLayer M5] getPitch]
+set track_period [expr {$m3_pitch * $m5_pitch / [gcd $m3_pitch $m5_pitch]}]
+set east_offset [ord::microns_to_dbu [expr {$core_right - $group_width - $core_left}]]
+set east_left [expr {$core_left + [ord::dbu_to_microns [expr {$east_offset - $east_offset % $track_period}]]}]
+set group_left [list $core_left $east_left]
 
 set index 0
 foreach name $macros {
@@ -37,6 +51,20 @@ foreach name $macros {
   set orientation [expr {$side == 0 ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list $x $core_bottom] -orientation $orientation -exact
   [$block findInst $name] setPlacementStatus FIRM
-  puts [format "macro %-40s %6.2f %6.2f %s" $name $x $core_bottom $orientation]
+  puts [format "macro %-40s %7.3f %7.3f %s" $name $x $core_bottom $orientation]
   incr index
 }
+
+# The pins of both macros leave on M4 into their channel, so global placement keeps its logic
+# out of the channel. The blockage is soft, so that hold buffers and legalization can still use it.
+set top [expr {[$core yMin] + [$master getHeight]}]
+set channels 0
+foreach group_x $group_left {
+  foreach pair {0 1} {
+    set low [ord::microns_to_dbu [expr {$group_x + $pair * $pair_width + $width}]]
+    set high [ord::microns_to_dbu [expr {$group_x + $pair * $pair_width + $width + $channel}]]
+    [odb::dbBlockage_create $block $low [$core yMin] $high $top] setSoft
+    incr channels
+  }
+}
+puts "macro channels: $channels soft placement blockages"

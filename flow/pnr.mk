@@ -10,6 +10,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 LAYOUT_NETLIST ?= build/cqm/synth/cqm.v
 LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
 OUTLINE_MK ?= flow/outline.mk
 LAYOUT_WORK ?= build/cqm
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/cqm/base
@@ -32,6 +33,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
 	LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) \
 	LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
+	LAYOUT_SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) \
 	OUTLINE_MK=$(abspath $(OUTLINE_MK)) \
 	PIN_TCL=$(abspath $(PIN_TCL)) \
 	LAYOUT_REPORTS=$(abspath $(LAYOUT_REPORTS)) \
@@ -39,7 +41,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RESERVED_TRACKS=$(RESERVED_TRACKS) \
 	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.v \
 	-o $(abspath $(LAYOUT_RESULTS))/1_2_yosys.sdc
-PNR_FLOW = $(FLOW) OPENROAD_EXE=$(PNR)
+PNR_FLOW = $(FLOW) OPENROAD_EXE=$(PNR) PNR_CTS_TCL=$(PNR_CTS_TCL) PNR_ROUTE_TCL=$(PNR_ROUTE_TCL)
 
 # stage inputs
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(OUTLINE_MK) flow/config.mk flow/pnr.mk \
@@ -47,9 +49,10 @@ FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(OUTLINE_MK) flow/config.mk 
 	flow/tapcell.tcl flow/pdn.tcl flow/route_layers.tcl $(wildcard flow/scan_swap.tcl)
 PLACE_INPUTS = flow/padding.tcl flow/elig_flops.tcl flow/release_flops.tcl flow/global_place_hook.tcl \
 	flow/place_report.tcl flow/picture.tcl $(wildcard flow/scan_stitch.tcl)
-CTS_INPUTS = flow/padding.tcl flow/cts_hook.tcl flow/post_cts_hook.tcl
-ROUTE_INPUTS = flow/padding.tcl flow/route_hook.tcl flow/route_layers.tcl
-FINAL_INPUTS = flow/final_hook.tcl
+CTS_INPUTS = $(LAYOUT_SHIFT_SDC) flow/padding.tcl flow/cts_hook.tcl flow/post_cts_hook.tcl flow/modes.tcl $(PNR_CTS_TCL)
+ROUTE_INPUTS = flow/padding.tcl flow/route_hook.tcl flow/route_layers.tcl flow/clock_trunks.tcl flow/modes.tcl \
+	flow/detail_route_hook.tcl $(PNR_ROUTE_TCL)
+FINAL_INPUTS = flow/final_hook.tcl flow/picture.tcl
 
 $(eval $(call content_stamp,layout-floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call content_stamp,layout-place,$(PLACE_INPUTS)))
@@ -72,7 +75,10 @@ cts: $(LAYOUT_RESULTS)/4_cts.odb
 route: $(LAYOUT_RESULTS)/5_route.odb
 final: $(LAYOUT_RESULTS)/6_final.odb
 
-$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_NETLIST) $(STAMP_DIR)/layout-floorplan.sha
+# the netlist is made before its content is stamped; its date alone reruns nothing
+$(STAMP_DIR)/layout-floorplan.sha: | $(LAYOUT_NETLIST)
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(STAMP_DIR)/layout-floorplan.sha
 	@test -f $(OUTLINE_MK) || { echo "$(OUTLINE_MK) is missing: run make outline"; exit 1; }
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_REPORTS)
 	$(PYTHON) flow/pins.py --netlist $(LAYOUT_NETLIST) --outline $(OUTLINE_MK) \
@@ -102,9 +108,61 @@ $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/4_cts.odb $(STAMP_DIR)/layout-r
 	$(PNR_FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=5_def \
 		ODB_FILE=$(abspath $@) DEF_FILE=$(abspath $(@:.odb=.def))
 
+# The flow's own final DEF has lost the routing blockages of the reserved stripes, so the DEF
+# for sign-off is written again from the database.
 $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(STAMP_DIR)/layout-final.sha
 	$(PNR_FLOW) do-finish
 	$(PNR_FLOW) do-gds
+	mkdir -p $(LAYOUT_WORK)/final
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_WORK)/final/cqm.gds
+	$(PNR_FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=6_def \
+		ODB_FILE=$(abspath $@) DEF_FILE=$(abspath $(LAYOUT_WORK))/final/cqm.def
+	$(FLOW) OPENROAD_EXE=$(shell command -v $(OPENROAD)) run RUN_SCRIPT=$(abspath flow/picture.tcl) \
+		RUN_LOG_NAME_STEM=6_picture PICTURE_DEF=$(abspath $(LAYOUT_WORK))/final/cqm.def \
+		PICTURE_PNG=$(abspath $(LAYOUT_REPORTS))/6_final.png
+
+# hand-off views of the routed block
+VIEWS = $(LAYOUT_WORK)/views
+VIEW_SOURCE = $(LAYOUT_RESULTS)/6_final.odb
+MODEL_SDC = $(LAYOUT_WORK)/objects/model.sdc
+
+.PHONY: views
+views: $(addprefix $(VIEWS)/cqm,.gds .lef .v .sdc .spef _slow.lib _fast.lib)
+
+$(VIEWS)/cqm.gds: $(VIEW_SOURCE)
+	mkdir -p $(VIEWS)
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
+
+$(VIEWS)/cqm.v: $(VIEW_SOURCE)
+	mkdir -p $(VIEWS)
+	cp $(LAYOUT_RESULTS)/6_final.v $@
+
+$(VIEWS)/cqm.sdc: $(VIEW_SOURCE)
+	mkdir -p $(VIEWS)
+	cp $(LAYOUT_RESULTS)/6_final.sdc $@
+
+$(VIEWS)/cqm.lef: $(VIEW_SOURCE) flow/write_lef.tcl
+	mkdir -p $(VIEWS)
+	$(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/write_lef.tcl) RUN_LOG_NAME_STEM=7_lef \
+		ODB_FILE=$(abspath $<) LEF_FILE=$(abspath $@)
+
+# parasitics from the DEF, as sign-off extracts them
+$(VIEWS)/cqm.spef: $(VIEW_SOURCE) flow/write_spef.tcl
+	mkdir -p $(VIEWS)
+	$(FLOW) OPENROAD_EXE=$(shell command -v $(OPENROAD)) run RUN_SCRIPT=$(abspath flow/write_spef.tcl) \
+		RUN_LOG_NAME_STEM=7_spef DEF_FILE=$(abspath $(LAYOUT_RESULTS))/6_final.def SPEF_FILE=$(abspath $@)
+
+# The timing views are written one corner to a session, since with both loaded the fast view
+# took the slow clock-to-output. A driving cell in the constraints would be counted into
+# every arc of the view, so the view's constraints leave it out.
+$(MODEL_SDC): $(LAYOUT_SDC)
+	mkdir -p $(dir $@)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(VIEWS)/cqm_%.lib: $(VIEWS)/cqm.spef $(MODEL_SDC) flow/write_model.tcl
+	$(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/write_model.tcl) RUN_LOG_NAME_STEM=7_model_$* \
+		ODB_FILE=$(abspath $(VIEW_SOURCE)) SPEF_FILE=$(abspath $<) MODEL_SDC=$(abspath $(MODEL_SDC)) \
+		MODEL_CORNER=$* LIB_FILE=$(abspath $@)
 
 # checks that stop the flow after placement
 .PHONY: flow-checks

@@ -1,115 +1,166 @@
-# Each macro clock pin joins the leaf net nearest to it among those that clock the registers
-# around the macro, so that it is timed as one more sink of that leaf. Only a leaf that
-# reaches the clock port through buffers, with no gate and an even count of inverters, will do.
+# Each macro's clock pins get a buffer of their own, a sibling of the nearest leaf buffer of
+# the register tree, sized so that the macro is clocked with the registers of that leaf.
+# The sibling must reach the clock port through buffers alone, with no gate and an even count
+# of inverters, or the macro would be gated or clocked on the other edge.
 set block [ord::get_db_block]
+
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
 
 proc clock_leaf_is_plain {net} {
   set inversions 0
   while {[$net getBTermCount] == 0} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [clock_net_driver $net]
     if {$driver eq "NULL"} {
       return 0
     }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
+    set master [[[$driver getInst] getMaster] getName]
     if {![regexp {^(BUF|HB|INV)} $master]} {
       return 0
     }
     if {[string match INV* $master]} {
       incr inversions
     }
-    set input NULL
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input [$iterm getNet]
-      }
-    }
-    if {$input eq "NULL"} {
+    set input [clock_input [$driver getInst]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
       return 0
     }
-    set net $input
+    set net [$input getNet]
   }
   return [expr {$inversions % 2 == 0}]
 }
 
-proc driver_distance {net x y} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found driver_x driver_y
-      return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    }
+proc average_clock_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
-  return inf
+  return [expr {$sum / [llength $pins]}]
 }
 
-set plain_leaves {}
+# plain leaves of the register tree with their registers' clock pins
+set leaves {}
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$inst getMaster] isBlock]} {
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"
+      || ![get_property [sta::find_pin [$clock getName]] is_register_clock]} {
     continue
   }
   set net [$clock getNet]
-  if {![dict exists $plain_leaves [$net getName]]} {
-    dict set plain_leaves [$net getName] [clock_leaf_is_plain $net]
+  if {![dict exists $leaves [$net getName]]} {
+    dict set leaves [$net getName] [expr {[clock_net_driver $net] ne "NULL" && [clock_leaf_is_plain $net]}]
   }
 }
+set leaves [dict filter $leaves value 1]
 
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name old_net_name
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
+set sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set index 0
+foreach macro [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 0}]] {
+  set inst [$block findInst $macro]
+  set pins {}
+  set pin_x 0
+  set pin_y 0
+  foreach entry $::macro_clock_pins {
+    if {[lindex $entry 0] eq $macro} {
+      set iterm [$inst findITerm [lindex $entry 1]]
+      lassign [$iterm getAvgXY] found x y
+      set pin_x [expr {$pin_x + $x}]
+      set pin_y [expr {$pin_y + $y}]
+      lappend pins $iterm
+    }
+  }
+  set pin_x [expr {$pin_x / [llength $pins]}]
+  set pin_y [expr {$pin_y / [llength $pins]}]
 
-  set related {}
-  set data_in [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"]
-  set data_out [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"]
-  foreach pin [concat [get_fanin -to $data_in -startpoints_only -flat] \
-                 [get_fanout -from $data_out -endpoints_only -flat]] {
-    set register [$block findInst [get_full_name [$pin instance]]]
-    if {$register eq "NULL" || [$register findITerm CLK] eq "NULL"} {
+  # nearest plain leaf
+  set sibling NULL
+  set best inf
+  foreach name [dict keys $leaves] {
+    set driver [clock_net_driver [$block findNet $name]]
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set sibling $driver
+    }
+  }
+  if {$sibling eq "NULL"} {
+    utl::error FLW 903 "no leaf of the register tree reaches the clock port through buffers alone"
+  }
+  set registers {}
+  foreach iterm [[$sibling getNet] getITerms] {
+    set pin [sta::find_pin [$iterm getName]]
+    if {[$iterm isInputSignal] && [get_property $pin is_register_clock]} {
+      lappend registers $pin
+    }
+  }
+  set parent [[clock_input [$sibling getInst]] getNet]
+  set flavour [regsub {^.*(_ASAP7_75t_[A-Z]+)$} [[[$sibling getInst] getMaster] getName] {\1}]
+
+  # buffer on the parent net, next to the macro's clock pins
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f$flavour] clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [clock_input $buffer] connect $parent
+  [clock_output $buffer] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+
+  # size for the arrival of the sibling's registers
+  set_propagated_clock [all_clocks]
+  set target [average_clock_arrival $registers]
+  set macro_pins [lmap iterm $pins {sta::find_pin [$iterm getName]}]
+  set choice {}
+  foreach size $sizes {
+    set master [[ord::get_db] findMaster $size$flavour]
+    if {$master eq "NULL"} {
       continue
     }
-    set net [[$register findITerm CLK] getNet]
-    if {$net ne "NULL" && [dict get $plain_leaves [$net getName]]} {
-      dict set related [$net getName] $net
+    $buffer swapMaster $master
+    estimate_parasitics -placement
+    set gap [expr {[average_clock_arrival $macro_pins] - $target}]
+    if {$choice eq "" || abs($gap) < abs([lindex $choice 1])} {
+      set choice [list $master $gap]
     }
   }
-  set candidates [dict values $related]
-  if {[llength $candidates] == 0} {
-    foreach {name plain} $plain_leaves {
-      if {$plain} {
-        lappend candidates [$block findNet $name]
-      }
-    }
-  }
-
-  set best NULL
-  set best_distance inf
-  foreach net $candidates {
-    set distance [driver_distance $net $pin_x $pin_y]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq "NULL"} {
-    utl::error FLW 903 "no plain clock leaf for $inst_name/$pin_name"
-  }
-  $iterm connect $best
-  puts [format "macro clock %s/%s on %s, %d related leaves, driver %.1f um away" \
-    $inst_name $pin_name [$best getName] [dict size $related] [ord::dbu_to_microns $best_distance]]
+  $buffer swapMaster [lindex $choice 0]
+  set_dont_touch [get_cells clkbuf_macro_$index]
+  puts [format "macro clock: %s on %s (%s), beside %s, %.1f ps from its registers" $macro \
+    [$buffer getName] [[lindex $choice 0] getName] [[$sibling getInst] getName] [lindex $choice 1]]
+  incr index
 }
+global_connect
 
 # Timing is repaired here rather than in the flow's own step, with the constraints read
 # again once the tree is built, so that port delays follow the tree.
-set ::clock_tree_built 1
-source $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 

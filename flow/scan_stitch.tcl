@@ -2,6 +2,7 @@ set block [ord::get_db_block]
 set chain_count 8
 set first_stage_pattern {*reset_sync[./]first_stage*}
 set generated_clock_gate_pattern {*cfg_clock*}
+set port_buffer_master BUFx2_ASAP7_75t_L
 
 # remove a net that lost its last load, with the ties, buffers and inverters that drove only it
 proc remove_dead_driver {net} {
@@ -51,6 +52,25 @@ proc port_net {block name} {
     $port connect $net
   }
   return $net
+}
+
+# Ports are placed before the chains exist, so their buffers are added here, at the pin.
+proc port_buffer {block port_name input master_name} {
+  set port [$block findBTerm $port_name]
+  set name [string map {[ _ ] {}} $port_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${name}_buffer]
+  set output [odb::dbNet_create $block ${name}_buffered]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  lassign [$port getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
 }
 
 # Placed scan flops with their clock net. A hop between flops of one clock net sees almost no
@@ -174,7 +194,7 @@ set listing [open [file join $report_dir scan_chain_order.txt] w]
 puts $summary "chain input output length output_polarity"
 puts $listing "chain position instance inverted"
 foreach {chain walk} [lsort -stride 2 -integer -index 0 $order] {
-  set net [port_net $block "scan_in\[$chain\]"]
+  set net [port_buffer $block "scan_in\[$chain\]" [port_net $block "scan_in\[$chain\]"] $port_buffer_master]
   set position 0
   foreach inst $walk {
     set si [$inst findITerm SI]
@@ -199,7 +219,7 @@ foreach {chain walk} [lsort -stride 2 -integer -index 0 $order] {
     $port disconnect
     remove_dead_driver $old
   }
-  $port connect $net
+  $port connect [port_buffer $block "scan_out\[$chain\]" $net $port_buffer_master]
 
   # each flop's QN drives the next SI, so a chain of odd length inverts
   set length [llength $walk]
@@ -210,3 +230,6 @@ foreach {chain walk} [lsort -stride 2 -integer -index 0 $order] {
 close $summary
 close $listing
 puts "scan stitch: $total scan flops on $chain_count chains"
+
+# port buffers on the supplies
+global_connect

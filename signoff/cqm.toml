@@ -2,13 +2,13 @@ include = "signoff/cqm.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/cqm/results/asap7/cqm/base"
+layout = "build/cqm/final"
 netlist = "build/cqm/synth/cqm.v"
 
 [files]
 synth = "$netlist"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
+def = "$layout/cqm.def"
+gds = "$layout/cqm.gds"
 
 [[mode]]
 name = "func"
