@@ -18,8 +18,8 @@ reserved-stripe arithmetic, pin counts against edge lengths, the counter and
 macro stage timing, the ``cfg_phase`` path into the clock gate, and the locked
 periods, budgets, layers and goals against the requirements.
 
-The result column will be filled in as the testbench and the runs produce
-results.
+The result column names the run that gave it. signoff-1 is the first whole
+sign-off run on a routed layout, recorded in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,7 @@ results.
        limits, with an assertion in every cycle that no count exceeds its
        limit. Run: placed timing of the paths from the grant pins to the
        eligibility flops.
-     - pending
+     - Passed in the back_to_back and limits runs. The grant pin to eligibility paths had +189.6 ps after placement (place-2), and setup had +153 ps at sign-off (signoff-1).
    * - R2
      - A four-entry release FIFO holds each slot about five cycles, six with a
        registered ``cpl_ready``, so completions run at 80% or 67% against the
@@ -59,7 +59,7 @@ results.
      - testbench: workload run with ``completion_rate_pct`` at 100, and a run
        with long ``release_ready`` stalls in which the model sees every
        release.
-     - pending
+     - Passed. The workload completes 100% and the stalls run loses no release (signoff-1).
    * - R3
      - The credit pool was cleared when its update was taken. Pool 2 offers 5
        with ``credit_ready`` low, a return raises it to 6, the take clears it
@@ -69,7 +69,7 @@ results.
        the offered count.
      - testbench: ``credit_ready`` stalls with returns to the offered pool,
        with the model checking that every credit returns.
-     - pending
+     - Passed in the stalls run (signoff-1).
    * - R4
      - Error paths leaked state. One flipped bit in a queue field left a queue
        with limit 1 stuck at its limit until a full core reset. A grant to a
@@ -83,7 +83,7 @@ results.
        ports.
      - testbench: injected single and double errors in each field, and a
        grant to a full port after the scheduler's contract is broken.
-     - pending
+     - Passed in the ecc_errors and grant_errors runs (signoff-1).
    * - R5
      - The power grid had no M7 layer between the M6 straps and the M8 mesh,
        which share a direction, so the rows never reached the M9 pins. M7
@@ -93,14 +93,14 @@ results.
        period, and M7 joins M6 to M8.
      - run: sign-off power grid and IR-drop checks, and the reserved-track
        section of the acceptance report.
-     - pending
+     - Open. The grid check passed but the IR drop was 3.0% against 2.5% (signoff-1). No supply shape lies in the reserved tracks (acceptance report).
    * - R6
      - ICGx1 driving a port's 13 pointer flops gives about 68 ps at the clock
        pins at TT, against a limit of 60 ps.
      - medium
      - Clock gates use ICGx3 or larger.
      - run: sign-off clock and electrical checks at TT.
-     - pending
+     - Passed with 22.8 ps of clock slew at TT (signoff-1).
    * - R7
      - A ceiling of 96,000 cells in the locked limits lets synthesis hold
        144,000 cells, three times the requirement.
@@ -110,14 +110,14 @@ results.
        size is held by setting NUM_QUEUES after the first synthesis and by
        the project's own cell figure against 48,000 in the README.
      - run: cell count of the first synthesis, in the run records.
-     - pending
+     - Recorded as 35,174 cells at the first synthesis (synth-1) and 37,417 at signoff-1.
    * - R8
      - The first outline, 165 by 103 um, gives 55.8% utilization by the plan's
        own figures.
      - low
      - About 171 by 107 um, recomputed from the netlist at RTL freeze.
      - run: the utilization script at the first floorplan and at freeze.
-     - pending
+     - Passed with 52.4% at the first floorplan (place-1) and 52.9% with the outline recomputed (signoff-1).
    * - R9
      - "Five or more pins" could be read to count supply pins, which pads
        almost every cell.
@@ -125,14 +125,14 @@ results.
      - Signal pins of the cell's LEF, with one definition for the padding
        list, the placement and the acceptance report.
      - run: the padding section of the acceptance report.
-     - pending
+     - Passed on all 18,875 listed instances (acceptance report).
    * - R10
      - A plain divide-by-2 definition of cfg_clk models a 1.25 ns high phase
        where the gate gives 0.625 ns.
      - low
      - ``create_generated_clock -edges {1 2 5}`` on the gate output.
      - run: sign-off timing in the func mode.
-     - pending
+     - Passed in the func mode (signoff-1).
    * - R11
      - The kit's ``fakeregfile_128x64`` model has one address and one clock
        and ORs writes into the old word.
@@ -140,4 +140,4 @@ results.
      - The project's own 1R1W model with the LEF's pins, named in the
        sign-off configuration.
      - testbench and gate-level simulation with that model.
-     - pending
+     - Passed in the bench and in gate-level simulation of both netlists (signoff-1).
