@@ -38,11 +38,14 @@ include flow/checks.mk
 .PHONY: ci ci-function ci-early ci-floorplan ci-sim
 ci: ci-function place flow-checks flow-checks-fail equiv ci-early ci-floorplan ci-sim
 
+SIGNOFF_JOBS ?=
+SIGNOFF_CORES = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
 ci-function:
-	signoff run signoff/cqm.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run signoff/cqm.toml --only lock,design,bench,mutants $(SIGNOFF_CORES) --out build/signoff/ci-function
 
 ci-early: $(LAYOUT_RESULTS)/3_place.odb
-	signoff run signoff/cqm.toml --early $(LAYOUT_RESULTS)/3_place.def
+	signoff run signoff/cqm.toml --early $(LAYOUT_RESULTS)/3_place.def $(SIGNOFF_CORES)
 
 ci-floorplan: $(LAYOUT_RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py
