@@ -55,7 +55,8 @@
       "+test=bypass",
       "+test=stalls",
       "+test=axi_race",
-      "+test=registers"
+      "+test=registers",
+      "+test=queue_sweep"
     ]
   },
   "spec": "doc/plan.rst",

@@ -159,6 +159,7 @@ class CqmModel:
         self.elig_reserve = elig_reserve
         self.cycle = 0
         self.allow_break = False
+        self.allow_wrap = False
 
         # reset synchronizers start unknown
         self.core_sync = [None, None]
@@ -564,12 +565,18 @@ class CqmModel:
             self.port_count[inc_port] += 1
         if dec_port is not None:
             self.port_count[dec_port] -= 1
+
+        # a miscorrected queue field can take a count below 0, and it wraps
         for q in (inc_queue, dec_queue):
-            if q is not None:
-                assert 0 <= self.queue_count[q] <= COUNT_MASK, "queue count wrapped"
+            if q is not None and not 0 <= self.queue_count[q] <= COUNT_MASK:
+                assert self.allow_wrap, f"cycle {self.cycle}: queue {q} count wrapped"
+                self.queue_count[q] &= COUNT_MASK
+                self._count("queue count wrapped")
+        # a full list that pops and pushes in one cycle counts 17 until the decrement, which only a
+        # grant on a low bit can cause
         for p in (inc_port, dec_port):
             if p is not None:
-                assert 0 <= self.port_count[p] <= ENTRIES, "port count out of range"
+                assert 0 <= self.port_count[p] <= ENTRIES or self.port_broken[p], "port count out of range"
         self._check_limits(inc_queue, inc_port, pin_queue, pin_port)
 
         # release fifo and cpl_ready
@@ -580,7 +587,15 @@ class CqmModel:
             self._count("cpl_ready low")
         if len(self.fifo) == FIFO_DEPTH:
             self._count("release fifo full")
-        if outputs["release_valid"] and x["release_ready"]:
+        pop = outputs["release_valid"] and x["release_ready"]
+        if self.fifo:
+            if push is None and not pop:
+                self._count(f"release fifo holds {len(self.fifo)}")
+            elif push is not None and pop:
+                self._count(f"release fifo passes {len(self.fifo)}")
+            elif pop:
+                self._count(f"release fifo drains from {len(self.fifo)}")
+        if pop:
             self.fifo.pop(0)
         if push is not None:
             self.fifo.append(push)

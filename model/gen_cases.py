@@ -9,7 +9,8 @@ from collections import deque
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cqm_model import (  # noqa: E402
-    CqmModel, INPUTS, OUTPUTS, NUM_PORTS, ENTRIES, POOLS, make_record, record_fields, register_mapped,
+    CqmModel, INPUTS, OUTPUTS, NUM_PORTS, ENTRIES, POOLS, FIFO_DEPTH, COUNT_MASK, make_record, record_fields,
+    register_mapped,
     REG_ID, REG_CONFIG, REG_ERR_STATUS, REG_INJECT_LO, REG_INJECT_HI, REG_INJECT_ARM, REG_DROP_LOG,
     REG_EMPTY_LOG, REG_ECC_LOG, REG_PARITY_LOG, REG_OVERFLOW_LOG, REG_POOL_SIZE, REG_POOL_CREDIT,
     REG_QUEUE_LIMIT, REG_QUEUE_COUNT, REG_PORT_LIMIT, REG_PORT_COUNT, ID_VALUE, OKAY, SLVERR,
@@ -99,7 +100,8 @@ class Harness:
         self.releases = []
         self.credits = [0] * POOLS
 
-        # axi master
+        # axi master, which changes the payload of a channel right after its handshake
+        self.noise = random.Random(seed + 1000)
         self.write_ops = deque()
         self.read_ops = deque()
         self.write_current = None
@@ -238,8 +240,11 @@ class Harness:
         if op is not None:
             if handshakes.get("aw"):
                 x["s_axi_awvalid"] = 0
+                x["s_axi_awaddr"] = self.noise.randrange(1 << 12)
             if handshakes.get("w"):
                 x["s_axi_wvalid"] = 0
+                x["s_axi_wdata"] = self.noise.randrange(1 << 32)
+                x["s_axi_wstrb"] = self.noise.randrange(16)
             if handshakes.get("b"):
                 op.response = handshakes["bresp"]
                 self._finish(op)
@@ -265,6 +270,7 @@ class Harness:
         if op is not None:
             if handshakes.get("ar"):
                 x["s_axi_arvalid"] = 0
+                x["s_axi_araddr"] = self.noise.randrange(1 << 12)
             if handshakes.get("r"):
                 op.result = handshakes["rdata"]
                 op.response = handshakes["rresp"]
@@ -536,9 +542,10 @@ def run_core_reset(h):
     start_traffic(h, range(32), range(16), min_age=6)
     h.run(120)
 
-    # a write response held across the reset, and a read sampled inside it
+    # A write response held across the reset, and a read sampled inside it. The write data stays in
+    # the slave through the reset, and its set upper bits must not reach any register.
     h.bready = lambda h: 0
-    h.write(queue_limit(3), 9)
+    h.write(queue_limit(3), 0x7FF)
     h.run_until(lambda: h.model.bvalid, 40)
     h.to_phase(0)
     h.read(queue_limit(0), 0, concurrent=True)
@@ -582,7 +589,8 @@ def run_core_reset(h):
     h.read(queue_count(3), 1)
     h.read(port_count(2), 1)
     h.read(queue_limit(3), 0)
-    h.read(pool_size(0), 0)
+    for i in range(POOLS):
+        h.read(pool_size(i), 0)
     h.read(REG_DROP_LOG, 0)
     h.settle_axi()
 
@@ -726,10 +734,41 @@ def run_cfg_reset(h):
     h.run(4)
 
 
+# events are made one at a time and an 8-bit log count is read at points that set and clear every
+# bit, past 128 and at saturation
+LOG_STOPS = (1, 2, 3, 5, 8, 16, 31, 64, 127, 128, 129, 170, 213, 254, 255)
+
+
+def log_counts(h, address, event, total):
+    made = 0
+    for stop in LOG_STOPS + (total,):
+        while made < stop:
+            event(made)
+            made += 1
+        h.run(4)
+        h.read(address, lambda value, count=min(made, 255): value & 0xFF == count)
+        h.settle_axi()
+
+
 def run_grant_errors(h):
     h.power_up()
-    program(h, port_limits={p: 6 for p in range(8)}, queue_limits={q: 10 for q in range(16)},
-            pool_sizes={i: 400 for i in range(POOLS)})
+    program(h, pool_sizes={i: 400 for i in range(POOLS)})
+    h.settle_axi()
+
+    # before any limit is written, a grant to each queue sets both ERR_STATUS bits, and so does one
+    # to each port twice over
+    both = ERR_INELIG_QUEUE | ERR_INELIG_PORT
+    h.consumer = random_consumer(1.0)
+    clear = None
+    for queue in range(128):
+        h.run_until(lambda: clear is None or clear.response is not None, 40)
+        h.grant(queue % NUM_PORTS, queue, allow_break=True)
+        h.read(REG_ERR_STATUS, both)
+        clear = h.write(REG_ERR_STATUS, both)
+    h.settle_axi()
+    h.drain()
+
+    program(h, port_limits={p: 6 for p in range(8)}, queue_limits={q: 10 for q in range(16)})
     h.settle_axi()
     h.run(4)
 
@@ -802,9 +841,14 @@ def run_grant_errors(h):
     h.read(REG_ERR_STATUS, 0)
     h.settle_axi()
 
-    # a full port after the contract is broken: sixteen stored, the rest dropped
-    for i in range(16 + 262):
+    # a full port after the contract is broken: sixteen stored, the rest dropped, with DROP_LOG
+    # read on the way to saturation
+    for i in range(16):
         h.grant(30, 41, pool=5, allow_break=True)
+
+    def drop(number):
+        h.grant(30, (number * 37) % 128, pool=number % 8, allow_break=True)
+    log_counts(h, REG_DROP_LOG, drop, 261)
     h.grant(30, 42, pool=6, allow_break=True)
     h.run(4)
     h.read(port_count(30), 16)
@@ -822,9 +866,8 @@ def run_grant_errors(h):
     h.write(REG_ERR_STATUS, 0x1FF)
     h.settle_axi()
 
-    # completions to empty ports, back to back until the count saturates
-    for i in range(258):
-        h.complete(50, wait=False)
+    # completions to empty ports until the count saturates, with EMPTY_LOG read on the way
+    log_counts(h, REG_EMPTY_LOG, lambda number: h.complete((number * 23) % NUM_PORTS), 258)
     h.complete(51)
     h.run(6)
     h.read(REG_EMPTY_LOG, 255 | (51 << 8))
@@ -954,6 +997,11 @@ def run_ecc_errors(h):
     h.read(pool_credit(7), 2)
     h.read(REG_OVERFLOW_LOG, 1 | (7 << 8))
     h.read(REG_ERR_STATUS, ERR_SINGLE | ERR_DOUBLE | ERR_PARITY | ERR_OVERFLOW)
+
+    # clears whose bits lie in bytes without a strobe change nothing
+    h.write(REG_ERR_STATUS, ERR_OVERFLOW, strobe=0x1)
+    h.write(REG_ERR_STATUS, 0xFF, strobe=0x2)
+    h.read(REG_ERR_STATUS, ERR_SINGLE | ERR_DOUBLE | ERR_PARITY | ERR_OVERFLOW)
     h.settle_axi()
     h.credit_ready = lambda h: 1
     h.run(6)
@@ -963,7 +1011,10 @@ def run_ecc_errors(h):
     h.write(pool_size(6), 0)
     h.settle_axi()
     start_traffic(h, range(16), range(16), pools=[6], min_age=2)
-    h.run_until(lambda: h.model.overflow_log[0] == 255, 600)
+    while h.model.overflow_log[0] < 255:
+        if not h.read_ops and h.read_current is None:
+            h.read(REG_OVERFLOW_LOG)
+        h.step()
     h.run(20)
     h.drain()
     h.read(REG_OVERFLOW_LOG, 255 | (6 << 8))
@@ -979,8 +1030,13 @@ def run_ecc_errors(h):
         h.write(REG_INJECT_HI, mask >> 32)
         h.settle_axi()
         goal = h.model.stats[kind] + 260
+        next_read = h.model.stats[kind] + 40
         start_traffic(h, range(16, 32), range(16), pools=range(6), min_age=2)
         while h.model.stats[kind] < goal:
+            if h.model.stats[kind] >= next_read:
+                h.read(REG_ECC_LOG)
+                h.read(REG_PARITY_LOG)
+                next_read += 40
             if not h.write_ops:
                 h.write(REG_INJECT_ARM, 1)
             h.step()
@@ -989,6 +1045,141 @@ def run_ecc_errors(h):
     h.read(REG_ECC_LOG, lambda value: value & 0xFFFF == 0xFFFF)
     h.read(REG_PARITY_LOG, lambda value: value & 0xFF == 0xFF)
     h.write(REG_ERR_STATUS, 0x1FF)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.run(4)
+
+
+def sweep_queue(h, queue, limit, ports, fillers):
+    def port():
+        return h.rng.choice(h.eligible_ports(ports))
+
+    def idle():
+        return h.model.queue_count[queue] == 0 and not h.model._queue_pending(queue)
+
+    # filled to four below the limit with nothing in flight
+    h.run_until(lambda: idle() and h.eligible_queues([queue]) and h.eligible_ports(ports), 300)
+    for _ in range(limit - 4):
+        h.run_until(lambda: h.eligible_queues([queue]) and h.eligible_ports(ports), 20)
+        h.grant(port(), queue)
+    h.run_until(lambda: h.model.queue_count[queue] == limit - 4 and h.eligible_ports(ports), 20)
+
+    # Two grants back to back, a grant to another queue while the headroom is two, then two grants
+    # as the bit falls. This passes every arm of the eligibility compare once with its bit high and
+    # once with it low.
+    for slot in ("queue", "queue", None, "other", "queue", "queue"):
+        if slot == "queue":
+            assert h.eligible_queues([queue]) and h.eligible_ports(ports), (queue, h.cycle)
+            h.grant(port(), queue)
+        elif slot == "other":
+            others = [q for q in h.eligible_queues() if q != queue]
+            preferred = [q for q in others if q in fillers]
+            assert others and h.eligible_ports(ports), (queue, h.cycle)
+            h.grant(port(), h.rng.choice(preferred or others))
+        else:
+            h.step()
+    h.run(2)
+    assert h.model.queue_count[queue] == limit and not h.eligible_queues([queue]), queue
+
+
+# Each pair takes a grant, a completion in the next cycle and a second grant two cycles later, whose
+# increment lands with the completion's decrement. The pairs start every second cycle.
+def merged_updates(h, pairs):
+    h.scheduler = None
+    h.consumer = None
+    grants = {}
+    completions = {}
+    for number, (port, queue) in enumerate(pairs):
+        grants[2 * number] = grants[2 * number + 3] = (port, queue)
+        completions[2 * number + 1] = completions[2 * number + 4] = port
+    merged = h.model.stats.get("queue inc and dec merged", 0)
+    for slot in range(2 * len(pairs) + 4):
+        h.forced_completion = completions.get(slot)
+        if slot in grants:
+            h.grant(*grants[slot])
+        else:
+            h.step()
+        assert h.completion_hold is None, h.cycle
+    h.run(4)
+    assert h.model.stats["queue inc and dec merged"] - merged == len(pairs)
+    assert not any(h.pending)
+
+
+def sweep_queue_limit(queue):
+    return 4 + (queue * 5) % 8
+
+
+# Check bits 0 to 2 flipped decode as a single error at position 7, so the queue field is read back
+# with bit 0 inverted while the stored data is intact.
+WRAP_MASK = (1 << 58) | (1 << 59) | (1 << 60)
+
+
+# Each armed grant to a queue decrements its partner, the queue with bit 0 inverted. Granting the
+# one first and then the other takes the other's count from 0 to 2047 and back, and the second
+# round does the same for the first.
+def wrap_counts(h, ports):
+    h.scheduler = None
+    h.model.allow_wrap = True
+    h.write(REG_INJECT_LO, 0)
+    h.write(REG_INJECT_HI, WRAP_MASK >> 32)
+    h.settle_axi()
+    wrapped = h.model.stats.get("queue count wrapped", 0)
+    for order in (0, 1):
+        h.consumer = random_consumer(1.0)
+        for pair in range(64):
+            first = 2 * pair + order
+            second = first ^ 1
+            for queue in (first, second):
+                h.write(REG_INJECT_ARM, 1)
+                h.run_until(lambda: h.model.inject_arm and h.eligible_ports(ports), 40)
+                if queue == first:
+                    h.run_until(lambda: h.eligible_queues([queue]), 40)
+                else:
+                    h.run_until(lambda: h.model.queue_count[queue] == COUNT_MASK, 40)
+                h.grant(h.rng.choice(h.eligible_ports(ports)), queue, allow_break=queue == second)
+                h.step()
+                assert not h.model.inject_arm
+        h.settle_axi()
+        h.drain()
+    assert h.model.stats["queue count wrapped"] - wrapped == 256
+    assert not any(h.model.queue_count)
+    h.model.allow_wrap = False
+    h.write(REG_INJECT_HI, 0)
+    h.read(REG_ECC_LOG, lambda value: value & 0xFF == 0xFF)
+    h.read(REG_ERR_STATUS, ERR_INELIG_QUEUE | ERR_SINGLE)
+    h.write(REG_ERR_STATUS, ERR_INELIG_QUEUE | ERR_SINGLE)
+    h.settle_axi()
+
+
+def run_queue_sweep(h):
+    h.power_up()
+    traffic_ports = list(range(56, 64))
+    program(h, port_limits={p: 16 for p in traffic_ports}, pool_sizes={i: 2047 for i in range(POOLS)})
+
+    # Each limit is written in full and then again with set upper bits and the low byte strobe only.
+    # Queue 127 is written first and serves as the other queue while no swept queue is eligible.
+    def write_limit(queue):
+        h.write(queue_limit(queue), 0x5A5A0000 | sweep_queue_limit(queue))
+        return h.write(queue_limit(queue), 0x5A5A5700 | sweep_queue_limit(queue), strobe=0x1)
+
+    limit_writes = {q: write_limit(q) for q in (127, 0)}
+    h.settle_axi()
+    h.consumer = random_consumer(1.0, min_age=32)
+    for queue in range(128):
+        if queue + 1 < 127:
+            limit_writes[queue + 1] = write_limit(queue + 1)
+        h.run_until(lambda: limit_writes[queue].response is not None, 300)
+        sweep_queue(h, queue, sweep_queue_limit(queue), traffic_ports, list(range(queue)) + [127])
+    h.settle_axi()
+    h.drain()
+
+    # every queue count incremented and decremented in one cycle
+    merged_updates(h, [(traffic_ports[q % 8], q) for q in range(128)])
+
+    # every queue count taken through 2047 by a miscorrected queue field
+    wrap_counts(h, traffic_ports)
+    for q in range(0, 128, 7):
+        h.read(queue_count(q), 0)
     h.read(REG_ERR_STATUS, 0)
     h.settle_axi()
     h.run(4)
@@ -1039,11 +1230,11 @@ def run_limits(h):
     h.drain()
     h.run(4)
 
-    # every port limit written and read back
+    # every port limit written and read back, each bit opposite to its value in the bypass run
     for p in range(NUM_PORTS):
-        h.write(port_limit(p), (p * 37 + 3) & 0x7FF)
+        h.write(port_limit(p), ~sweep_port_limit(p) & 0x7FF)
     for p in range(NUM_PORTS):
-        h.read(port_limit(p), (p * 37 + 3) & 0x7FF)
+        h.read(port_limit(p), ~sweep_port_limit(p) & 0x7FF)
     h.settle_axi()
     for p in range(NUM_PORTS):
         h.read(port_count(p), 0)
@@ -1131,13 +1322,124 @@ def run_back_to_back(h):
     assert h.model.stats["grant as its bit falls"] >= 10, h.model.stats
     h.read(REG_ERR_STATUS, 0)
     h.settle_axi()
+
+    # Every queue at a limit of 2 takes one grant whose entry has a double error. The decrement is
+    # skipped, so the count stays at 1 and the bit stays low.
+    h.scheduler = None
+    h.consumer = random_consumer(1.0)
+    double = (1 << 51) | (1 << 55)
+    h.write(REG_INJECT_LO, double & 0xFFFFFFFF)
+    h.write(REG_INJECT_HI, double >> 32)
+    h.settle_axi()
+    for queue in range(128):
+        h.write(queue_limit(queue), 2)
+        h.write(REG_INJECT_ARM, 1)
+        h.run_until(lambda: h.model.inject_arm and h.eligible_queues([queue]) and h.eligible_ports(range(16)),
+                    40)
+        h.grant(h.rng.choice(h.eligible_ports(range(16))), queue)
+        h.step()
+        assert not h.model.inject_arm
+    h.settle_axi()
+    h.drain()
     h.run(4)
+    assert h.model.queue_count == [1] * 128 and not h.eligible_queues()
+    h.read(REG_ECC_LOG, lambda value: (value >> 8) & 0xFF == 128)
+    h.read(REG_ERR_STATUS, ERR_DOUBLE)
+    h.write(REG_ERR_STATUS, ERR_DOUBLE)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.run(4)
+
+
+# ports below 16 stop at their limit, and every eighth port is capped by its 16 entries
+def sweep_port_limit(port):
+    return 16 + 3 * port if port % 8 == 7 else 12 + port % 5
+
+
+def sweep_ports(h, queues):
+    caps = {p: min(sweep_port_limit(p), ENTRIES) for p in range(NUM_PORTS)}
+    h.scheduler = None
+    h.consumer = None
+    h.release_ready = lambda h: 1
+
+    def queue():
+        eligible = h.eligible_queues(queues)
+        assert eligible, h.cycle
+        return min(eligible, key=lambda q: h.model.queue_count[q])
+
+    def ready(port):
+        return h.eligible_ports([port]) and h.eligible_queues(queues)
+
+    # every list filled to four below its cap, one port after another
+    for round_number in range(max(caps.values()) - 4):
+        for port in range(NUM_PORTS):
+            if round_number < caps[port] - 4:
+                h.run_until(lambda: ready(port), 20)
+                h.grant(port, queue())
+    h.run(3)
+
+    # Ports in pairs: two grants back to back, two to the partner while the headroom is three and
+    # two, then two more as the bit falls. The partner does the same two cycles later.
+    for first in range(0, NUM_PORTS, 2):
+        assert h.model.port_count[first] == caps[first] - 4
+        assert h.model.port_count[first + 1] == caps[first + 1] - 4
+        for port in (first, first, first + 1, first + 1, first, first, first + 1, first + 1):
+            assert ready(port), (port, h.cycle)
+            h.grant(port, queue())
+    h.run(3)
+    assert h.model.port_count == [caps[p] for p in range(NUM_PORTS)]
+    assert not h.eligible_ports()
+
+    # every list filled to 16 entries past its limit, and the next grant dropped
+    for port in range(NUM_PORTS):
+        while len(h.pending[port]) < ENTRIES:
+            h.grant(port, queue(), allow_break=True)
+        h.grant(port, queue(), allow_break=True)
+    h.run(3)
+    h.read(REG_DROP_LOG, lambda value: value & 0xFF == NUM_PORTS)
+    h.read(REG_ERR_STATUS, ERR_INELIG_PORT | ERR_DROP)
+    h.write(REG_ERR_STATUS, ERR_INELIG_PORT | ERR_DROP)
+    h.settle_axi()
+
+    # A grant and a completion for one port in the same cycle and a completion in the next. The
+    # newest entry is the head only when the list held one entry, and only then may the second
+    # completion take it from the write register. A full list takes the grant on a low bit.
+    for port in range(NUM_PORTS):
+        for occupancy in (ENTRIES, 9, 5, 3, 1):
+            full = occupancy == ENTRIES
+            while len(h.pending[port]) > occupancy:
+                h.complete(port)
+            h.run_until(lambda: (full or ready(port)) and h.eligible_queues(queues)
+                        and h.model.outputs()["cpl_ready"], 40)
+            h.forced_completion = port
+            h.grant(port, queue(), allow_break=full)
+            assert h.completion_hold is None, (port, h.cycle)
+            h.forced_completion = port
+            h.step()
+            assert h.completion_hold is None, (port, h.cycle)
+
+        # an empty list: a completion that finds nothing, then a grant and a completion in the next
+        # cycle
+        assert not h.pending[port]
+        h.complete(port)
+        h.run_until(lambda: ready(port), 40)
+        h.grant(port, queue())
+        h.forced_completion = port
+        h.step()
+        assert h.completion_hold is None, (port, h.cycle)
+    h.run(3)
+    h.read(REG_EMPTY_LOG, lambda value: value & 0xFF == NUM_PORTS)
+    h.read(REG_ERR_STATUS, ERR_INELIG_PORT | ERR_EMPTY)
+    h.write(REG_ERR_STATUS, ERR_INELIG_PORT | ERR_EMPTY)
+    h.settle_axi()
 
 
 def run_bypass(h):
     h.power_up()
-    program(h, port_limits={p: 16 for p in range(NUM_PORTS)}, queue_limits={q: 100 for q in range(16)},
-            pool_sizes={i: 500 for i in range(POOLS)})
+    for port in range(NUM_PORTS):
+        h.write(port_limit(port), 0x3C3C0000 | sweep_port_limit(port))
+        h.write(port_limit(port), 0x3C3C0700 | sweep_port_limit(port), strobe=0x1)
+    program(h, queue_limits={q: 100 for q in range(16)}, pool_sizes={i: 500 for i in range(POOLS)})
     h.settle_axi()
     h.run(4)
 
@@ -1207,11 +1509,60 @@ def run_bypass(h):
     start_traffic(h, range(16), [44, 45], min_age=0)
     h.run(300)
     h.drain()
+
+    # every port brought to its limit and past it, then the bypass flag checked at 16, 9, 5, 3 and 1
+    # entries
+    sweep_ports(h, range(16))
+    h.drain()
+
+    # every port count incremented and decremented in one cycle
+    merged_updates(h, [(p, p % 16) for p in range(NUM_PORTS)])
     for port in (0, 12, 44, 45, 63):
         h.read(port_count(port), 0)
     h.read(REG_ERR_STATUS, 0)
     h.settle_axi()
     h.run(4)
+
+
+def fifo_levels(h, ports, queues):
+    h.scheduler = None
+    h.consumer = None
+    for _ in range(3):
+        for port in ports:
+            h.run_until(lambda: h.eligible_ports([port]) and h.eligible_queues(queues), 40)
+            h.grant(port, h.rng.choice(h.eligible_queues(queues)))
+
+    def level():
+        return len(h.model.fifo)
+
+    # up one record at a time with release_ready low, held at every level
+    h.release_ready = lambda h: 0
+    for count in range(1, FIFO_DEPTH + 1):
+        h.complete(h.pending_ports()[0])
+        h.run_until(lambda: level() == count, 20)
+        h.run(3)
+
+    # down one record at a time
+    for count in range(FIFO_DEPTH - 1, -1, -1):
+        h.step(release_ready=1)
+        assert level() == count
+        h.run(3)
+
+    # filled to a level with release_ready low, then pushes and pops meet at that level
+    for count in (1, 2, 3):
+        h.release_ready = lambda h: 0
+        h.consumer = random_consumer(1.0)
+        h.run_until(lambda: level() >= count, 20)
+        h.release_ready = lambda h: 1
+        h.run(12)
+        h.consumer = None
+        h.run_until(lambda: not h.model.fifo and h.model.d3 is None and h.model.c2 is None
+                    and h.model.c1 is None and h.completion_hold is None, 40)
+    for count in range(1, FIFO_DEPTH + 1):
+        assert h.model.stats.get(f"release fifo holds {count}"), count
+        assert h.model.stats.get(f"release fifo drains from {count}"), count
+    for count in (1, 2, 3):
+        assert h.model.stats.get(f"release fifo passes {count}", 0) >= 8, count
 
 
 def run_stalls(h):
@@ -1247,6 +1598,10 @@ def run_stalls(h):
     h.run(200)
     h.credit_ready = lambda h: 1
     h.release_ready = lambda h: 1
+    h.drain()
+
+    # the release fifo stepped through every level
+    fifo_levels(h, range(32), range(32))
 
     h.drain()
     h.run(20)
@@ -1376,7 +1731,70 @@ def run_axi_race(h):
     h.read(queue_count(3), 0)
     h.read(queue_count(9), 0)
     h.settle_axi()
+
+    # every pool drops a return while its offer waits, and one in the cycle in which it is taken
+    h.write(REG_ERR_STATUS, 0x1FF)
+    h.settle_axi()
+    pool_overflows(h, [3, 9], [4, 5])
+    h.read(REG_ERR_STATUS, ERR_OVERFLOW)
+    h.write(REG_ERR_STATUS, ERR_OVERFLOW)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
     h.run(4)
+
+
+def pool_overflows(h, queues, ports):
+    h.scheduler = None
+    h.consumer = None
+
+    def returned(pool):
+        h.run_until(lambda: h.eligible_queues(queues) and h.eligible_ports(ports), 40)
+        port = h.rng.choice(h.eligible_ports(ports))
+        h.grant(port, h.rng.choice(h.eligible_queues(queues)), pool=pool)
+        h.complete(port)
+
+    for pool in range(POOLS):
+        h.write(pool_size(pool), 2)
+        h.settle_axi()
+        overflows = h.model.stats.get("overflow", 0)
+
+        # size 2 with credit_ready low: the offer holds one credit, and the third return is dropped
+        h.credit_ready = lambda h: 0
+        for _ in range(3):
+            returned(pool)
+        h.run(6)
+        assert h.model.credit_valid and h.model.credit_pool == pool and h.model.credit_count == 1
+        h.read(pool_credit(pool), 2)
+        h.read(REG_OVERFLOW_LOG, lambda value, pool=pool: (value >> 8) & 0x7 == pool)
+        h.settle_axi()
+
+        # size 1: taking the offer leaves one credit, so a return in that cycle is dropped
+        h.write(pool_size(pool), 1)
+        h.settle_axi()
+        returned(pool)
+        h.run_until(lambda: h.model.d3 is not None and not h.model.d3["empty"], 10)
+        assert h.model.credit_valid and h.model.credit_pool == pool
+        h.step(credit_ready=1)
+        h.credit_ready = lambda h: 1
+        h.run(6)
+        assert h.model.stats["overflow"] - overflows == 2, pool
+        h.read(pool_credit(pool), 0)
+        h.write(pool_size(pool), 100)
+        h.settle_axi()
+
+
+# every bit written with its byte strobe on and off, over both old values and both data values
+STROBE_STEPS = ((0xFFFFFFFF, 0xF), (0, 0x5), (0, 0xA), (0xFFFFFFFF, 0xA), (0xFFFFFFFF, 0x5), (0, 0xA),
+                (0xFFFFFFFF, 0x5))
+
+
+def strobe_steps(h, address, width):
+    value = 0
+    for data, strobe in STROBE_STEPS:
+        mask = CqmModel._strobe_mask(strobe)
+        value = ((value & ~mask) | (data & mask)) & width
+        h.write(address, data, strobe)
+        h.read(address, value)
 
 
 def run_registers(h):
@@ -1386,11 +1804,11 @@ def run_registers(h):
     h.read(REG_CONFIG, 128 | (64 << 8) | (2 << 16))
     h.settle_axi()
 
-    # every queue limit written and read back
+    # every queue limit written and read back, each bit opposite to its value in the queue sweep
     for q in range(128):
-        h.write(queue_limit(q), (q * 13 + 5) & 0x7FF)
+        h.write(queue_limit(q), ~sweep_queue_limit(q) & 0x7FF)
     for q in range(128):
-        h.read(queue_limit(q), (q * 13 + 5) & 0x7FF)
+        h.read(queue_limit(q), ~sweep_queue_limit(q) & 0x7FF)
     h.settle_axi()
 
     # pools, injection and logs
@@ -1408,6 +1826,9 @@ def run_registers(h):
     h.write(REG_INJECT_HI, 0xFFFF0000, strobe=0x8)
     h.read(REG_INJECT_LO, 0xA5A5F00F)
     h.read(REG_INJECT_HI, 0xFF23ABCD)
+    strobe_steps(h, REG_INJECT_LO, 0xFFFFFFFF)
+    strobe_steps(h, REG_INJECT_HI, 0xFFFFFFFF)
+    strobe_steps(h, pool_size(5), 0x7FF)
     h.write(REG_INJECT_LO, 0)
     h.write(REG_INJECT_HI, 0)
     h.write(REG_INJECT_ARM, 0xFFFFFFFE)
@@ -1426,7 +1847,7 @@ def run_registers(h):
     for address in (0x02C, 0x0FC, 0x120, 0x13C, 0x160, 0x3FC, 0xA00, 0xFFC, 0x200):
         h.write(address, 0x55)
         h.read(address, 0)
-    h.read(queue_limit(5) | 0x3, (5 * 13 + 5) & 0x7FF)
+    h.read(queue_limit(5) | 0x3, ~sweep_queue_limit(5) & 0x7FF)
     h.write(queue_limit(6) | 0x2, 0x44)
     h.read(queue_limit(6), 0x44)
     h.settle_axi()
@@ -1455,6 +1876,7 @@ RUNS = {
     "stalls": (run_stalls, 9),
     "axi_race": (run_axi_race, 10),
     "registers": (run_registers, 11),
+    "queue_sweep": (run_queue_sweep, 12),
 }
 
 
