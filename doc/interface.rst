@@ -623,9 +623,9 @@ the edge:
 The slave also holds ``core_ok``, which is 0 after a cfg reset. At each
 cfg_clk edge that ends a cfg cycle out of reset, it is loaded with 1 if the
 core domain is out of reset in both core cycles of the cfg cycle that the edge
-begins, and with 0 otherwise. The block takes this from the first two stages
-of the core reset synchronizer, which show the core reset two cycles and one
-cycle ahead. ``s_axi_awready`` is ``awready_q`` and ``core_ok`` while the cfg
+begins, and with 0 otherwise. The block takes this from the last stage of the
+core reset synchronizer and the register after it, which show the core reset
+two cycles and one cycle ahead. ``s_axi_awready`` is ``awready_q`` and ``core_ok`` while the cfg
 domain is out of reset, and 0 during a cfg reset. ``s_axi_wready`` and
 ``s_axi_arready`` follow their own registers likewise, and ``s_axi_bvalid``
 and ``s_axi_rvalid`` are their registers while the cfg domain is out of reset.
@@ -817,7 +817,7 @@ Core domain
 
 If ``core_rst_n`` is first sampled low at core_clk edge e and first sampled high
 again at edge f, the core domain is in reset, with run = 0, in the cycles that
-begin at edges e + 2 to f + 1. At the end of each of these cycles every core
+begin at edges e + 3 to f + 2. At the end of each of these cycles every core
 register takes its reset value. The clock must run during the reset.
 
 * ``grant_ready`` is 0 in every cycle of the reset.

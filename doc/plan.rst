@@ -315,18 +315,21 @@ Resets
 ------
 
 Each domain has its own asynchronous active-low reset, ``core_rst_n`` and
-``cfg_rst_n``. Each is synchronized by two flops in its own domain, and a third
-register drives the domain's synchronous reset, because ASAP7 scan flops have
-no asynchronous reset. A domain is in reset from the second of its clock edges
-after the input is first sampled low until the second edge after it is first
-sampled high. The clock must run during reset.
+``cfg_rst_n``. Each is synchronized by two flops in its own domain, and later
+registers drive the domain's synchronous reset, because ASAP7 scan flops have
+no asynchronous reset. The cfg domain has one such register, so it is in reset
+from the second of its clock edges after the input is first sampled low until
+the second edge after it is first sampled high. The core domain has two, one
+cycle later, so that the AXI slave can see two cycles ahead whether the core
+runs without reading the synchronizer's first stage, which must feed only the
+second. The clock must run during reset.
 
 * A core reset alone clears every counter, pointer, pool, limit, pool size,
   error log, injection register and the release FIFO. It holds both
   eligibility vectors low and holds ``grant_ready``, ``cpl_ready``,
   ``release_valid`` and ``credit_valid`` low. The AXI slave keeps running. Its
-  ready outputs are gated by a cfg_clk register loaded from the first two
-  stages of the core reset synchronizer, so they are low in every cfg cycle
+  ready outputs are gated by a cfg_clk register loaded from the last stage
+  of the core reset synchronizer and the register after it, so they are low in every cfg cycle
   that holds a core cycle of the reset, and no core_clk register drives an AXI
   output. They rise with the first cfg cycle that lies wholly after the reset.
   Macro contents are not cleared, because no entry is read before it is

@@ -162,7 +162,7 @@ class CqmModel:
         self.allow_wrap = False
 
         # reset synchronizers start unknown
-        self.core_sync = [None, None]
+        self.core_sync = [None, None, None]
         self.core_reset = None
         self.core_reset_last = None
         self.core_known = False
@@ -397,15 +397,15 @@ class CqmModel:
 
         # reset synchronizers
         self.core_reset_last = self.core_reset
-        self.core_reset = None if self.core_sync[1] is None else int(not self.core_sync[1])
-        self.core_sync = [x["core_rst_n"], self.core_sync[0]]
+        self.core_reset = None if self.core_sync[2] is None else int(not self.core_sync[2])
+        self.core_sync = [x["core_rst_n"], self.core_sync[0], self.core_sync[1]]
         if cfg_edge:
             self.cfg_reset = None if self.cfg_sync[1] is None else int(not self.cfg_sync[1])
             self.cfg_sync = [x["cfg_rst_n"], self.cfg_sync[0]]
 
         # a scan shift leaves every register unknown until each domain is reset again
         if x["scan_en"]:
-            self.core_sync = [None, None]
+            self.core_sync = [None, None, None]
             self.core_reset = None
             self.core_known = False
             self.cfg_sync = [None, None]
@@ -701,9 +701,9 @@ class CqmModel:
         aw_full, w_full, ar_full, state = self.aw_full, self.w_full, self.ar_full, self.state
 
         # the readies of the coming cfg cycle need the core out of reset in both of its core cycles
-        if 0 in self.core_sync:
+        if 0 in self.core_sync[1:]:
             self.core_ok = 0
-        elif None in self.core_sync:
+        elif None in self.core_sync[1:]:
             self.core_ok = None
         else:
             self.core_ok = 1

@@ -519,17 +519,17 @@ def start_traffic(h, queues, ports, pools=None, rate=1.0, complete_rate=1.0, min
 # core_rst_n is held low for `low` cycles, placed so that the first cycle after the reset has the
 # given parity, and hook(cycle, first) runs before every step until `after` cycles past the reset
 def pulse_core_reset(h, low, parity, hook=None, after=0):
-    while (h.cycle + low + 3) & 1 != parity:
+    while (h.cycle + low + 4) & 1 != parity:
         h.step()
     start = h.cycle
-    first = start + low + 3
+    first = start + low + 4
     h.drive["core_rst_n"] = 0
     for cycle in range(start, first + after):
         if cycle == start + low:
             h.drive["core_rst_n"] = 1
         if hook is not None:
             hook(cycle, first)
-        assert bool(h.model.core_reset) == (start + 3 <= cycle < first), (cycle, start, first)
+        assert bool(h.model.core_reset) == (start + 4 <= cycle < first), (cycle, start, first)
         h.step()
     return first
 
@@ -551,7 +551,7 @@ def run_core_reset(h):
     h.read(queue_limit(0), 0, concurrent=True)
     h.run_until(lambda: h.model.ar_full, 20)
     h.drive["core_rst_n"] = 0
-    h.run(3)
+    h.run(4)
     assert h.model.core_reset
     h.bready = lambda h: 1
     h.run_until(lambda: not h.axi_busy(), 40)
@@ -567,9 +567,9 @@ def run_core_reset(h):
     # the next write and read wait at the pins for the end of the reset
     h.write(queue_limit(4), 10)
     h.read(queue_limit(4), 10, concurrent=True)
-    h.run(2)
+    h.run(1)
     h.drive["core_rst_n"] = 1
-    for _ in range(3):
+    for _ in range(4):
         assert not h.model.core_run
         h.step(grant_valid=1, grant_data=held)
     assert h.model.core_run and (h.cycle & 1) == 1, (h.model.core_run, h.cycle)

@@ -52,8 +52,8 @@ module cqm #(
 );
 
   logic        cfg_clk;
-  logic        core_rst_n_first;
   logic        core_rst_n_sync;
+  logic        core_run_early;
   logic        core_run_ahead;
   logic        core_reset;
   logic        core_run;
@@ -128,25 +128,26 @@ module cqm #(
 
   cqm_reset_sync u_core_reset_sync (
     .clk       (core_clk),
-    .rst_n_in      (core_rst_n),
-    .first_stage_n (core_rst_n_first),
-    .rst_n_out     (core_rst_n_sync)
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (core_rst_n_sync)
   );
 
-  // third stage, core_reset and core_run stay two separate registers
+  // One stage more than the synchronizer gives the AXI slave its two-cycle lookahead of
+  // core_run without reading the synchronizer's first stage. core_reset and core_run stay
+  // two separate registers.
   always_ff @(posedge core_clk) begin
-    core_reset <= !core_rst_n_sync;
-    core_run <= core_rst_n_sync;
+    core_run_early <= core_rst_n_sync;
+    core_reset <= !core_run_early;
+    core_run <= core_run_early;
   end
 
   // the core runs in both of the next two core cycles
-  assign core_run_ahead = core_rst_n_first & core_rst_n_sync;
+  assign core_run_ahead = core_run_early & core_rst_n_sync;
 
   cqm_reset_sync u_cfg_reset_sync (
     .clk       (cfg_clk),
-    .rst_n_in      (cfg_rst_n),
-    .first_stage_n (),
-    .rst_n_out     (cfg_rst_n_sync)
+    .rst_n_in  (cfg_rst_n),
+    .rst_n_out (cfg_rst_n_sync)
   );
 
   always_ff @(posedge cfg_clk) begin
@@ -233,7 +234,7 @@ module cqm #(
     .clk          (core_clk),
     .rst          (core_reset),
     .run          (core_run),
-    .run_next     (core_rst_n_sync),
+    .run_next     (core_run_early),
     .scan_en      (scan_en),
     .take         (take),
     .take_queue   (take_queue),
