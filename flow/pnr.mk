@@ -167,6 +167,7 @@ $(VIEWS)/cqm_%.lib: $(VIEWS)/cqm.spef $(MODEL_SDC) flow/write_model.tcl
 # checks that stop the flow after placement
 .PHONY: flow-checks
 flow-checks: $(LAYOUT_RESULTS)/3_place.odb
+	@mkdir -p $(LAYOUT_REPORTS)
 	$(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/flow_checks.tcl) RUN_LOG_NAME_STEM=3_flow_checks \
 		ODB_FILE=$(abspath $<) FLOW_CHECK_SDC=$(abspath $(or $(FLOW_CHECK_SDC),$(LAYOUT_SDC))) \
 		FLOW_CHECK_REPORT=$(abspath $(LAYOUT_REPORTS))/3_flow_checks.txt
