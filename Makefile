@@ -36,7 +36,11 @@ include flow/checks.mk
 # continuous integration: function checks, the flow through placement and its checks,
 # equivalence, the early sign-off run and the floorplan targets
 .PHONY: ci ci-function ci-early ci-floorplan ci-sim
-ci: ci-function place flow-checks flow-checks-fail equiv ci-early ci-floorplan ci-sim
+CI_STEPS := ci-function place flow-checks flow-checks-fail equiv ci-early ci-floorplan ci-sim
+
+# make stops at the first step that fails, so reaching the end means every step passed
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 SIGNOFF_JOBS ?=
 SIGNOFF_CORES = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))

@@ -13,8 +13,12 @@ synth-1        synthesis         -157.1    -1,596.5  n/a       n/a      n/a   7,
 place-1        placement         -146.2    -436.0    n/a       n/a      n/a   n/a       `place-1.rst`_
 synth-2        synthesis         -18.7     -330.3    n/a       n/a      n/a   7,288     `place-2.rst`_
 place-2        placement         +172.5    0.0       n/a       n/a      n/a   8,137     `place-2.rst`_
+route-1        GDS (final_8)     +133.3    0.0       +9.6      0        0     8,332     `route-1.rst`_
+signoff-1      sign-off          +152.8    0.0       -0.9      0        0     6,011     `signoff-1.rst`_
 ============== ================= ========= ========= ========= ======== ===== ========= ============================
 
 .. _synth-1.rst: synth-1.rst
 .. _place-1.rst: place-1.rst
 .. _place-2.rst: place-2.rst
+.. _route-1.rst: route-1.rst
+.. _signoff-1.rst: signoff-1.rst
