@@ -12,8 +12,8 @@ Run            Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Ar
 synth-1        synthesis         -157.1    -1,596.5  n/a       n/a      n/a   7,131     `synth-1.rst`_
 place-1        placement         -146.2    -436.0    n/a       n/a      n/a   n/a       `place-1.rst`_
 synth-2        synthesis         -18.7     -330.3    n/a       n/a      n/a   7,288     `place-2.rst`_
-place-2        placement         +172.5    0.0       n/a       n/a      n/a   8,137     `place-2.rst`_
-route-1        GDS (final_8)     +133.3    0.0       +9.6      0        0     8,332     `route-1.rst`_
+place-2        placement         +172.5    0.0       n/a       n/a      n/a   5,890     `place-2.rst`_
+route-1        GDS (final_8)     +133.3    0.0       +9.6      0        0     6,085     `route-1.rst`_
 signoff-1      sign-off          +152.8    0.0       -0.9      0        0     6,011     `signoff-1.rst`_
 ============== ================= ========= ========= ========= ======== ===== ========= ============================
 

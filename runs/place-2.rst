@@ -9,7 +9,7 @@ Figure                          place-1     place-2
 worst setup slack (ps)          -146.2      +172.5
 total negative slack (ps)       -436.0      0.0
 worst core_clk path (ps)        +239.6      +172.5
-cell area (um2)                 n/a         8,137
+cell area without macros (um2)  n/a         5,890
 placed instances                40,286      39,829
 ============================== =========== ===========
 

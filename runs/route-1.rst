@@ -42,7 +42,7 @@ hold slack, FF (ps)               +9.6
 clock skew slow/typ/fast (ps)     38 / 27 / 21
 clock-pin slew at TT (ps)         27
 router violations                 0
-cell area (um2)                   8,332
+cell area without macros (um2)    6,085
 ================================ ============
 
 Not run here: the whole sign-off (see signoff-2).
