@@ -158,6 +158,64 @@ foreach macro [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 0}]]
 }
 global_connect
 
+# The buffer that a clock gate drives is kept out of the reserved M6 stripes, in the free row
+# nearest to the gate and straight above or below its output, so that their net can keep to
+# M5 and M6. Where either cell sat in a stripe, the router found no M6 there and joined them
+# by M4 jogs beyond pin access. Buffers over 5 um from their gate are left where they are.
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M6"} {
+    lappend bands [list [$box yMin] [$box yMax]]
+  }
+}
+
+proc in_reserved_band {bands low high} {
+  foreach band $bands {
+    if {$low < [lindex $band 1] && $high > [lindex $band 0]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [ord::microns_to_dbu 5.0]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [clock_output $inst]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  lassign [$output getAvgXY] found gate_x gate_y
+  set gate_row [lindex [$inst getLocation] 1]
+  foreach iterm [[$output getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$buffer getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [$buffer getLocation] buffer_x buffer_row
+    if {abs($x - $gate_x) + abs($y - $gate_y) >= $reach
+        || (![in_reserved_band $bands $gate_row [expr {$gate_row + $row_height}]]
+            && ![in_reserved_band $bands $buffer_row [expr {$buffer_row + $row_height}]])} {
+      continue
+    }
+    for {set step 0} {$step < 40} {incr step} {
+      set row [expr {$gate_row + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $row_height}]
+      if {![in_reserved_band $bands $row [expr {$row + $row_height}]]} {
+        break
+      }
+    }
+    $buffer setLocation [expr {int($buffer_x + $gate_x - $x)}] $row
+    incr moved
+  }
+}
+puts "clock gates: $moved buffers moved clear of [llength $bands] reserved M6 stripes"
+
 # Timing is repaired here rather than in the flow's own step, with the constraints read
 # again once the tree is built, so that port delays follow the tree.
 source [file join [file dirname [info script]] modes.tcl]
