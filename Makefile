@@ -46,7 +46,7 @@ SIGNOFF_JOBS ?=
 SIGNOFF_CORES = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 ci-function:
-	signoff run signoff/cqm.toml --only lock,design,bench,mutants $(SIGNOFF_CORES) --out build/signoff/ci-function
+	signoff run signoff/cqm.toml --only lock,design,bench,coverage,mutants $(SIGNOFF_CORES) --out build/signoff/ci-function
 
 ci-early: $(LAYOUT_RESULTS)/3_place.odb
 	signoff run signoff/cqm.toml --early $(LAYOUT_RESULTS)/3_place.def $(SIGNOFF_CORES)
@@ -57,3 +57,11 @@ ci-floorplan: $(LAYOUT_RESULTS)/3_place.odb
 
 ci-sim: $(LAYOUT_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory scan-sim scan-sim-fail reset-sim reset-sim-fail
+
+# sign-off: the layout to GDS, the sign-off command on it, and the project's own scripts
+# for what the command does not measure
+.PHONY: signoff
+signoff: final
+	signoff run signoff/cqm.toml $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory acceptance skew vt-share utilization
+	$(MAKE) --no-print-directory scan-sim reset-sim SIM_STAGE=6_final

@@ -10,8 +10,10 @@ producers' pools. Sustained throughput is one grant and one completion per
 cycle.
 
 The block is implemented flat, as one level named ``cqm``, on ASAP7 at 800 MHz.
-It is planned at about 48,000 standard cells and eight ``fakeregfile_128x64``
-macros (128 words of 64 bits, one read and one write port). What is seen at the
+It was planned at about 48,000 standard cells and eight ``fakeregfile_128x64``
+macros (128 words of 64 bits, one read and one write port). The first synthesis
+at the full queue count of 128 gave 35,174 cells, so NUM_QUEUES stays at 128 and
+the planned size is the measured one, 37,402 cells at RTL freeze. What is seen at the
 ports and registers, cycle by cycle, is specified in the cqm interface
 specification.
 
@@ -422,8 +424,15 @@ for 52% utilization counting padding and macros. The pre-synthesis estimate is:
 This is 9,490 um\ :sup:`2` in all. At 52% the core needs 18,250 um\ :sup:`2`,
 so the width is √(18,250 × 1.6) = 171 um and the height 171 / 1.6 = 107 um.
 Snapped to 396 rows of 0.27 um and 3,167 sites of 0.054 um, this is 171.0 by
-106.9 um, at 51.9%. The outline will be recomputed from the synthesized netlist
-and fixed at RTL freeze.
+106.9 um, at 51.9%.
+
+At RTL freeze the outline was recomputed from the frozen netlist by
+``flow/outline.py``, with the padding rule of the placement: 37,402 cells of
+5,635 um\ :sup:`2` (6,827 flops counted at scan size), 548 um\ :sup:`2` of
+padding on 18,789 cells and 2,247 um\ :sup:`2` of macros, 8,430 um\ :sup:`2` in
+all. The outline is the die, exactly 1.6:1 at 166.752 by 104.220 um, and the
+core lies 2.16 um inside it, 162.432 by 99.900 um, at 51.9% utilization. The
+smaller netlist is why the block is smaller than the estimate.
 
 Bands and pins
 ~~~~~~~~~~~~~~
@@ -555,7 +564,8 @@ The specification's targets are locked in ``signoff/cqm.limits.toml``.
    * - grant to eligibility
      - at most five cycles
    * - cells
-     - about 48,000 standard cells planned, 96,000 as the locked ceiling
+     - about 48,000 standard cells estimated, 37,402 measured at RTL freeze,
+       96,000 as the locked ceiling
    * - outline
      - rectangle of 1.6:1 at 52% utilization counting padding and macros,
        fixed at RTL freeze
@@ -598,6 +608,9 @@ utilization.
 Status
 ------
 
-The RTL is not yet frozen. The outline above is the pre-synthesis estimate and
-will be recomputed from the real netlist. No run has produced a measured figure
-yet.
+The RTL is frozen at commit ff2d964, which added the register after the core
+reset synchronizer that the first whole sign-off run asked for. From then on,
+an RTL change needs a reason from a report, a review or a failing test, named
+in its commit. The outline above was recomputed from the frozen netlist and is
+fixed. The sign-off results and the run that gave each are in the README and
+the run records.

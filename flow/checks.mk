@@ -15,9 +15,9 @@ RESERVED_TRACKS ?= 40
 CHECK_STAGES = 2_floorplan 3_place 4_cts 5_route 6_final
 CHECK_DEF ?= $(firstword $(shell ls -t $(CHECK_STAGES:%=$(LAYOUT_RESULTS)/%.def) 2>/dev/null))
 
-# The finish stage deletes the routing obstructions that mark the reserved stripes, so the
-# acceptance report reads the routed DEF, or an earlier one that it will then fail.
-ACCEPTANCE_DEF ?= $(firstword $(shell ls -t $(patsubst %,$(LAYOUT_RESULTS)/%.def,$(filter-out 6_final,$(CHECK_STAGES))) 2>/dev/null))
+# The flow's own final DEF has lost the routing obstructions that mark the reserved
+# stripes, so the acceptance report reads the final DEF that make writes from the database.
+ACCEPTANCE_DEF ?= build/cqm/final/cqm.def
 CHECK_SPEF ?= $(wildcard $(CHECK_DEF:.def=.spef))
 CHECK_REPORTS ?= $(LAYOUT_REPORTS)
 CHECK_WORK ?= build/checks
