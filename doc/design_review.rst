@@ -18,8 +18,8 @@ reserved-stripe arithmetic, pin counts against edge lengths, the counter and
 macro stage timing, the ``cfg_phase`` path into the clock gate, and the locked
 periods, budgets, layers and goals against the requirements.
 
-The result column names the run that gave it. signoff-1 is the first whole
-sign-off run on a routed layout, recorded in the run records.
+The result column names the run that gave it. signoff-1 and signoff-2 are whole
+sign-off runs on routed layouts, recorded in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +93,7 @@ sign-off run on a routed layout, recorded in the run records.
        period, and M7 joins M6 to M8.
      - run: sign-off power grid and IR-drop checks, and the reserved-track
        section of the acceptance report.
-     - Open. The grid check passed but the IR drop was 3.0% against 2.5% (signoff-1). No supply shape lies in the reserved tracks (acceptance report).
+     - Passed with 0.88% on each rail after the grid over the macros was strengthened (signoff-2), from 3.0% in signoff-1. No supply shape lies in the reserved tracks (acceptance report).
    * - R6
      - ICGx1 driving a port's 13 pointer flops gives about 68 ps at the clock
        pins at TT, against a limit of 60 ps.

@@ -15,6 +15,8 @@ synth-2        synthesis         -18.7     -330.3    n/a       n/a      n/a   7,
 place-2        placement         +172.5    0.0       n/a       n/a      n/a   5,890     `place-2.rst`_
 route-1        GDS (final_8)     +133.3    0.0       +9.6      0        0     6,085     `route-1.rst`_
 signoff-1      sign-off          +152.8    0.0       -0.9      0        0     6,011     `signoff-1.rst`_
+signoff-2      sign-off          +150.5    0.0       +1.9      0        0     6,005     `signoff-2.rst`_
+signoff-3      SIGNOFF PASS      +150.5    0.0       +1.9      0        0     6,005     `signoff-3.rst`_
 ============== ================= ========= ========= ========= ======== ===== ========= ============================
 
 .. _synth-1.rst: synth-1.rst
@@ -22,3 +24,5 @@ signoff-1      sign-off          +152.8    0.0       -0.9      0        0     6,
 .. _place-2.rst: place-2.rst
 .. _route-1.rst: route-1.rst
 .. _signoff-1.rst: signoff-1.rst
+.. _signoff-2.rst: signoff-2.rst
+.. _signoff-3.rst: signoff-3.rst

@@ -1,0 +1,22 @@
+signoff-3: SIGNOFF PASS
+=======================
+
+The layout of signoff-2 was judged again by a whole sign-off run, with the three stale
+rows and the record row taken off the pending list and ``--record`` given, so that the
+run's main figures were written to ``runs/signoff.csv``. Every check passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  crossings    4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cqm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures are those of signoff-2 (same layout). Not applicable: frozen (no ECO yet),
+antenna (the kit has no antenna rules), rebuilt (no committed view is compared), levels
+(one level) and faults (no project fault is listed). The DRC deck ran on 38 of the die's
+187 windows, as it does for a die of this size.
