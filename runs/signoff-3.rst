@@ -20,3 +20,8 @@ The figures are those of signoff-2 (same layout). Not applicable: frozen (no ECO
 antenna (the kit has no antenna rules), rebuilt (no committed view is compared), levels
 (one level) and faults (no project fault is listed). The DRC deck ran on 38 of the die's
 187 windows, as it does for a die of this size.
+
+Rebuild. A clean checkout of the commit that holds this record, built with ``make final``
+on four threads, gave a DEF and a synthesized netlist byte for byte equal to the ones
+judged here. Its GDS differed only in the date fields of the library and structure
+header records (BGNLIB and BGNSTR), which were compared record by record.
