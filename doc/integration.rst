@@ -106,7 +106,8 @@ Scan
 ----
 
 The block is full scan with eight chains, from ``scan_in[i]`` to
-``scan_out[i]``, stitched by location after the first placement. Shift runs at
+``scan_out[i]``, stitched by location after the second global placement, with
+a buffer at every scan port. Shift runs at
 100 MHz on ``core_clk`` with ``scan_en`` high, which also opens every clock
 gate, so cfg_clk follows core_clk. ``scan_en`` must be held low in functional
 operation. The macros have no scan access. The order and length of each chain
@@ -116,8 +117,8 @@ are set when the chains are stitched.
 Hand-off views
 --------------
 
-make builds the hand-off views from the routed database into the build folder.
-The README names the targets and the folders.
+``make views`` builds the hand-off views from the routed database into
+``build/cqm/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -126,15 +127,18 @@ The README names the targets and the folders.
    * - view
      - content
    * - GDS
-     - full layout with the macros merged
+     - full layout, with each macro as an empty cell of its name, since the
+       kit ships no layout of it
    * - LEF
      - abstract with the pin order above, the open stripes and the M9 supply
        pins
    * - Liberty
-     - timing views of the block at the slow, typical and fast corners
+     - timing views of the block at the slow and fast corners, each written
+       with that corner alone loaded
    * - netlist
      - routed Verilog netlist with the scan chains stitched
    * - SPEF
      - extracted parasitics of the routed block
    * - SDC
-     - constraints of the func and shift modes
+     - constraints of the func mode as the router read them; the shift mode's
+       are ``constraints/shift.sdc``

@@ -361,8 +361,10 @@ Modes
 
 In the RTL, ``scan_en`` is only the test enable of the clock gates, and
 ``scan_out`` is tied low. The flops are swapped for scan flops after the
-floorplan and stitched by location into eight chains, of about 875 flops each
-at the estimate, after the first global placement.
+floorplan and stitched by location into eight chains after the second global
+placement. All flops but the four of the reset synchronizers are on a chain, so
+a synchronizer stage feeds nothing but the next, and the frozen netlist gives
+chains of 852 and 853 flops.
 
 
 Port timing budgets
