@@ -25,3 +25,11 @@ Rebuild. A clean checkout of the commit that holds this record, built with ``mak
 on four threads, gave a DEF and a synthesized netlist byte for byte equal to the ones
 judged here. Its GDS differed only in the date fields of the library and structure
 header records (BGNLIB and BGNSTR), which were compared record by record.
+
+One command. ``make signoff`` in a clean checkout of commit 7bb2b13 built the layout,
+ran the whole sign-off and then the project's own scripts. It gave SIGNOFF PASS with the
+record check passed (16 of 16 figures within 2% of ``runs/signoff.csv``), the acceptance
+report, skew (32.2 ps), SLVT share (0.07%), utilization at the floorplan (52.55%), the scan
+shift simulation of all eight chains and the reset simulation on the final netlist all
+passed. The lock check was not applicable there, because that checkout had no locked
+limits beside it; it passed in signoff-3 and in CI.
