@@ -18,6 +18,14 @@ reserved-stripe arithmetic, pin counts against edge lengths, the counter and
 macro stage timing, the ``cfg_phase`` path into the clock gate, and the locked
 periods, budgets, layers and goals against the requirements.
 
+A second review of the plan, also from the plan and the requirements alone,
+raised the cases R12 to R16 after the RTL freeze. Each was given a directed
+testbench run, and the run was made on the design as it then stood before
+anything was changed. Each was first run as a case file of its own, named below,
+and then added to the end of an existing run, because sign-off takes at most
+twelve runs. The design was changed where that run failed (R13, R15
+and R16), and the specification settled the rest.
+
 The result column names the run that gave it. signoff-1 and signoff-2 are whole
 sign-off runs on routed layouts, recorded in the run records.
 
@@ -42,7 +50,8 @@ sign-off runs on routed layouts, recorded in the run records.
        with the pins feeding the eligibility flops directly, and is high only
        while count + ELIG_RESERVE (2) is within the limit, for a port within
        the lower of its limit and 16. Nothing is asked of the scheduler.
-       Limits of 0 and 1 leave a queue never eligible.
+       Limits of 0 and 1 leave a queue never eligible, which R13 later
+       changed for a limit of 1.
      - testbench: back-to-back grants to one queue and one port at their
        limits, with an assertion in every cycle that no count exceeds its
        limit. Run: placed timing of the paths from the grant pins to the
@@ -141,3 +150,87 @@ sign-off runs on routed layouts, recorded in the run records.
        sign-off configuration.
      - testbench and gate-level simulation with that model.
      - Passed in the bench and in gate-level simulation of both netlists (signoff-1).
+   * - R12
+     - With ``release_ready`` low and a completion in every cycle from an empty
+       FIFO, a ready rule that counts only registered state raises
+       ``cpl_ready`` for cycle 8 while the completion of cycle 7 is not yet
+       counted, so a ninth completion is taken for eight slots and a release
+       is lost.
+     - high
+     - No change. The rule already counts the transfer of the present cycle,
+       so ``cpl_ready`` for cycle n + 1 needs 8 - F(n) ≥ I(n) + 1 with I(n)
+       including cycle n. The interface specification states the formula.
+     - testbench: release_stall, now the end of the stalls run. Completions in every cycle from the
+       cycle in which ``release_ready`` falls, at both cfg phases and for
+       stalls of 9 to 200 cycles, then one ready cycle in every 2, 3 and 7.
+       The run asserts that exactly eight completions are taken during a stall
+       and that every grant is released once.
+     - Passed on the design as it stood (release_stall alone), before the
+       changes for R13 to R16, and in the stalls run after them.
+   * - R13
+     - A queue or port with an inflight limit of 1 is never eligible, because
+       count + 2 ≤ 1 never holds, so a queue whose events must run one at a
+       time never runs. A model that copies the rule passes its tests.
+     - high
+     - A bit that was low in the cycle before can't have been granted on in
+       the next cycle, so it may rise with one place left. It does so only in
+       every second cycle, on a phase shared by all queues and ports, so that
+       a queue and a port with one place left show their bits together.
+     - testbench: limit_one, now the end of the limits run, with limits of 1 and 2 on queues and ports
+       against each other, back to back and sparse, and an assertion in the
+       bench, independent of the model, that a queue or port with no event
+       and a limit of at least 1 shows its bit in one of every two cycles and
+       that such queue and port bits rise in the same cycles.
+     - Failed on the design as it stood (limit_one alone: 2,877 mismatches
+       and 19,643 assertion failures, and the merged limits run 3,461 and
+       19,414). The new assertion also failed in back_to_back. Passed after
+       the change in all twelve runs.
+   * - R14
+     - The plan did not say who creates a pool's initial credits, so a
+       producer and the block can each wait for the other, or both create
+       them and twice the credits circulate. A core reset alone raises the
+       same question.
+     - medium
+     - Specified with no change to the design: the producers start with the
+       pool's size, the block only returns credits, a size write offers
+       nothing and only bounds the returns, and after a core reset the
+       producers' counters are reset with the block and software hands out
+       the sizes again.
+     - testbench: pool_credits, now the end of the registers run. Size writes with no traffic offer
+       nothing, returns collect up to the size and the next is dropped, a
+       size lowered below the held credits keeps them, and a core reset
+       clears pools and sizes and offers nothing.
+     - Passed on the design as it stood (pool_credits alone), and in the
+       registers run after the changes.
+   * - R15
+     - An AXI access that the slave had accepted when a core reset began was
+       answered OKAY with the normal timing, although its write had not
+       taken effect or its read returned the reset value 0.
+     - medium
+     - The core domain returns a flag with each write and with each read
+       result, cleared by its reset, and the slave answers SLVERR when the
+       flag is 0. OKAY now always means that the access was performed.
+     - testbench: axi_reset, now the end of the core_reset run. A core reset of one and of three cycles
+       begun in each core cycle from before the address handshake to after
+       the response, for a read and a write, and a reset while a response
+       waits for its ready. A read must return the register with OKAY or 0
+       with SLVERR.
+     - Failed on the design as it stood (axi_reset alone: 28 mismatches,
+       OKAY where SLVERR was due, and the merged core_reset run 34). Passed
+       after the change.
+   * - R16
+     - The plan did not say whether a completion with a double error sends a
+       release. Without one the ordering logic may wait for that event for
+       ever, and with one it receives a queue that can't be trusted in a
+       record that has no error field.
+     - medium
+     - No release, as before, and the entry's handle is now kept in a new
+       register, ECC_HANDLE, so that software can retire that event in the
+       ordering logic and return its credit. The interface specification
+       gives the procedure.
+     - testbench: double_error, now the end of the grant_errors run. A double error in one of five entries of
+       a port, four times, with the other releases checked in order and
+       ECC_LOG and ECC_HANDLE read after each.
+     - Failed on the design as it stood (double_error alone: 16 mismatches,
+       and the merged grant_errors run 48, as the handle register was
+       missing). Passed after the change.

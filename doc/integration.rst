@@ -70,6 +70,24 @@ It can make a port's list full, and a grant that then finds the list full is
 dropped and logged. The release interface may be stalled for any time by
 ``release_ready``, at the cost of completion throughput, and no release is lost.
 
+A queue or port with one place left below its limit shows its bit only in every
+second cycle, on a phase that all of them share, so the scheduler must not
+expect a bit to stay high while the count is unchanged.
+
+
+Credits and errors
+------------------
+
+The block never creates credits. Software gives the producers of each pool as
+many credits as it writes to POOL_SIZE, and the block returns one credit for
+each released event through ``credit_valid``. A completion whose history entry
+has a double error sends no release and returns no credit. Software then reads
+ECC_LOG and ECC_HANDLE, retires the event with that handle in the ordering
+logic and returns its credit to the producers, as the interface specification
+describes. AXI4-Lite answers SLVERR for an unmapped address and for an access
+that a core reset cut short, so a master that sees OKAY knows the access was
+performed.
+
 
 Chip routes over the block
 --------------------------
@@ -99,7 +117,9 @@ Resets
 synchronized inside the block. Either can be asserted alone. Both need their
 clocks running, and the cfg reset also needs ``cfg_phase`` alternating. A core
 reset clears limits and pool sizes, so software must program them again before
-any queue becomes eligible or any credit is returned.
+any queue becomes eligible or any credit is returned. Credits held in the pools
+and in events in flight are lost in a core reset, so the producers' credit
+counters and the ordering logic must be reset together with the core domain.
 
 
 Scan

@@ -430,22 +430,38 @@ their limits (QUEUE_LIMIT and PORT_LIMIT). In cycle n:
 * dec_q(n) and dec_p(n) are 1 for the decrements of a completion in its
   cycle 3 (see Completion).
 
+* ph(n) is a phase bit that is 0 in the first cycle after a core reset and
+  alternates in every cycle after that.
+
 The counts and the eligibility bits follow, with the sums formed without
 overflow::
 
     Q[q](n+1) = (Q[q](n) + inc_q(n) - dec_q(n)) mod 2048
     P[p](n+1) = (P[p](n) + inc_p(n) - dec_p(n)) mod 2048
 
+    A[q](n) = Q[q](n) + inc_q(n) + pin_q(n)
+    B[p](n) = P[p](n) + inc_p(n) + pin_p(n)
+
     elig_queue[q](n+1) = run(n) & run(n+1) & (q < NUM_QUEUES)
-        & (Q[q](n) + inc_q(n) + pin_q(n) + ELIG_RESERVE <= L[q](n))
+        & ( (A[q](n) + ELIG_RESERVE <= L[q](n))
+          | (A[q](n) + ELIG_RESERVE - 1 <= L[q](n) & ph(n) = 0 & elig_queue[q](n) = 0) )
 
     elig_port[p](n+1) = run(n) & run(n+1)
-        & (P[p](n) + inc_p(n) + pin_p(n) + ELIG_RESERVE <= min(PL[p](n), 16))
+        & ( (B[p](n) + ELIG_RESERVE <= min(PL[p](n), 16))
+          | (B[p](n) + ELIG_RESERVE - 1 <= min(PL[p](n), 16) & ph(n) = 0 & elig_port[p](n) = 0) )
 
 A grant taken in cycle 0 is counted in the bits of cycle 1. A decrement in
-cycle n shows in the count in cycle n + 1 and in the bits in cycle n + 2. A
-limit of 0 or 1 never makes a queue eligible. When the scheduler grants in
-cycle t only on bits that were high in cycle t - 1, no count exceeds its limit.
+cycle n shows in the count in cycle n + 1 and in the bits in cycle n + 2.
+
+The second term of each bit covers the last place below a limit. A bit that is
+0 in cycle n allows no grant in cycle n + 1, so the bit of cycle n + 1 misses
+only one grant and may rise with one place left. It may do so only in the
+cycles in which ph is 1, so that such queue and port bits rise in the same
+cycles and the scheduler can pair them. An idle queue or port with one place
+left therefore shows its bit in every second cycle. A limit of 1 allows one
+event at a time, and a limit of 0 never makes a queue or port eligible. When the
+scheduler grants in cycle t only on bits that were high in cycle t - 1, no count
+exceeds its limit.
 A count can fall below 0 only when an injected error of three or more bits in
 the queue and pool field is decoded as a single error, and it then wraps modulo
 2,048.
@@ -476,10 +492,22 @@ For a completion with port p taken in cycle 0:
    the entry's pool, and the release record is pushed into the FIFO. Queue and
    pool are taken after correction.
 #. A single error sets ERR_STATUS bit 5 and counts in ECC_LOG. A double error
-   sets bit 6 and counts in ECC_LOG with its port and entry, and leaves the
-   queue count and the pool unchanged and sends no release. A parity error
-   sets bit 7 and updates PARITY_LOG, also together with a double error. All of
-   these are updated at the end of cycle 3.
+   sets bit 6, counts in ECC_LOG with its port and entry, and stores the
+   entry's handle in ECC_HANDLE. It leaves the queue count and the pool
+   unchanged and sends no release. A parity error sets bit 7 and updates
+   PARITY_LOG, also together with a double error. All of these are updated at
+   the end of cycle 3.
+
+The release of an entry with a double error is suppressed because its queue
+and pool fields can't be trusted and the record has no field to mark it. The
+ordering logic therefore never sees that event, and recovery is left to
+software. On ERR_STATUS bit 6 it reads ECC_LOG and ECC_HANDLE, retires the event
+with that handle in the ordering logic, and returns its credit to the producers
+of the event's pool, which it knows from its own records of the handle. The
+handle is trusted only if no parity error was logged for the same port and
+entry. If the double error count has risen by more than one since software last
+read it, the handles of the earlier events are lost, and the block and the
+ordering logic must be reset together.
 
 The release record carries port p, the queue and pool after correction, and the
 hash and handle as stored. The FIFO holds eight records::
@@ -496,6 +524,21 @@ overflows.
 
 Credit updates
 --------------
+
+The block never creates credits. The producers of pool i start with size[i]
+credits, which software gives them when it programs POOL_SIZE, and spend one for
+each event. Each completion that sends a release returns the event's credit to
+its pool, and the pool passes the credits it holds back to the producers in
+credit updates. A write of POOL_SIZE changes only the bound that returns are
+checked against, and offers nothing. When software changes a size, it changes
+the producers' credits by the same amount. A size written below the credits
+that the pool holds keeps them, and they are still offered, but every return is
+dropped until the pool holds fewer than the new size.
+
+A core reset clears every pool and size. The credits held in the pools and
+those of events in flight are lost, so the producers' credit counters must be
+reset with the block, and software gives them their credits again when it
+programs the sizes.
 
 Each pool i has a count of returned credits ret[i] (POOL_CREDIT) and a size
 size[i] (POOL_SIZE), both 11 bits. The offer is held in the registers V,
@@ -636,7 +679,9 @@ Responses and strobes
 ~~~~~~~~~~~~~~~~~~~~~
 
 The response is OKAY (0) for a mapped address and SLVERR (2) for any other. A
-write to an unmapped address changes nothing, and a read of one returns 0.
+write to an unmapped address changes nothing, and a read of one returns 0. An
+access that a core reset cuts short is also answered SLVERR (see Resets), so
+OKAY always means that the access was performed.
 Address bits [1:0] and the protection bits are ignored. Only the bytes whose
 strobe is 1 change, so a write with no strobe changes nothing and is answered
 OKAY. A write to a read-only register is answered OKAY and ignored.
@@ -715,6 +760,11 @@ is that of the default parameters.
      - RO
      - 0
      - [7:0] dropped returns, [10:8] pool of the last
+   * - 0x02C
+     - ECC_HANDLE
+     - RO
+     - 0
+     - [31:0] handle of the entry of the last double error
    * - 0x100 + 4i
      - POOL_SIZE[i]
      - RW
@@ -829,11 +879,13 @@ register takes its reset value. The clock must run during the reset.
   the release FIFO are empty, and the round-robin pointer and the injection arm
   are 0. Grants, completions, releases and credits in flight are lost.
 * The cfg domain is not affected. An access that the slave accepted before the
-  reset completes with its normal timing and response. Its write takes effect
-  only if the core domain is out of reset in the core cycles that end at its
-  E1 and M1 (see AXI4-Lite slave). Its read returns the sampled value only if
-  the core domain is out of reset in the core cycles that end at its E1, M1,
-  E2 and M2, and 0 otherwise.
+  reset completes with its normal timing. A write takes effect only if the
+  core domain is out of reset in the core cycles that end at its E1 and M1
+  (see AXI4-Lite slave), and is answered SLVERR otherwise. A read returns the
+  sampled value only if the core domain is out of reset in the core cycles
+  that end at its E1, M1, E2 and M2, and returns 0 with SLVERR otherwise. For a
+  mapped address, OKAY therefore means that the access was performed, and a
+  reset that begins after that leaves the response as it is.
 
 In the first cycle after the reset, a grant is taken and sets ERR_STATUS bits 0
 and 1, because every eligibility bit is 0. A completion offered in that cycle
@@ -913,6 +965,12 @@ Requests that meet
      - See Resets. In the first cycle after the reset, a grant is taken, a
        completion waits one cycle, and an AXI4-Lite request waits for the
        first cfg cycle that lies wholly after the reset.
+   * - core reset during an access that the slave has accepted
+     - The response comes with the normal timing, OKAY if the access was
+       performed and SLVERR if the reset cut it short (see Resets).
+   * - grant and completion at a queue or port with one place left
+     - The bit counts the grant as usual. It rises on the last place only in
+       a cycle with ph = 1 that follows a cycle in which it was 0.
    * - cfg reset and an access
      - See Resets. In the first cfg cycle after the reset no AXI4-Lite
        handshake completes, and in the second one it does.

@@ -221,8 +221,11 @@ for a queue at or above NUM_QUEUES is stored, changes no queue counter and is
 logged. A single error in the queue or pool field is corrected and the
 completion proceeds normally. A double error pops the entry and decrements the
 port count, but leaves the queue count and the pool unchanged because their
-fields can't be trusted, and sends no release. A parity error in the hash or
-handle is logged and the release is still sent. An AXI register can flip
+fields can't be trusted, and sends no release, because the record has no field
+that could mark it as untrusted. The entry's handle is kept in the ECC_HANDLE
+register, so that software can retire that event in the ordering logic and
+return its credit. A parity error in the hash or handle is logged and the
+release is still sent. An AXI register can flip
 chosen bits of the next history write, so every error case can be reached from
 the ports.
 
@@ -243,11 +246,21 @@ cycle y and the one taken in cycle y + 2 on this bit. With G(t) the grants
 taken up to cycle t, a grant in cycle t needs the bit of cycle t - 1 high, so
 G(t - 2) + 2 ≤ limit and G(t) ≤ G(t - 2) + 2 ≤ limit. ELIG_RESERVE is
 therefore 2, and a scheduler that answered one cycle later would need 3. No
-count passes its limit whatever the scheduler grants. A queue fills to its
-limit under back-to-back grants and to one below it under sparse grants, and a
-limit of 0 or 1 leaves a queue never eligible. Decrements are not anticipated,
-so a completion raises a bit two cycles after its decrement, which only delays
-eligibility.
+count passes its limit whatever the scheduler grants.
+
+The reserve of 2 alone would leave the last place below every limit unused
+under sparse grants, and a queue or port with a limit of 1 never eligible,
+although one event in flight is within that limit. When the bit of cycle y is
+low, no grant is taken in cycle y + 1, so the bit of cycle y + 1 misses only the
+grant of cycle y + 2 and may rise with one place left. The block raises a bit
+on its last place only in a bit that was low in the cycle before, and only in
+every second cycle, on a phase shared by every queue and port. Without the
+shared phase, a queue and a port with one place left each could show their
+bits in alternate cycles and never be granted together. With it, a limit of 1
+gives one event at a time, a queue fills to its limit under back-to-back and
+sparse grants, and only a limit of 0 leaves a queue never eligible. Decrements
+are not anticipated, so a completion raises a bit two cycles after its
+decrement, which only delays eligibility.
 
 A grant for a queue or port whose bit was low in the cycle before the grant is
 still counted and stored, and sets a sticky error bit. The check uses a
@@ -282,6 +295,16 @@ absorb short stalls of ``release_ready``. Four entries would have run at
 
 Credit pools
 ------------
+
+The block never creates credits. The producers of a pool start with its size,
+given to them by software when it programs the size, and spend one credit for
+each event. Each completion that sends a release returns one credit to the
+event's pool, so without errors the credits in the producers, in events in
+flight and in the pool add up to the size. A size write changes only the bound against
+which returns are checked and offers nothing, and software changes the
+producers' credits by the same amount. A core reset alone loses the credits in
+the pools and in events in flight, so the producers' credit counters must be
+reset with the block, and software hands out the sizes again.
 
 Each of the eight pools counts returned credits up to its programmed size. The
 pools offer one credit update per cycle on ``credit_valid``, chosen round robin
@@ -336,6 +359,10 @@ second. The clock must run during reset.
   output. They rise with the first cfg cycle that lies wholly after the reset.
   Macro contents are not cleared, because no entry is read before it is
   written.
+  An access that the slave accepted before a core reset is answered with its
+  normal timing, SLVERR if the reset cut it short and OKAY only if it was
+  performed, so the bus never waits on the core domain and never reports an
+  access that did not happen.
 * A cfg reset alone returns the AXI slave to idle and abandons an access in
   progress without a response. Limits, counts and traffic are unaffected.
 

@@ -38,6 +38,7 @@ REG_EMPTY_LOG = 0x01C
 REG_ECC_LOG = 0x020
 REG_PARITY_LOG = 0x024
 REG_OVERFLOW_LOG = 0x028
+REG_ECC_HANDLE = 0x02C
 REG_POOL_SIZE = 0x100
 REG_POOL_CREDIT = 0x140
 REG_QUEUE_LIMIT = 0x400
@@ -135,7 +136,7 @@ def saturate(count):
 
 def register_mapped(address):
     address &= 0xFFC
-    if address <= REG_OVERFLOW_LOG:
+    if address <= REG_ECC_HANDLE:
         return True
     if REG_POOL_SIZE <= address < REG_POOL_SIZE + 4 * POOLS:
         return True
@@ -218,12 +219,16 @@ class CqmModel:
         self.drop_log = [0, 0, 0, 0]
         self.empty_log = [0, 0]
         self.ecc_log = [0, 0, 0, 0]
+        self.ecc_handle = 0
         self.parity_log = [0, 0, 0]
         self.overflow_log = [0, 0]
         self.inject_lo = 0
         self.inject_hi = 0
         self.inject_arm = 0
         self.read_data = 0
+        self.read_ok = 0
+        self.write_ok = 0
+        self.elig_phase = 0
 
     def _reset_cfg(self):
         self.aw_full = 0
@@ -331,6 +336,8 @@ class CqmModel:
         if address == REG_OVERFLOW_LOG:
             count, pool = self.overflow_log
             return count | (pool << 8)
+        if address == REG_ECC_HANDLE:
+            return self.ecc_handle
         if REG_POOL_SIZE <= address < REG_POOL_SIZE + 4 * POOLS:
             return self.pool_size[(address - REG_POOL_SIZE) >> 2]
         if REG_POOL_CREDIT <= address < REG_POOL_CREDIT + 4 * POOLS:
@@ -368,6 +375,8 @@ class CqmModel:
         care = self.care(outputs)
         cfg_edge = x["cfg_phase"] == 1
         read_data = self.read_data
+        read_ok = self.read_ok
+        write_ok = self.write_ok
         self.events_mask = 0
         self.axi_write_done = False
         self.inject_taken = False
@@ -393,7 +402,7 @@ class CqmModel:
                 self.cfg_known = True
             else:
                 assert self.cfg_known, "cfg logic left reset without having been reset"
-                self._cfg_edge(x, outputs, read_data)
+                self._cfg_edge(x, outputs, read_data, read_ok, write_ok)
 
         # reset synchronizers
         self.core_reset_last = self.core_reset
@@ -517,6 +526,7 @@ class CqmModel:
             if self.d3["double"]:
                 events |= ERR_DOUBLE
                 self.ecc_log = [self.ecc_log[0], saturate(self.ecc_log[1]), port, self.d3["index"]]
+                self.ecc_handle = fields["handle"]
             else:
                 if fields["queue"] < nq:
                     dec_queue = fields["queue"]
@@ -542,21 +552,32 @@ class CqmModel:
             self._count("queue inc and dec merged")
 
         # counters and eligibility
+        # with a bit low now, the scheduler can't grant in the next cycle, so a bit may rise
+        # with one place left, but only in the cycles that follow a phase of 0
         reserve = self.elig_reserve
+        last_place = self.elig_phase == 0
         new_elig_queue = 0
         for q in range(nq):
             count = self.queue_count[q]
             inc = 1 if inc_queue == q else 0
             pin = 1 if pin_queue == q else 0
+            low = not (self.elig_queue >> q) & 1
             if count + inc + pin + reserve <= self.queue_limit[q]:
                 new_elig_queue |= 1 << q
+            elif last_place and low and count + inc + pin + reserve - 1 <= self.queue_limit[q]:
+                new_elig_queue |= 1 << q
+                self._count("queue bit on its last place")
         new_elig_port = 0
         for p in range(NUM_PORTS):
             count = self.port_count[p]
             inc = 1 if inc_port == p else 0
             pin = 1 if pin_port == p else 0
+            low = not (self.elig_port >> p) & 1
             if count + inc + pin + reserve <= min(self.port_limit[p], ENTRIES):
                 new_elig_port |= 1 << p
+            elif last_place and low and count + inc + pin + reserve - 1 <= min(self.port_limit[p], ENTRIES):
+                new_elig_port |= 1 << p
+                self._count("port bit on its last place")
         if inc_queue is not None:
             self.queue_count[inc_queue] += 1
         if dec_queue is not None:
@@ -652,6 +673,8 @@ class CqmModel:
             self.inject_arm = 0
         if read_value is not None:
             self.read_data = read_value
+            self.read_ok = 1
+        self.write_ok = int(axi_write)
 
         # pipeline registers
         self.g1 = x["grant_data"] if take else None
@@ -665,6 +688,7 @@ class CqmModel:
         self.elig_port_sampled = outputs["elig_port"]
         self.cpl_ready = next_cpl_ready
         self.phase_q = x["cfg_phase"]
+        self.elig_phase = 1 - self.elig_phase
 
         self.events_mask = events
         self.axi_write_done = axi_write
@@ -697,7 +721,7 @@ class CqmModel:
             self.port_limit[port] = self._merge(self.port_limit[port], data, strobe, COUNT_MASK)
         return clear, arm_written
 
-    def _cfg_edge(self, x, outputs, read_data):
+    def _cfg_edge(self, x, outputs, read_data, read_ok, write_ok):
         aw_full, w_full, ar_full, state = self.aw_full, self.w_full, self.ar_full, self.state
 
         # the readies of the coming cfg cycle need the core out of reset in both of its core cycles
@@ -729,7 +753,7 @@ class CqmModel:
                 self.state = RD1
         elif state == WR1:
             self.bvalid = 1
-            self.bresp = OKAY if mapped(self.aw_addr) else SLVERR
+            self.bresp = OKAY if mapped(self.aw_addr) and write_ok else SLVERR
             self.state = WRESP
         elif state == WRESP:
             if self.bvalid and x["s_axi_bready"]:
@@ -742,7 +766,7 @@ class CqmModel:
         elif state == RD2:
             self.rvalid = 1
             self.rdata = read_data
-            self.rresp = OKAY if mapped(self.ar_addr) else SLVERR
+            self.rresp = OKAY if mapped(self.ar_addr) and read_ok else SLVERR
             self.state = RRESP
         elif state == RRESP:
             if self.rvalid and x["s_axi_rready"]:

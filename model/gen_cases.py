@@ -12,7 +12,7 @@ from cqm_model import (  # noqa: E402
     CqmModel, INPUTS, OUTPUTS, NUM_PORTS, ENTRIES, POOLS, FIFO_DEPTH, COUNT_MASK, make_record, record_fields,
     register_mapped,
     REG_ID, REG_CONFIG, REG_ERR_STATUS, REG_INJECT_LO, REG_INJECT_HI, REG_INJECT_ARM, REG_DROP_LOG,
-    REG_EMPTY_LOG, REG_ECC_LOG, REG_PARITY_LOG, REG_OVERFLOW_LOG, REG_POOL_SIZE, REG_POOL_CREDIT,
+    REG_EMPTY_LOG, REG_ECC_LOG, REG_PARITY_LOG, REG_OVERFLOW_LOG, REG_ECC_HANDLE, REG_POOL_SIZE, REG_POOL_CREDIT,
     REG_QUEUE_LIMIT, REG_QUEUE_COUNT, REG_PORT_LIMIT, REG_PORT_COUNT, ID_VALUE, OKAY, SLVERR,
     ERR_INELIG_QUEUE, ERR_INELIG_PORT, ERR_DROP, ERR_EMPTY, ERR_SINGLE, ERR_DOUBLE, ERR_PARITY,
     ERR_OVERFLOW, WR1, RD1,
@@ -56,8 +56,9 @@ def pool_credit(i):
 
 
 class AxiOp:
-    def __init__(self, kind, address, data=0, strobe=0xF, expect=None, w_delay=0, concurrent=False):
+    def __init__(self, kind, address, data=0, strobe=0xF, expect=None, w_delay=0, concurrent=False, resp=None):
         self.kind = kind
+        self.resp = resp
         self.address = address
         self.data = data
         self.strobe = strobe
@@ -301,8 +302,10 @@ class Harness:
             self.written.add(op.address & 0xFFC)
         else:
             self.read_addresses.add(op.address & 0xFFC)
-        mapped = register_mapped(op.address)
-        assert op.response == (OKAY if mapped else SLVERR), (self.name, hex(op.address), op.response)
+        if op.resp is None:
+            op.resp = OKAY if register_mapped(op.address) else SLVERR
+        if op.resp != "any":
+            assert op.response == op.resp, (self.name, self.cycle, hex(op.address), op.response)
         if op.expect is not None:
             expected = op.expect(op.result) if callable(op.expect) else op.result == op.expect
             assert expected, (f"{self.name} cycle {self.cycle}: read {op.address:#05x} gave "
@@ -312,14 +315,14 @@ class Harness:
         self.sequence += 1
         op.sequence = self.sequence
 
-    def write(self, address, data, strobe=0xF, w_delay=0, concurrent=False):
-        op = AxiOp("w", address, data, strobe, w_delay=w_delay, concurrent=concurrent)
+    def write(self, address, data, strobe=0xF, w_delay=0, concurrent=False, resp=None):
+        op = AxiOp("w", address, data, strobe, w_delay=w_delay, concurrent=concurrent, resp=resp)
         self._sequence(op)
         self.write_ops.append(op)
         return op
 
-    def read(self, address, expect=None, concurrent=False):
-        op = AxiOp("r", address, expect=expect, concurrent=concurrent)
+    def read(self, address, expect=None, concurrent=False, resp=None):
+        op = AxiOp("r", address, expect=expect, concurrent=concurrent, resp=resp)
         self._sequence(op)
         self.read_ops.append(op)
         return op
@@ -548,7 +551,7 @@ def run_core_reset(h):
     h.write(queue_limit(3), 0x7FF)
     h.run_until(lambda: h.model.bvalid, 40)
     h.to_phase(0)
-    h.read(queue_limit(0), 0, concurrent=True)
+    h.read(queue_limit(0), 0, concurrent=True, resp=SLVERR)
     h.run_until(lambda: h.model.ar_full, 20)
     h.drive["core_rst_n"] = 0
     h.run(4)
@@ -637,20 +640,20 @@ def run_core_reset(h):
 
     # an access held behind a response whose ready is low starts (its E1) at a chosen edge around the
     # end of a reset. A write takes effect only if the core runs in the cycles that end at E1 and M1,
-    # and a read returns its value only if the core runs from E1 to M2.
+    # and a read returns its value only if the core runs from E1 to M2. Otherwise the answer is SLVERR.
     for kind, parity, offset in (("read", 0, -1), ("read", 1, 0), ("write", 0, -1), ("write", 1, 0), ("write", 0, 1)):
         h.to_phase(0)
         if kind == "read":
             h.bready = lambda h: 0
             h.write(pool_size(1), 5)
             h.run_until(lambda: h.model.bvalid, 40)
-            h.read(REG_ID, ID_VALUE if offset >= 0 else 0, concurrent=True)
+            h.read(REG_ID, ID_VALUE if offset >= 0 else 0, concurrent=True, resp=OKAY if offset >= 0 else SLVERR)
             h.run_until(lambda: h.model.ar_full, 20)
         else:
             h.rready = lambda h: 0
             h.read(REG_CONFIG)
             h.run_until(lambda: h.model.rvalid, 40)
-            h.write(queue_limit(21), 7, concurrent=True)
+            h.write(queue_limit(21), 7, concurrent=True, resp=OKAY if offset >= 0 else SLVERR)
             h.run_until(lambda: h.model.aw_full and h.model.w_full, 20)
 
         def release(cycle, first):
@@ -670,6 +673,9 @@ def run_core_reset(h):
     h.read(REG_ERR_STATUS, 0)
     h.settle_axi()
     h.run(4)
+
+    # core resets begun in each cycle of an access
+    part_axi_reset(h)
 
 
 def run_cfg_reset(h):
@@ -899,6 +905,9 @@ def run_grant_errors(h):
     h.read(REG_ERR_STATUS, ERR_EMPTY)
     h.settle_axi()
     h.run(4)
+
+    # releases around entries with double errors
+    part_double_error(h)
 
 
 def inject(h, mask):
@@ -1241,6 +1250,9 @@ def run_limits(h):
     h.settle_axi()
     h.run(4)
 
+    # queues and ports with one place
+    part_limit_one(h)
+
 
 def run_back_to_back(h):
     h.power_up()
@@ -1274,12 +1286,12 @@ def run_back_to_back(h):
         h.scheduler = one_queue(queue, range(16))
         h.consumer = None
         h.run(20)
-        assert h.model.queue_count[queue] == max(limit, 0) if limit >= 2 else h.model.queue_count[queue] == 0
-        h.read(queue_count(queue), limit if limit >= 2 else 0)
+        assert h.model.queue_count[queue] == limit
+        h.read(queue_count(queue), limit)
         h.settle_axi()
         h.drain()
 
-    # sparse grants stop one below the limit
+    # sparse grants take the last place too
     h.scheduler = None
     h.consumer = None
     h.write(queue_limit(13), 7)
@@ -1288,7 +1300,7 @@ def run_back_to_back(h):
         if h.eligible_queues([13]):
             h.grant(i % 16, 13)
         h.run(3)
-    assert h.model.queue_count[13] == 6, h.model.queue_count[13]
+    assert h.model.queue_count[13] == 7, h.model.queue_count[13]
     h.drain()
 
     # one port granted back to back fills to the lower of its limit and 16
@@ -1323,7 +1335,7 @@ def run_back_to_back(h):
     h.read(REG_ERR_STATUS, 0)
     h.settle_axi()
 
-    # Every queue at a limit of 2 takes one grant whose entry has a double error. The decrement is
+    # Every queue at a limit of 1 takes one grant whose entry has a double error. The decrement is
     # skipped, so the count stays at 1 and the bit stays low.
     h.scheduler = None
     h.consumer = random_consumer(1.0)
@@ -1332,7 +1344,7 @@ def run_back_to_back(h):
     h.write(REG_INJECT_HI, double >> 32)
     h.settle_axi()
     for queue in range(128):
-        h.write(queue_limit(queue), 2)
+        h.write(queue_limit(queue), 1)
         h.write(REG_INJECT_ARM, 1)
         h.run_until(lambda: h.model.inject_arm and h.eligible_queues([queue]) and h.eligible_ports(range(16)),
                     40)
@@ -1615,6 +1627,9 @@ def run_stalls(h):
     h.settle_axi()
     h.run(4)
 
+    # completions in every cycle into a stalled release fifo
+    part_release_stall(h)
+
 
 def run_axi_race(h):
     h.power_up()
@@ -1861,6 +1876,346 @@ def run_registers(h):
     for q in range(0, 128, 11):
         h.read(queue_count(q), 0)
     h.settle_axi()
+    h.run(4)
+
+    # what pool sizes offer and bound
+    part_pool_credits(h)
+
+
+def part_release_stall(h):
+    h.power_up()
+    releases = len(h.releases)
+    grants = h.grants
+    ports = range(24)
+    program(h, port_limits={p: 16 for p in ports}, queue_limits={q: 300 for q in range(16)},
+            pool_sizes={i: 2047 for i in range(POOLS)})
+    h.settle_axi()
+
+    # completions offered in every cycle from the cycle in which release_ready falls, with the fifo
+    # and the pipeline empty, at both cfg phases and for stalls of several lengths
+    for start_phase, stall in ((0, 60), (1, 60), (0, 9), (1, 10), (0, 200)):
+        h.scheduler = random_scheduler(range(16), ports)
+        h.consumer = None
+        h.run_until(lambda: h.outstanding() >= 120, 400)
+        h.scheduler = None
+        h.run(4)
+        assert not h.model.fifo and h.model.c1 is None and h.model.cpl_ready
+        h.to_phase(start_phase)
+        taken_before = h.completions
+        released_before = len(h.releases)
+        h.release_ready = lambda h: 0
+        h.consumer = random_consumer(1.0)
+        for _ in range(stall):
+            h.step()
+            assert len(h.model.fifo) <= FIFO_DEPTH
+        taken = h.completions - taken_before
+        assert taken == min(FIFO_DEPTH, stall), (start_phase, stall, taken)
+        assert len(h.releases) == released_before
+        h.release_ready = lambda h: 1
+        h.drain()
+        h.run(6)
+        assert len(h.releases) - released_before == h.completions - taken_before
+
+    # release_ready high for one cycle in every few while completions keep coming
+    for period in (2, 3, 7):
+        h.scheduler = random_scheduler(range(16), ports)
+        h.consumer = None
+        h.run_until(lambda: h.outstanding() >= 100, 400)
+        h.scheduler = None
+        h.release_ready = lambda h, period=period: int(h.cycle % period == 0)
+        h.consumer = random_consumer(1.0)
+        h.run(150)
+        h.release_ready = lambda h: 1
+        h.drain()
+
+    # every granted event was released once, in the order of its port
+    h.run(10)
+    assert len(h.releases) - releases == h.grants - grants, (len(h.releases) - releases, h.grants - grants)
+    for i in range(POOLS):
+        h.read(pool_credit(i), 0)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.run(4)
+
+
+def part_limit_one(h):
+    h.power_up()
+    queue_last = h.model.stats.get("queue bit on its last place", 0)
+    port_last = h.model.stats.get("port bit on its last place", 0)
+
+    # queues 0 to 3 and ports 0 to 3 have one place, queues and ports 8 to 11 have two, and queues
+    # and ports 16 to 23 have room
+    tight = range(4)
+    pair = range(8, 12)
+    roomy = range(16, 24)
+    program(h, queue_limits={**{q: 1 for q in tight}, **{q: 2 for q in pair}, **{q: 300 for q in roomy}},
+            port_limits={**{p: 1 for p in tight}, **{p: 2 for p in pair}, **{p: 16 for p in roomy}},
+            pool_sizes={i: 2047 for i in range(POOLS)})
+    program(h, queue_limits={40: 0}, port_limits={40: 0})
+    h.settle_axi()
+    h.run(6)
+
+    # an idle queue or port with one place shows its bit in every second cycle, and the bits of
+    # all such queues and ports rise together, so a tight queue meets a tight port
+    shown = []
+    for _ in range(8):
+        h.step()
+        shown.append((h.prev_outputs["elig_queue"], h.prev_outputs["elig_port"]))
+    for q in tight:
+        pattern = [(queue_bits >> q) & 1 for queue_bits, _ in shown]
+        assert pattern in ([0, 1] * 4, [1, 0] * 4), (q, pattern)
+    for p in tight:
+        pattern = [(port_bits >> p) & 1 for _, port_bits in shown]
+        queue_pattern = [(queue_bits >> 0) & 1 for queue_bits, _ in shown]
+        assert pattern == queue_pattern, (p, pattern, queue_pattern)
+    for q in list(pair) + list(roomy):
+        assert all((queue_bits >> q) & 1 for queue_bits, _ in shown), q
+    assert not any((queue_bits >> 40) & 1 or (port_bits >> 40) & 1 for queue_bits, port_bits in shown)
+
+    # each pairing of a tight or two-place side with the others, under back-to-back and sparse
+    # grants; every event waits a while before its completion
+    for queues, ports in ((tight, roomy), (roomy, tight), (tight, tight), (pair, roomy), (roomy, pair),
+                          (pair, pair), (tight, pair)):
+        for rate in (1.0, 0.3):
+            grants = h.grants
+            start_traffic(h, queues, ports, rate=rate, complete_rate=0.5, min_age=6)
+            h.run(160)
+            assert h.grants - grants >= 10, (list(queues), list(ports), rate, h.grants - grants)
+            h.drain()
+
+    # a single queue of one place runs one event at a time, granted whenever its bit allows
+    h.scheduler = None
+    for _ in range(6):
+        h.run_until(lambda: h.eligible_queues([0]) and h.eligible_ports([16]), 4)
+        h.grant(16, 0)
+        h.run(3)
+        assert not h.eligible_queues([0])
+        h.complete(16)
+        h.run(4)
+
+    # sparse grants now fill a two-place queue to its limit
+    h.run_until(lambda: h.eligible_queues([8]) and h.eligible_ports([17]), 4)
+    h.grant(17, 8)
+    h.run(4)
+    h.run_until(lambda: h.eligible_queues([8]) and h.eligible_ports([17]), 4)
+    h.grant(17, 8)
+    h.run(4)
+    h.read(queue_count(8), 2)
+    h.settle_axi()
+    assert not h.eligible_queues([8])
+
+    # a port of 16 reaches 16 entries under sparse grants
+    h.write(queue_limit(20), 40)
+    h.settle_axi()
+    for _ in range(16):
+        h.run_until(lambda: h.eligible_queues([20]) and h.eligible_ports([18]), 4)
+        h.grant(18, 20)
+        h.run(3)
+    h.read(port_count(18), 16)
+    h.settle_axi()
+    assert not h.eligible_ports([18])
+    h.drain()
+
+    # a limit written from 0 to 1 and back
+    h.write(queue_limit(40), 1)
+    h.write(port_limit(40), 1)
+    h.settle_axi()
+    h.run_until(lambda: h.eligible_queues([40]) and h.eligible_ports([40]), 4)
+    h.grant(40, 40)
+    h.write(queue_limit(40), 0)
+    h.settle_axi()
+    h.complete(40)
+    h.run(12)
+    assert not h.eligible_queues([40])
+
+    assert h.model.stats.get("queue bit on its last place", 0) - queue_last > 20
+    assert h.model.stats.get("port bit on its last place", 0) - port_last > 20
+    h.run(6)
+    for q in list(tight) + list(pair) + list(roomy):
+        h.read(queue_count(q), 0)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.run(4)
+
+
+def part_pool_credits(h):
+    h.power_up()
+    overflows = h.model.stats.get("overflow", 0)
+    program(h, port_limits={p: 16 for p in range(8)}, queue_limits={q: 300 for q in range(8)})
+    h.settle_axi()
+
+    # a size write creates no credit: the producers hold the initial credits
+    h.write(pool_size(3), 64)
+    h.write(pool_size(5), 2047)
+    h.settle_axi()
+    for _ in range(40):
+        h.step()
+        assert not h.prev_outputs["credit_valid"]
+    h.read(pool_credit(3), 0)
+    h.settle_axi()
+
+    # returns collect up to the size while credit_ready is low, and one more is dropped
+    h.credit_ready = lambda h: 0
+    start_traffic(h, range(8), range(8), pools=[3], complete_rate=1.0, min_age=2)
+    h.run_until(lambda: h.model.pool_credit[3] >= 64 and h.model.stats.get("overflow", 0) > overflows, 600)
+    h.scheduler = None
+    h.drain()
+    h.read(pool_credit(3), 64)
+    h.read(REG_OVERFLOW_LOG, lambda value: value & 0xFF >= 1 and (value >> 8) & 0x7 == 3)
+    h.settle_axi()
+
+    # a size lowered below the held count keeps the credits, and returns are dropped until the
+    # pool falls below the new size
+    h.write(pool_size(3), 10)
+    h.settle_axi()
+    dropped = h.model.stats["overflow"]
+    start_traffic(h, range(8), range(8), pools=[3], complete_rate=1.0, min_age=2)
+    h.run_until(lambda: h.completions >= 0 and h.model.stats["overflow"] >= dropped + 3, 200)
+    h.scheduler = None
+    h.drain()
+    h.read(pool_credit(3), 64)
+    h.settle_axi()
+    credits = h.credits[3]
+    h.credit_ready = lambda h: 1
+    h.run(8)
+    assert h.credits[3] == credits + 64
+    h.read(pool_credit(3), 0)
+    h.settle_axi()
+
+    # raising the size sends nothing either
+    h.write(pool_size(3), 500)
+    h.settle_axi()
+    for _ in range(20):
+        h.step()
+        assert not h.prev_outputs["credit_valid"]
+
+    # a core reset clears pools and sizes, loses the held returns, and creates no credit
+    h.credit_ready = lambda h: 0
+    start_traffic(h, range(8), range(8), pools=[5], complete_rate=1.0, min_age=2)
+    h.run_until(lambda: h.model.pool_credit[5] >= 20, 200)
+    h.scheduler = None
+    h.consumer = None
+    h.to_phase(0)
+    pulse_core_reset(h, 3, 1)
+    h.credit_ready = lambda h: 1
+    for _ in range(30):
+        h.step()
+        assert not h.prev_outputs["credit_valid"]
+    for i in range(POOLS):
+        h.read(pool_size(i), 0)
+        h.read(pool_credit(i), 0)
+    h.settle_axi()
+    h.run(4)
+
+
+def part_axi_reset(h):
+    h.power_up()
+    program(h, queue_limits={3: 20}, pool_sizes={1: 9})
+    h.settle_axi()
+
+    # A core reset of one or three cycles is started at every core cycle around one access, from
+    # before its address handshake to after its response. The bus never hangs, and the answer is
+    # OKAY exactly when the access was performed: a read then returns the register, and otherwise
+    # it returns 0 with SLVERR.
+    seen = {("r", OKAY): set(), ("r", SLVERR): set(), ("w", OKAY): set(), ("w", SLVERR): set()}
+    for kind in ("r", "w"):
+        for low in (1, 3):
+            for delay in range(-4, 16):
+                h.run(6)
+                h.to_phase(0)
+                op_at = h.cycle + 4
+                reset_at = op_at + delay
+                op = None
+                for cycle in range(h.cycle, max(op_at, reset_at + low) + 1):
+                    if cycle == op_at:
+                        if kind == "r":
+                            op = h.read(REG_ID, resp="any")
+                        else:
+                            op = h.write(queue_limit(3), 20 + delay, resp="any")
+                    if cycle == reset_at:
+                        h.drive["core_rst_n"] = 0
+                    if cycle == reset_at + low:
+                        h.drive["core_rst_n"] = 1
+                    h.step()
+                h.settle_axi(200)
+                offset = reset_at + 4 - h.taken_at["aw" if kind == "w" else "ar"]
+                seen[(kind, op.response)].add(offset)
+                if kind == "r":
+                    assert (op.response, op.result) in ((OKAY, ID_VALUE), (SLVERR, 0)), (op.response, op.result)
+                h.run(4)
+                program(h, queue_limits={3: 20}, pool_sizes={1: 9})
+                h.settle_axi()
+
+    # a reset during a response held by a low ready leaves the response as it was
+    for kind in ("r", "w"):
+        h.bready = lambda h: 0
+        h.rready = lambda h: 0
+        op = h.read(pool_size(1), 9) if kind == "r" else h.write(pool_size(1), 7)
+        h.run_until(lambda: h.model.bvalid or h.model.rvalid, 40)
+        h.drive["core_rst_n"] = 0
+        h.run(3)
+        h.drive["core_rst_n"] = 1
+        h.run(8)
+        h.bready = lambda h: 1
+        h.rready = lambda h: 1
+        h.settle_axi()
+        assert op.response == OKAY
+        program(h, queue_limits={3: 20}, pool_sizes={1: 9})
+        h.settle_axi()
+
+    for key, offsets in seen.items():
+        assert offsets, key
+    covered = set().union(*seen.values())
+    assert set(range(1, 19)) <= covered and min(covered) < 0, sorted(covered)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.run(4)
+
+
+def part_double_error(h):
+    h.power_up()
+    releases = len(h.releases)
+    grants = h.grants
+    program(h, port_limits={5: 16, 6: 16}, queue_limits={q: 40 for q in range(8)},
+            pool_sizes={i: 100 for i in range(POOLS)})
+    h.settle_axi()
+    h.run(4)
+
+    # two flipped bits in the queue field of one of five entries of port 5: the other four are
+    # released in order, and that one is logged with its handle and never released
+    lost = []
+    for number, (bits, slot) in enumerate((([52, 55], 2), ([48, 60], 0), ([57, 59], 4), ([51, 53, 40], 1))):
+        records = []
+        for i in range(5):
+            if i == slot:
+                mask = 0
+                for bit in bits:
+                    mask |= 1 << bit
+                inject(h, mask)
+            records.append(h.grant(5, number, pool=number))
+            h.run(2)
+        released = len(h.releases)
+        for _ in records:
+            h.complete(5)
+        h.run(10)
+        handles = [record_fields(r)["handle"] for r in h.releases[released:]]
+        expected = [record_fields(r)["handle"] for i, r in enumerate(records) if i != slot]
+        assert handles == expected, (number, handles, expected)
+        lost.append(records[slot])
+        lost_handle = record_fields(records[slot])["handle"]
+        h.read(REG_ECC_LOG, lambda value, n=number: (value >> 8) & 0xFF == n + 1 and (value >> 16) & 0x3F == 5)
+        h.read(REG_ECC_HANDLE, lost_handle)
+        h.read(queue_count(number), 1)
+        h.read(port_count(5), 0)
+        h.settle_axi()
+
+    # the queue count that the lost event left behind is restored by software, which lowers and
+    # raises nothing else: the count stays until a core reset
+    h.read(REG_ERR_STATUS, lambda value: value & ERR_DOUBLE and value & ERR_PARITY)
+    h.write(REG_ERR_STATUS, 0x1FF)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    assert len(h.releases) - releases == h.grants - grants - len(lost)
     h.run(4)
 
 

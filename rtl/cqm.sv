@@ -92,6 +92,7 @@ module cqm #(
   logic        ev_parity;
   logic [5:0]  ev_port;
   logic [3:0]  ev_index;
+  logic [31:0] ev_handle;
   logic        ev_overflow;
   logic [2:0]  ev_overflow_pool;
 
@@ -102,6 +103,8 @@ module cqm #(
   logic        rd_req;
   logic [11:2] rd_addr;
   logic [31:0] read_data;
+  logic        write_ack;
+  logic        read_ok;
 
   logic        counter_wr_en;
   logic        counter_wr_sel_queue;
@@ -223,7 +226,8 @@ module cqm #(
     .ev_double     (ev_double),
     .ev_parity     (ev_parity),
     .ev_port       (ev_port),
-    .ev_index      (ev_index)
+    .ev_index      (ev_index),
+    .ev_handle     (ev_handle)
   );
 
   // counters and eligibility
@@ -295,6 +299,8 @@ module cqm #(
     .rd_req               (rd_req),
     .rd_addr              (rd_addr),
     .read_data            (read_data),
+    .write_ack            (write_ack),
+    .read_ok              (read_ok),
     .counter_wr_en        (counter_wr_en),
     .counter_wr_sel_queue (counter_wr_sel_queue),
     .counter_wr_index     (counter_wr_index),
@@ -321,6 +327,7 @@ module cqm #(
     .ev_parity            (ev_parity),
     .ev_port              (ev_port),
     .ev_index             (ev_index),
+    .ev_handle            (ev_handle),
     .ev_overflow          (ev_overflow),
     .ev_overflow_pool     (ev_overflow_pool),
     .inject_taken         (inject_taken),
@@ -356,7 +363,9 @@ module cqm #(
     .wr_strb       (wr_strb),
     .rd_req        (rd_req),
     .rd_addr       (rd_addr),
-    .rd_data       (read_data)
+    .rd_data       (read_data),
+    .wr_ack        (write_ack),
+    .rd_ok         (read_ok)
   );
 
 endmodule

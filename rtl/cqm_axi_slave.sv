@@ -27,7 +27,9 @@ module cqm_axi_slave (
   output logic [3:0]  wr_strb,
   output logic        rd_req,
   output logic [11:2] rd_addr,
-  input  logic [31:0] rd_data
+  input  logic [31:0] rd_data,
+  input  logic        wr_ack,
+  input  logic        rd_ok
 );
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -68,7 +70,7 @@ module cqm_axi_slave (
     logic hit;
     hit = 1'b0;
     // status and log registers
-    if ((address[11:6] == 6'h00) && (address[5:2] <= 4'd10)) begin
+    if ((address[11:6] == 6'h00) && (address[5:2] <= 4'd11)) begin
       hit = 1'b1;
     end
     // pool sizes and pool credits
@@ -184,7 +186,7 @@ module cqm_axi_slave (
     end
   end
 
-  // responses
+  // responses, SLVERR also for an access that a core reset cut short
   always_ff @(posedge clk) begin
     if (rst) begin
       bvalid_q <= 1'b0;
@@ -195,13 +197,13 @@ module cqm_axi_slave (
     end else begin
       if (state == WR1) begin
         bvalid_q <= 1'b1;
-        s_axi_bresp <= mapped(wr_addr) ? RESP_OKAY : RESP_SLVERR;
+        s_axi_bresp <= (mapped(wr_addr) & wr_ack) ? RESP_OKAY : RESP_SLVERR;
       end else if (write_done) begin
         bvalid_q <= 1'b0;
       end
       if (state == RD2) begin
         rvalid_q <= 1'b1;
-        s_axi_rresp <= mapped(rd_addr) ? RESP_OKAY : RESP_SLVERR;
+        s_axi_rresp <= (mapped(rd_addr) & rd_ok) ? RESP_OKAY : RESP_SLVERR;
         s_axi_rdata <= rd_data;
       end else if (read_done) begin
         rvalid_q <= 1'b0;

@@ -25,7 +25,8 @@ module cqm_completion #(
   output logic        ev_double,
   output logic        ev_parity,
   output logic [5:0]  ev_port,
-  output logic [3:0]  ev_index
+  output logic [3:0]  ev_index,
+  output logic [31:0] ev_handle
 );
 
   localparam int FIFO_DEPTH = 8;
@@ -172,6 +173,7 @@ module cqm_completion #(
   assign ev_parity = d3_popped & d3_parity;
   assign ev_port = d3_port;
   assign ev_index = d3_index;
+  assign ev_handle = d3_fields[31:0];
 
   // release fifo
   assign fifo_push = ret_valid;

@@ -39,6 +39,7 @@ module cqm_counter_bank #(
   localparam int NUM_PORTS = 64;
   localparam logic [10:0] ENTRIES = 11'd16;
 
+  localparam logic [12:0] NEED_LESS = 13'(ELIG_RESERVE - 1);
   localparam logic [12:0] NEED_NONE = 13'(ELIG_RESERVE);
   localparam logic [12:0] NEED_ONE = 13'(ELIG_RESERVE + 1);
   localparam logic [12:0] NEED_TWO = 13'(ELIG_RESERVE + 2);
@@ -53,10 +54,26 @@ module cqm_counter_bank #(
   logic [NUM_PORTS-1:0] dec_port_hit;
   logic [NUM_PORTS-1:0] limit_port_hit;
 
+  logic last_place_phase;
+  logic last_place_open;
+
   logic [10:0] queue_count [QUEUE_SLOTS];
   logic [10:0] queue_limit [QUEUE_SLOTS];
   logic [10:0] port_count [NUM_PORTS];
   logic [10:0] port_limit [NUM_PORTS];
+
+  // A bit that is low now can't be granted on in the next cycle, so it may rise with one place
+  // left. That is allowed only in every second cycle, so that such queue and port bits rise
+  // together and the scheduler can pair them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_place_phase <= 1'b0;
+    end else begin
+      last_place_phase <= !last_place_phase;
+    end
+  end
+
+  assign last_place_open = !last_place_phase;
 
   // queue decode
   always_comb begin
@@ -86,10 +103,12 @@ module cqm_counter_bank #(
       logic [10:0] count_up;
       logic [10:0] count_down;
       logic [12:0] headroom;
+      logic fits_less;
       logic fits_none;
       logic fits_one;
       logic fits_two;
       logic eligible_next;
+      logic last_place_next;
       logic eligible;
       logic count_clk;
       logic limit_clk;
@@ -136,22 +155,32 @@ module cqm_counter_bank #(
         end
       end
 
-      // eligibility for zero, one or two pending grants
+      // eligibility for zero, one or two pending grants, and with one place less
       assign headroom = {2'b00, limit} - {2'b00, count};
+      assign fits_less = !headroom[12] & (headroom >= NEED_LESS);
       assign fits_none = !headroom[12] & (headroom >= NEED_NONE);
       assign fits_one = !headroom[12] & (headroom >= NEED_ONE);
       assign fits_two = !headroom[12] & (headroom >= NEED_TWO);
 
       always_comb begin
         case ({inc_queue_hit[q], take_queue_hit[q]})
-          2'b00:   eligible_next = fits_none;
-          2'b11:   eligible_next = fits_two;
-          default: eligible_next = fits_one;
+          2'b00: begin
+            eligible_next = fits_none;
+            last_place_next = fits_less;
+          end
+          2'b11: begin
+            eligible_next = fits_two;
+            last_place_next = fits_one;
+          end
+          default: begin
+            eligible_next = fits_one;
+            last_place_next = fits_none;
+          end
         endcase
       end
 
       always_ff @(posedge clk) begin
-        eligible <= run & run_next & eligible_next;
+        eligible <= run & run_next & (eligible_next | (last_place_next & last_place_open & !eligible));
       end
 
       assign queue_count[q] = count;
@@ -172,10 +201,12 @@ module cqm_counter_bank #(
     logic [10:0] count_down;
     logic [10:0] cap;
     logic [12:0] headroom;
+    logic fits_less;
     logic fits_none;
     logic fits_one;
     logic fits_two;
     logic eligible_next;
+    logic last_place_next;
     logic eligible;
     logic count_clk;
     logic limit_clk;
@@ -223,20 +254,30 @@ module cqm_counter_bank #(
     // a port never holds more than its list entries
     assign cap = (limit > ENTRIES) ? ENTRIES : limit;
     assign headroom = {2'b00, cap} - {2'b00, count};
+    assign fits_less = !headroom[12] & (headroom >= NEED_LESS);
     assign fits_none = !headroom[12] & (headroom >= NEED_NONE);
     assign fits_one = !headroom[12] & (headroom >= NEED_ONE);
     assign fits_two = !headroom[12] & (headroom >= NEED_TWO);
 
     always_comb begin
       case ({inc_port_hit[p], take_port_hit[p]})
-        2'b00:   eligible_next = fits_none;
-        2'b11:   eligible_next = fits_two;
-        default: eligible_next = fits_one;
+        2'b00: begin
+          eligible_next = fits_none;
+          last_place_next = fits_less;
+        end
+        2'b11: begin
+          eligible_next = fits_two;
+          last_place_next = fits_one;
+        end
+        default: begin
+          eligible_next = fits_one;
+          last_place_next = fits_none;
+        end
       endcase
     end
 
     always_ff @(posedge clk) begin
-      eligible <= run & run_next & eligible_next;
+      eligible <= run & run_next & (eligible_next | (last_place_next & last_place_open & !eligible));
     end
 
     assign port_count[p] = count;

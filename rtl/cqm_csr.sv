@@ -13,6 +13,8 @@ module cqm_csr #(
   input  logic        rd_req,
   input  logic [11:2] rd_addr,
   output logic [31:0] read_data,
+  output logic        write_ack,
+  output logic        read_ok,
 
   output logic        counter_wr_en,
   output logic        counter_wr_sel_queue,
@@ -45,6 +47,7 @@ module cqm_csr #(
   input  logic        ev_parity,
   input  logic [5:0]  ev_port,
   input  logic [3:0]  ev_index,
+  input  logic [31:0] ev_handle,
 
   input  logic        ev_overflow,
   input  logic [2:0]  ev_overflow_pool,
@@ -68,6 +71,7 @@ module cqm_csr #(
   localparam logic [3:0] WORD_ECC_LOG = 4'd8;
   localparam logic [3:0] WORD_PARITY_LOG = 4'd9;
   localparam logic [3:0] WORD_OVERFLOW_LOG = 4'd10;
+  localparam logic [3:0] WORD_ECC_HANDLE = 4'd11;
 
   logic phase_q;
   logic write_strobe;
@@ -98,6 +102,7 @@ module cqm_csr #(
   logic [7:0]  double_count;
   logic [5:0]  double_last_port;
   logic [3:0]  double_last_entry;
+  logic [31:0] double_last_handle;
   logic [7:0]  parity_count;
   logic [5:0]  parity_last_port;
   logic [3:0]  parity_last_entry;
@@ -112,6 +117,7 @@ module cqm_csr #(
   logic        read_far;
   logic [31:0] near_data;
   logic [10:0] far_data;
+  logic        near_ok;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -123,6 +129,16 @@ module cqm_csr #(
 
   assign write_strobe = wr_req & phase_q;
   assign read_strobe = rd_req & phase_q;
+
+  // the slave answers SLVERR unless the core took the write, and this flag shows it at the
+  // cfg edge that sets the response
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ack <= 1'b0;
+    end else begin
+      write_ack <= write_strobe;
+    end
+  end
 
   // write decode
   assign write_mask = {{8{wr_strb[3]}}, {8{wr_strb[2]}}, {8{wr_strb[1]}}, {8{wr_strb[0]}}};
@@ -218,12 +234,14 @@ module cqm_csr #(
       double_count <= '0;
       double_last_port <= '0;
       double_last_entry <= '0;
+      double_last_handle <= '0;
     end else if (ev_double) begin
       if (double_count != 8'hff) begin
         double_count <= double_count + 8'd1;
       end
       double_last_port <= ev_port;
       double_last_entry <= ev_index;
+      double_last_handle <= ev_handle;
     end
   end
 
@@ -276,6 +294,7 @@ module cqm_csr #(
       WORD_ECC_LOG:      local_value = {4'd0, double_last_entry, 2'd0, double_last_port, double_count, corrected_count};
       WORD_PARITY_LOG:   local_value = {12'd0, parity_last_entry, 2'd0, parity_last_port, parity_count};
       WORD_OVERFLOW_LOG: local_value = {21'd0, overflow_last_pool, overflow_count};
+      WORD_ECC_HANDLE:   local_value = double_last_handle;
       default:           local_value = '0;
     endcase
   end
@@ -291,26 +310,34 @@ module cqm_csr #(
   end
 
   // the first read stage samples at the middle edge of the cfg cycle, and the
-  // result register loads one core cycle later and holds until the next read
+  // result register loads one core cycle later and holds until the next read.
+  // read_ok travels with the data, so a core reset that clears the data also
+  // turns the answer into SLVERR.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_far <= 1'b0;
       near_data <= '0;
       far_data <= '0;
+      near_ok <= 1'b0;
     end else if (read_strobe) begin
       read_far <= counter_hit;
       near_data <= near_value;
       far_data <= counter_rd_data;
+      near_ok <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_data <= '0;
-    end else if (read_far) begin
-      read_data <= {21'd0, far_data};
+      read_ok <= 1'b0;
     end else begin
-      read_data <= near_data;
+      read_ok <= near_ok;
+      if (read_far) begin
+        read_data <= {21'd0, far_data};
+      end else begin
+        read_data <= near_data;
+      end
     end
   end
 

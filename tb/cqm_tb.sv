@@ -184,6 +184,11 @@ module cqm_tb;
   logic [127:0] last_elig_queue;
   logic [63:0] last_elig_port;
 
+  // cycles for which a queue or port has held no event and kept its limit
+  int queue_quiet [QUEUES];
+  int port_quiet [PORTS];
+  logic injected;
+
   // AXI readies against the core reset, over the two core cycles of each cfg cycle
   logic core_down;
   logic ready_seen;
@@ -227,6 +232,7 @@ module cqm_tb;
       queue_limit[q] = 0;
       queue_limit_old[q] = 0;
       queue_grace[q] = 0;
+      queue_quiet[q] = 0;
     end
     for (int p = 0; p < PORTS; p++) begin
       port_count[p] = 0;
@@ -236,10 +242,12 @@ module cqm_tb;
       port_limit[p] = 0;
       port_limit_old[p] = 0;
       port_grace[p] = 0;
+      port_quiet[p] = 0;
       for (int e = 0; e < ENTRIES; e++) port_list[p][e] = '0;
     end
     last_elig_queue = '0;
     last_elig_port = '0;
+    injected = 1'b0;
   endtask
 
   task automatic report_mismatch(string name, logic [127:0] expected, logic [127:0] got);
@@ -253,6 +261,21 @@ module cqm_tb;
     violations++;
     if (violations <= MAX_REPORTS) begin
       $display("ASSERT cycle %0d %s %0d holds %0d events over its limit %0d", cycle, what, index, count, limit);
+    end
+  endtask
+
+  task automatic report_idle(string what, int index);
+    violations++;
+    if (violations <= MAX_REPORTS) begin
+      $display("ASSERT cycle %0d %s %0d holds no event and has room, but its eligibility bit %s", cycle, what,
+               index, "was low in this cycle and the one before");
+    end
+  endtask
+
+  task automatic report_step();
+    violations++;
+    if (violations <= MAX_REPORTS) begin
+      $display("ASSERT cycle %0d idle queue and port eligibility bits alternate in opposite cycles", cycle);
     end
   endtask
 
@@ -321,6 +344,10 @@ module cqm_tb;
     logic grant_taken;
     logic completion_taken;
     logic cfg_edge;
+    logic queue_falls;
+    logic queue_rises;
+    logic port_falls;
+    logic port_rises;
     int port;
     int queue;
     int slot;
@@ -359,6 +386,8 @@ module cqm_tb;
         port_head[port] = (port_head[port] + 1) % ENTRIES;
         port_count[port]--;
         queue_count[queue]--;
+        queue_quiet[queue] = -1;
+        port_quiet[port] = -1;
       end
     end
     if (grant_taken) begin
@@ -366,6 +395,8 @@ module cqm_tb;
       queue = int'(grant_data[57:51]);
       if (!last_elig_queue[queue]) queue_broken[queue] = 1'b1;
       if (!last_elig_port[port]) port_broken[port] = 1'b1;
+      queue_quiet[queue] = -1;
+      port_quiet[port] = -1;
       if (port_count[port] < ENTRIES) begin
         slot = (port_head[port] + port_count[port]) % ENTRIES;
         port_list[port][slot] = 7'(queue);
@@ -387,6 +418,7 @@ module cqm_tb;
       end
       if (aw_seen && w_seen && !write_pending) begin
         write_pending = 1'b1;
+        if (write_address[11:2] == 10'h005 && write_strobe[0] && write_data[0]) injected = 1'b1;
         if (write_address[11:9] == 3'b010) begin
           queue = int'(write_address[8:2]);
           queue_limit_old[queue] = queue_limit[queue];
@@ -437,6 +469,40 @@ module cqm_tb;
       if (port_grace[p] > 0) port_grace[p]--;
       port_count_last[p] = port_count[p];
     end
+
+    // A queue or port that has held no event for eight cycles and has a limit of at least 1 shows its
+    // bit in one of every two cycles, and the bits of such queues and ports that alternate rise in
+    // the same cycles, so the scheduler can pair them. An injected entry error can leave a count that
+    // the pins don't show, so the check ends at the first injection until the next core reset.
+    queue_falls = 1'b0;
+    queue_rises = 1'b0;
+    port_falls = 1'b0;
+    port_rises = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (queue_count[q] != 0 || queue_grace[q] != 0 || queue_limit[q] == 0 || queue_broken[q] || injected) begin
+        queue_quiet[q] = 0;
+      end else begin
+        queue_quiet[q]++;
+      end
+      if (queue_quiet[q] >= 8 && line.care[FIELDS-3]) begin
+        if (!elig_queue[q] && !last_elig_queue[q]) report_idle("queue", q);
+        if (last_elig_queue[q] && !elig_queue[q]) queue_falls = 1'b1;
+        if (!last_elig_queue[q] && elig_queue[q]) queue_rises = 1'b1;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_count[p] != 0 || port_grace[p] != 0 || port_limit[p] == 0 || port_broken[p] || injected) begin
+        port_quiet[p] = 0;
+      end else begin
+        port_quiet[p]++;
+      end
+      if (port_quiet[p] >= 8 && line.care[FIELDS-4]) begin
+        if (!elig_port[p] && !last_elig_port[p]) report_idle("port", p);
+        if (last_elig_port[p] && !elig_port[p]) port_falls = 1'b1;
+        if (!last_elig_port[p] && elig_port[p]) port_rises = 1'b1;
+      end
+    end
+    if ((queue_falls && port_rises) || (queue_rises && port_falls)) report_step();
 
     last_elig_queue = line.care[FIELDS-3] ? elig_queue : '0;
     last_elig_port = line.care[FIELDS-4] ? elig_port : '0;
