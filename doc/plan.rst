@@ -13,7 +13,7 @@ The block is implemented flat, as one level named ``cqm``, on ASAP7 at 800 MHz.
 It was planned at about 48,000 standard cells and eight ``fakeregfile_128x64``
 macros (128 words of 64 bits, one read and one write port). The first synthesis
 at the full queue count of 128 gave 35,174 cells, so NUM_QUEUES stays at 128 and
-the planned size is the measured one, 37,402 cells at RTL freeze. What is seen at the
+the planned size is the measured one, 39,280 cells at RTL freeze. What is seen at the
 ports and registers, cycle by cycle, is specified in the cqm interface
 specification.
 
@@ -456,12 +456,15 @@ Snapped to 396 rows of 0.27 um and 3,167 sites of 0.054 um, this is 171.0 by
 106.9 um, at 51.9%.
 
 At RTL freeze the outline was recomputed from the frozen netlist by
-``flow/outline.py``, with the padding rule of the placement: 37,402 cells of
-5,635 um\ :sup:`2` (6,827 flops counted at scan size), 548 um\ :sup:`2` of
-padding on 18,789 cells and 2,247 um\ :sup:`2` of macros, 8,430 um\ :sup:`2` in
-all. The outline is the die, exactly 1.6:1 at 166.752 by 104.220 um, and the
-core lies 2.16 um inside it, 162.432 by 99.900 um, at 51.9% utilization. The
-smaller netlist is why the block is smaller than the estimate.
+``flow/outline.py``, with the padding rule of the placement, and again when the
+second review's cases R13, R15 and R16 changed the RTL and added 1,878 cells,
+which had raised the floorplan's utilization to 54.6%. The present netlist has
+39,280 cells of 5,927 um\ :sup:`2` (6,863 flops counted at scan size),
+589 um\ :sup:`2` of padding on 20,213 cells and 2,247 um\ :sup:`2` of macros,
+8,764 um\ :sup:`2` in all. The outline is the die, exactly 1.6:1 at 170.208 by
+106.380 um, and the core lies 2.16 um inside it, 165.888 by 102.060 um, at
+51.8% utilization. The smaller netlist is why the block is smaller than the
+estimate.
 
 Bands and pins
 ~~~~~~~~~~~~~~
@@ -593,7 +596,7 @@ The specification's targets are locked in ``signoff/cqm.limits.toml``.
    * - grant to eligibility
      - at most five cycles
    * - cells
-     - about 48,000 standard cells estimated, 37,402 measured at RTL freeze,
+     - about 48,000 standard cells estimated, 39,280 measured at RTL freeze,
        96,000 as the locked ceiling
    * - outline
      - rectangle of 1.6:1 at 52% utilization counting padding and macros,
@@ -637,9 +640,11 @@ utilization.
 Status
 ------
 
-The RTL is frozen at commit ff2d964, which added the register after the core
+The RTL was frozen at commit ff2d964, which added the register after the core
 reset synchronizer that the first whole sign-off run asked for. From then on,
 an RTL change needs a reason from a report, a review or a failing test, named
-in its commit. The outline above was recomputed from the frozen netlist and is
-fixed. The sign-off results and the run that gave each are in the README and
+in its commit. The only such change so far is commit 9723d95, for the cases
+R13, R15 and R16 of the second review, each with the directed test that failed
+before it. That commit is the present freeze point, and the outline above was
+recomputed from its netlist and is fixed. The sign-off results and the run that gave each are in the README and
 the run records.
