@@ -17,6 +17,9 @@ route-1        GDS (final_8)     +133.3    0.0       +9.6      0        0     6,
 signoff-1      sign-off          +152.8    0.0       -0.9      0        0     6,011     `signoff-1.rst`_
 signoff-2      sign-off          +150.5    0.0       +1.9      0        0     6,005     `signoff-2.rst`_
 signoff-3      SIGNOFF PASS      +150.5    0.0       +1.9      0        0     6,005     `signoff-3.rst`_
+synth-3        synthesis         -3.4      -3.4      n/a       n/a      n/a   7,629     `synth-3.rst`_
+place-3        floorplan         n/a       n/a       n/a       n/a      n/a   n/a       `synth-3.rst`_
+signoff-4      SIGNOFF PASS      +158.6    0.0       +9.0      0        0     6,307     `signoff-4.rst`_
 ============== ================= ========= ========= ========= ======== ===== ========= ============================
 
 .. _synth-1.rst: synth-1.rst
@@ -26,3 +29,5 @@ signoff-3      SIGNOFF PASS      +150.5    0.0       +1.9      0        0     6,
 .. _signoff-1.rst: signoff-1.rst
 .. _signoff-2.rst: signoff-2.rst
 .. _signoff-3.rst: signoff-3.rst
+.. _synth-3.rst: synth-3.rst
+.. _signoff-4.rst: signoff-4.rst
