@@ -61,4 +61,4 @@ utilization:
 	@test -f $(LAYOUT_RESULTS)/2_floorplan.def || { echo "utilization: no floorplan DEF in $(LAYOUT_RESULTS)"; exit 1; }
 	@mkdir -p $(CHECK_REPORTS)
 	$(PYTHON) scripts/utilization.py --def $(LAYOUT_RESULTS)/2_floorplan.def --lef $(CHECK_LEFS) --out $(CHECK_REPORTS)/utilization.rst
-	-$(PYTHON) scripts/utilization.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --out $(CHECK_REPORTS)/utilization_latest.rst
+	$(PYTHON) scripts/utilization.py --inform --def $(CHECK_DEF) --lef $(CHECK_LEFS) --out $(CHECK_REPORTS)/utilization_latest.rst

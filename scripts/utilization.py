@@ -20,6 +20,8 @@ def main():
     parser.add_argument("--pad-pins", type=int, default=5)
     parser.add_argument("--pad-sites", type=int, default=1)
     parser.add_argument("--out", help="reStructuredText report")
+    parser.add_argument("--inform", action="store_true",
+                        help="report a later stage against the band without judging it")
     args = parser.parse_args()
 
     try:
@@ -56,6 +58,7 @@ def main():
     used = sum(areas.values())
     utilization = 100 * used / core_area
     passed = abs(utilization - args.target) <= args.tolerance + 1e-9
+    verdict = "INFO" if args.inform else ("PASS" if passed else "FAIL")
     figure = (f"{utilization:.2f}% of a {core_area / scale:.1f} um2 core, target {args.target:g}% "
               f"+/- {args.tolerance:g} points")
     rows = [["standard cells", counts["cells"], f"{areas['cells'] / scale:.1f}"],
@@ -64,13 +67,16 @@ def main():
             ["macros", counts["macros"], f"{areas['macros'] / scale:.1f}"],
             ["total", "", f"{used / scale:.1f}"],
             ["core", "", f"{core_area / scale:.1f}"]]
-    print(f"{'PASS' if passed else 'FAIL'} utilization: {figure}")
+    print(f"{verdict} utilization: {figure}")
     for row in rows:
         print(f"    {row[0]}: {row[1]} {row[2]} um2".replace(":  ", ": "))
 
     if args.out:
         lines = rst_title("Utilization", "=")
-        lines.append(f"Measured on ``{args.def_file}``. The result is **{'PASS' if passed else 'FAIL'}**: {figure}.")
+        if args.inform:
+            lines.append(f"Measured on ``{args.def_file}`` for information, not judged: {figure}.")
+        else:
+            lines.append(f"Measured on ``{args.def_file}``. The result is **{verdict}**: {figure}.")
         lines.append("")
         lines.append("The core is the box of the placement rows. Fillers and decaps are not counted, and padding "
                      "is counted on every scan flop and every core cell with "
@@ -79,7 +85,7 @@ def main():
         lines += rst_table(["part", "instances", "area um2"], [[str(cell) for cell in row] for row in rows])
         Path(args.out).parent.mkdir(parents=True, exist_ok=True)
         Path(args.out).write_text("\n".join(lines) + "\n")
-    return 0 if passed else 1
+    return 0 if passed or args.inform else 1
 
 
 if __name__ == "__main__":
