@@ -12,6 +12,7 @@
     "rtl/cqm_grant_ingress.sv",
     "rtl/cqm_hist_ram.sv",
     "rtl/cqm_history.sv",
+    "rtl/cqm_limit_counter.sv",
     "rtl/cqm_reset_sync.sv"
   ],
   "inc": [],

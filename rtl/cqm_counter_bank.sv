@@ -37,12 +37,7 @@ module cqm_counter_bank #(
 
   localparam int QUEUE_SLOTS = 128;
   localparam int NUM_PORTS = 64;
-  localparam logic [10:0] ENTRIES = 11'd16;
-
-  localparam logic [12:0] NEED_LESS = 13'(ELIG_RESERVE - 1);
-  localparam logic [12:0] NEED_NONE = 13'(ELIG_RESERVE);
-  localparam logic [12:0] NEED_ONE = 13'(ELIG_RESERVE + 1);
-  localparam logic [12:0] NEED_TWO = 13'(ELIG_RESERVE + 2);
+  localparam int ENTRIES = 16;
 
   logic [NUM_QUEUES-1:0] take_queue_hit;
   logic [NUM_QUEUES-1:0] inc_queue_hit;
@@ -98,94 +93,25 @@ module cqm_counter_bank #(
   // queue counters
   for (genvar q = 0; q < QUEUE_SLOTS; q++) begin : g_queue
     if (q < NUM_QUEUES) begin : g_used
-      logic [10:0] count;
-      logic [10:0] limit;
-      logic [10:0] count_up;
-      logic [10:0] count_down;
-      logic [12:0] headroom;
-      logic fits_less;
-      logic fits_none;
-      logic fits_one;
-      logic fits_two;
-      logic eligible_next;
-      logic last_place_next;
-      logic eligible;
-      logic count_clk;
-      logic limit_clk;
-
-      assign count_up = count + 11'd1;
-      assign count_down = count - 11'd1;
-
-      cqm_clock_gate u_count_gate (
-        .clk         (clk),
-        .enable      (rst | (inc_queue_hit[q] ^ dec_queue_hit[q])),
-        .test_enable (scan_en),
-        .gated_clk   (count_clk)
+      cqm_limit_counter #(
+        .ELIG_RESERVE (ELIG_RESERVE)
+      ) u_counter (
+        .clk             (clk),
+        .rst             (rst),
+        .run             (run),
+        .run_next        (run_next),
+        .scan_en         (scan_en),
+        .last_place_open (last_place_open),
+        .take_hit        (take_queue_hit[q]),
+        .inc_hit         (inc_queue_hit[q]),
+        .dec_hit         (dec_queue_hit[q]),
+        .limit_hit       (limit_queue_hit[q]),
+        .wr_data         (wr_data),
+        .wr_bytes        (wr_bytes),
+        .count           (queue_count[q]),
+        .limit           (queue_limit[q]),
+        .eligible        (elig_queue[q])
       );
-
-      // the gate opens only for a lone increment or decrement, so the early
-      // decrement selects the data and the late increment reaches only the gate
-      always_ff @(posedge count_clk) begin
-        if (rst) begin
-          count <= '0;
-        end else if (dec_queue_hit[q]) begin
-          count <= count_down;
-        end else begin
-          count <= count_up;
-        end
-      end
-
-      cqm_clock_gate u_limit_gate (
-        .clk         (clk),
-        .enable      (rst | limit_queue_hit[q]),
-        .test_enable (scan_en),
-        .gated_clk   (limit_clk)
-      );
-
-      always_ff @(posedge limit_clk) begin
-        if (rst) begin
-          limit <= '0;
-        end else begin
-          if (wr_bytes[0]) begin
-            limit[7:0] <= wr_data[7:0];
-          end
-          if (wr_bytes[1]) begin
-            limit[10:8] <= wr_data[10:8];
-          end
-        end
-      end
-
-      // eligibility for zero, one or two pending grants, and with one place less
-      assign headroom = {2'b00, limit} - {2'b00, count};
-      assign fits_less = !headroom[12] & (headroom >= NEED_LESS);
-      assign fits_none = !headroom[12] & (headroom >= NEED_NONE);
-      assign fits_one = !headroom[12] & (headroom >= NEED_ONE);
-      assign fits_two = !headroom[12] & (headroom >= NEED_TWO);
-
-      always_comb begin
-        case ({inc_queue_hit[q], take_queue_hit[q]})
-          2'b00: begin
-            eligible_next = fits_none;
-            last_place_next = fits_less;
-          end
-          2'b11: begin
-            eligible_next = fits_two;
-            last_place_next = fits_one;
-          end
-          default: begin
-            eligible_next = fits_one;
-            last_place_next = fits_none;
-          end
-        endcase
-      end
-
-      always_ff @(posedge clk) begin
-        eligible <= run & run_next & (eligible_next | (last_place_next & last_place_open & !eligible));
-      end
-
-      assign queue_count[q] = count;
-      assign queue_limit[q] = limit;
-      assign elig_queue[q] = eligible;
     end else begin : g_unused
       assign queue_count[q] = '0;
       assign queue_limit[q] = '0;
@@ -195,94 +121,26 @@ module cqm_counter_bank #(
 
   // port counters
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
-    logic [10:0] count;
-    logic [10:0] limit;
-    logic [10:0] count_up;
-    logic [10:0] count_down;
-    logic [10:0] cap;
-    logic [12:0] headroom;
-    logic fits_less;
-    logic fits_none;
-    logic fits_one;
-    logic fits_two;
-    logic eligible_next;
-    logic last_place_next;
-    logic eligible;
-    logic count_clk;
-    logic limit_clk;
-
-    assign count_up = count + 11'd1;
-    assign count_down = count - 11'd1;
-
-    cqm_clock_gate u_count_gate (
-      .clk         (clk),
-      .enable      (rst | (inc_port_hit[p] ^ dec_port_hit[p])),
-      .test_enable (scan_en),
-      .gated_clk   (count_clk)
+    cqm_limit_counter #(
+      .ELIG_RESERVE (ELIG_RESERVE),
+      .CAP          (ENTRIES)
+    ) u_counter (
+      .clk             (clk),
+      .rst             (rst),
+      .run             (run),
+      .run_next        (run_next),
+      .scan_en         (scan_en),
+      .last_place_open (last_place_open),
+      .take_hit        (take_port_hit[p]),
+      .inc_hit         (inc_port_hit[p]),
+      .dec_hit         (dec_port_hit[p]),
+      .limit_hit       (limit_port_hit[p]),
+      .wr_data         (wr_data),
+      .wr_bytes        (wr_bytes),
+      .count           (port_count[p]),
+      .limit           (port_limit[p]),
+      .eligible        (elig_port[p])
     );
-
-    always_ff @(posedge count_clk) begin
-      if (rst) begin
-        count <= '0;
-      end else if (dec_port_hit[p]) begin
-        count <= count_down;
-      end else begin
-        count <= count_up;
-      end
-    end
-
-    cqm_clock_gate u_limit_gate (
-      .clk         (clk),
-      .enable      (rst | limit_port_hit[p]),
-      .test_enable (scan_en),
-      .gated_clk   (limit_clk)
-    );
-
-    always_ff @(posedge limit_clk) begin
-      if (rst) begin
-        limit <= '0;
-      end else begin
-        if (wr_bytes[0]) begin
-          limit[7:0] <= wr_data[7:0];
-        end
-        if (wr_bytes[1]) begin
-          limit[10:8] <= wr_data[10:8];
-        end
-      end
-    end
-
-    // a port never holds more than its list entries
-    assign cap = (limit > ENTRIES) ? ENTRIES : limit;
-    assign headroom = {2'b00, cap} - {2'b00, count};
-    assign fits_less = !headroom[12] & (headroom >= NEED_LESS);
-    assign fits_none = !headroom[12] & (headroom >= NEED_NONE);
-    assign fits_one = !headroom[12] & (headroom >= NEED_ONE);
-    assign fits_two = !headroom[12] & (headroom >= NEED_TWO);
-
-    always_comb begin
-      case ({inc_port_hit[p], take_port_hit[p]})
-        2'b00: begin
-          eligible_next = fits_none;
-          last_place_next = fits_less;
-        end
-        2'b11: begin
-          eligible_next = fits_two;
-          last_place_next = fits_one;
-        end
-        default: begin
-          eligible_next = fits_one;
-          last_place_next = fits_none;
-        end
-      endcase
-    end
-
-    always_ff @(posedge clk) begin
-      eligible <= run & run_next & (eligible_next | (last_place_next & last_place_open & !eligible));
-    end
-
-    assign port_count[p] = count;
-    assign port_limit[p] = limit;
-    assign elig_port[p] = eligible;
   end
 
   // register read, first stage
