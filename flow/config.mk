@@ -60,6 +60,7 @@ export MAX_CLK_ROUTING_LAYER = M6
 export FASTROUTE_TCL = $(LAYOUT_DIR)/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/route_hook.tcl
 export PRE_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/detail_route_hook.tcl
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/post_detail_route_hook.tcl
 
 # final
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/final_hook.tcl

@@ -51,7 +51,7 @@ PLACE_INPUTS = flow/padding.tcl flow/elig_flops.tcl flow/release_flops.tcl flow/
 	flow/place_report.tcl flow/picture.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_INPUTS = $(LAYOUT_SHIFT_SDC) flow/padding.tcl flow/cts_hook.tcl flow/post_cts_hook.tcl flow/modes.tcl $(PNR_CTS_TCL)
 ROUTE_INPUTS = flow/padding.tcl flow/route_hook.tcl flow/route_layers.tcl flow/clock_trunks.tcl flow/modes.tcl \
-	flow/detail_route_hook.tcl $(PNR_ROUTE_TCL)
+	flow/detail_route_hook.tcl flow/post_detail_route_hook.tcl $(PNR_ROUTE_TCL)
 FINAL_INPUTS = flow/final_hook.tcl flow/picture.tcl
 
 $(eval $(call content_stamp,layout-floorplan,$(FLOORPLAN_INPUTS)))
