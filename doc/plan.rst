@@ -45,10 +45,10 @@ Units
      - pops the oldest entry of a port, checks its code, and sends the
        release, the decrement and the credit return
    * - counter bank
-     - ``cqm_counter_bank``
+     - ``cqm_counter_bank``, ``cqm_limit_counter``
      - core_clk
      - NUM_QUEUES queue and 64 port counters with their limits, merged
-       update, registered eligibility
+       update, registered eligibility, one ``cqm_limit_counter`` for each
    * - credit pools
      - ``cqm_credit_pools``
      - core_clk
@@ -643,8 +643,10 @@ Status
 The RTL was frozen at commit ff2d964, which added the register after the core
 reset synchronizer that the first whole sign-off run asked for. From then on,
 an RTL change needs a reason from a report, a review or a failing test, named
-in its commit. The only such change so far is commit 9723d95, for the cases
-R13, R15 and R16 of the second review, each with the directed test that failed
-before it. That commit is the present freeze point, and the outline above was
-recomputed from its netlist and is fixed. The sign-off results and the run that gave each are in the README and
+in its commit. Two such changes followed. Commit 9723d95 is for the cases R13,
+R15 and R16 of the second review, each with the directed test that failed
+before it, and the outline above was recomputed from its netlist. Commit
+52ae419 moved the queue and port counters, which the duplicates report showed
+as repeated code, into one module, and gave the same netlist size and timing
+at synthesis. It is the present freeze point, and the outline is fixed. The sign-off results and the run that gave each are in the README and
 the run records.

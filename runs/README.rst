@@ -20,6 +20,8 @@ signoff-3      SIGNOFF PASS      +150.5    0.0       +1.9      0        0     6,
 synth-3        synthesis         -3.4      -3.4      n/a       n/a      n/a   7,629     `synth-3.rst`_
 place-3        floorplan         n/a       n/a       n/a       n/a      n/a   n/a       `synth-3.rst`_
 signoff-4      SIGNOFF PASS      +158.6    0.0       +9.0      0        0     6,307     `signoff-4.rst`_
+flow3          route (22 left)   n/a       n/a       n/a       n/a      22    n/a       `signoff-5.rst`_
+signoff-5      SIGNOFF PASS      +122.6    0.0       +8.5      0        0     6,279     `signoff-5.rst`_
 ============== ================= ========= ========= ========= ======== ===== ========= ============================
 
 .. _synth-1.rst: synth-1.rst
@@ -31,3 +33,4 @@ signoff-4      SIGNOFF PASS      +158.6    0.0       +9.0      0        0     6,
 .. _signoff-3.rst: signoff-3.rst
 .. _synth-3.rst: synth-3.rst
 .. _signoff-4.rst: signoff-4.rst
+.. _signoff-5.rst: signoff-5.rst
