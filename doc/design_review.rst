@@ -7,8 +7,8 @@ worked concrete cases through it step by step, recomputed its budgets (area and
 pin counts against the floorplan, timing across boundaries and corners, the
 clock and power plans) and reported only the faults that they could show with a
 failing case. Findings that described the same fault were merged. The plan was
-changed for every finding below except R7, and the specification is the plan
-as changed.
+changed for every finding of that review except R7, and the specification is
+the plan as changed.
 
 The reviews also checked the following and found them sound: record and entry
 widths, one read and one write per macro per cycle, the read-write bypass,
