@@ -62,3 +62,15 @@ The project's own scripts on the same layout: acceptance report (0 shapes in the
 reserved stripes, 0 trunk shapes off M5 and M6, 20,218 padded instances), clock skew
 37.8 ps slow and 24.7 ps fast, SLVT share 0.07%, utilization at the floorplan 52.34%,
 and the scan shift simulation of all eight chains and the reset simulation all passed.
+
+One command. ``make signoff`` in a clean checkout of commit e12713e, with the locked
+limits beside it, rebuilt the layout from the RTL on four threads and ran the whole
+sign-off and then the project's own scripts, in 21 min 34 s. It gave SIGNOFF PASS with
+29 checks passed, lock and record among them (16 of 16 figures within 2% of
+``runs/signoff.csv``), and every own script passed as above. Its DEF and synthesized
+netlist were byte for byte those judged here, and its GDS differed only in the date
+fields of the BGNLIB and BGNSTR records (140 records, compared record by record).
+
+DRC windows. The deck judges 40 of the die's 198 windows in each run. Two more runs of the
+drc group alone on this layout, with ``--seed 2`` and ``--seed 3``, drew other windows and
+passed too. Windows that none of the three draws reached were not checked.
