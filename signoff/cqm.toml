@@ -44,3 +44,20 @@ reason = "in scan shift the resets are held inactive by the tester and the synch
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "AXI4-Lite protection is not used and registers are word-aligned, so the two low address bits are ignored"
+
+# faults of the second plan review, each planted alone, must fail the bench
+[[fault]]
+patch = "tests/cases/faults/cpl_ready_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/no_last_place.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/okay_after_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/no_ecc_handle.patch"
+fails = "bench"
