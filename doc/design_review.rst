@@ -24,7 +24,9 @@ testbench run, and the run was made on the design as it then stood before
 anything was changed. Each was first run as a case file of its own, named below,
 and then added to the end of an existing run, because sign-off takes at most
 twelve runs. The design was changed where that run failed (R13, R15
-and R16), and the specification settled the rest.
+and R16), and the specification settled the rest. The faults of R12, R13, R15
+and R16 are also planted one at a time by the sign-off command's faults check,
+from the patches in tests/cases/faults, and the bench must fail on each.
 
 The result column names the run that gave it. signoff-1 and signoff-2 are whole
 sign-off runs on routed layouts, recorded in the run records.
