@@ -1,6 +1,9 @@
 # equivalence of the placed netlist and the RTL
 # The checker refuses paths through links, so it runs in the real folder with its inputs one
 # folder below. Scan is compared in functional mode: scan_en held low, scan_out taken off both sides.
+# The synthesis stages are the checker's hints. Without them it found no relation between the
+# registers of the placed netlist of 52ae419 in 1,200 s (INCONCLUSIVE, exit 2); with them it
+# proves the same netlist in about a minute.
 
 EQUIV_DIR := build/cqm/equiv
 EQUIV_STAGE ?= 3_place
@@ -20,6 +23,11 @@ $(EQUIV_DIR)/net/cqm.v: $(LAYOUT_RESULTS)/$(EQUIV_STAGE).odb
 		ODB_FILE=$(abspath $<) VERILOG_FILE=$(abspath $(@D))/full.v
 	$(PYTHON) scripts/drop_ports.py $(@D)/full.v $@ --port scan_out
 
+$(EQUIV_DIR)/stages/hints.lec: build/cqm/synth/cqm.v
+	rm -rf $(EQUIV_DIR)/stages
+	@mkdir -p $(EQUIV_DIR)
+	cp -r build/cqm/synth/stages $(EQUIV_DIR)/stages
+
 $(EQUIV_DIR)/job.yaml: tools/equiv.mk
 	@mkdir -p $(@D)
 	@{ echo "input_paths:"; \
@@ -36,12 +44,14 @@ $(EQUIV_DIR)/job.yaml: tools/equiv.mk
 	   echo "report_json: 'report.json'"; \
 	   echo "log_file: 'equiv.log'"; \
 	   echo "threads: 8"; \
-	   echo "budget_wall_s: 1200"; } > $@
+	   echo "budget_wall_s: 1200"; \
+	   echo "hints: ['stages']"; } > $@
 
 comma := ,
 empty :=
 space := $(empty) $(empty)
 
-$(EQUIV_DIR)/result.txt: $(EQUIV_DIR)/ref/cqm.v $(EQUIV_DIR)/net/cqm.v $(EQUIV_DIR)/job.yaml
+$(EQUIV_DIR)/result.txt: $(EQUIV_DIR)/ref/cqm.v $(EQUIV_DIR)/net/cqm.v $(EQUIV_DIR)/stages/hints.lec \
+		$(EQUIV_DIR)/job.yaml
 	cd $(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > run.txt 2>&1; \
 	  status=$$?; tail -5 run.txt; echo "exit $$status" > result.txt; test $$status -eq 0
