@@ -22,6 +22,7 @@ place-3        floorplan         n/a       n/a       n/a       n/a      n/a   n/
 signoff-4      SIGNOFF PASS      +158.6    0.0       +9.0      0        0     6,307     `signoff-4.rst`_
 flow3          route (22 left)   n/a       n/a       n/a       n/a      22    n/a       `signoff-5.rst`_
 signoff-5      SIGNOFF PASS      +122.6    0.0       +8.5      0        0     6,279     `signoff-5.rst`_
+equiv-1        equivalence       n/a       n/a       n/a       n/a      n/a   n/a       `equiv-1.rst`_
 ============== ================= ========= ========= ========= ======== ===== ========= ============================
 
 .. _synth-1.rst: synth-1.rst
@@ -34,3 +35,4 @@ signoff-5      SIGNOFF PASS      +122.6    0.0       +8.5      0        0     6,
 .. _synth-3.rst: synth-3.rst
 .. _signoff-4.rst: signoff-4.rst
 .. _signoff-5.rst: signoff-5.rst
+.. _equiv-1.rst: equiv-1.rst
