@@ -3,14 +3,10 @@ equiv-1: equivalence of the placed netlist without and with hints
 
 The CI run on commit 909bba3 failed at the equivalence step, which proves the placed
 netlist (``3_place``) equal to the RTL with ``scan_en`` held at 0. On the netlist of the
-shared counter module the checker used its whole budget and gave no answer:
-
-.. code-block:: text
-
-   diagnosis: points that differ, with registers paired by name or behaviour (7166): cpl_ready, ...
-   diagnosis: suspect: u_completion.cpl_ready_q$_SDFF_PP0_ (SDFHx1_ASAP7_75t_L) net _06652_,
-              may have to be the complement of the golden's u_completion.cpl_ready_q
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+shared counter module the checker used its whole budget of 1,200 s and gave no answer
+(exit 2). It found no relation between the registers of the two designs, and among its
+suspects named ``u_completion.cpl_ready_q``, which it thought might hold the complement of
+the RTL's register. Its messages are in ``tools/logs.rst``.
 
 A second run with both resets named and held for 8 cycles also ended without an answer,
 after 983 s. The synthesized netlist, given the stages that synthesis writes as hints,

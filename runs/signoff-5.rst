@@ -7,13 +7,8 @@ SS), but every counter instance has a new name, so placement and routing took ot
 paths through the same floorplan.
 
 The first layout (flow3) stopped in the final report. Detailed routing had ended its call
-with violations left, and extraction then found a short:
-
-.. code-block:: text
-
-   [WARNING DRT-9910] 22 violations are left after 5 rounds; this call does not close the route.
-   [WARNING RCX-0572] Net net2894 touches metal of another net.
-   [ERROR RCX-0577] 1 faults of the layout; no parasitics are kept.
+with 22 violations left after five rounds, and extraction then found one net touching the
+metal of another and kept no parasitics. The router's messages are in ``tools/logs.rst``.
 
 The 22 violations were cut spacing on V4 and end-of-line keep-outs on M5, over the macro
 of bank 3, where routes cross the macros above their M4 pins. The router continues from
