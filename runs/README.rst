@@ -23,6 +23,7 @@ signoff-4      SIGNOFF PASS      +158.6    0.0       +9.0      0        0     6,
 flow3          route (22 left)   n/a       n/a       n/a       n/a      22    n/a       `signoff-5.rst`_
 signoff-5      SIGNOFF PASS      +122.6    0.0       +8.5      0        0     6,279     `signoff-5.rst`_
 equiv-1        equivalence       n/a       n/a       n/a       n/a      n/a   n/a       `equiv-1.rst`_
+signoff-6      SIGNOFF PASS      +122.6    0.0       +8.5      0        0     6,279     `signoff-6.rst`_
 ============== ================= ========= ========= ========= ======== ===== ========= ============================
 
 .. _synth-1.rst: synth-1.rst
@@ -36,3 +37,4 @@ equiv-1        equivalence       n/a       n/a       n/a       n/a      n/a   n/
 .. _signoff-4.rst: signoff-4.rst
 .. _signoff-5.rst: signoff-5.rst
 .. _equiv-1.rst: equiv-1.rst
+.. _signoff-6.rst: signoff-6.rst
