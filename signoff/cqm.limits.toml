@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling, twice the planned 48,000 standard cells
+# ceiling, twice the estimate of 48,000 standard cells
 cells = 96000
 
 [limits]
@@ -87,3 +87,9 @@ min = 100.0
 [[goal]]
 figure = "bench_completion_rate_pct"
 min = 100.0
+
+# outline fixed at RTL freeze: 170.208 x 106.380 um, 1.6:1, 52% utilization counting padding
+[[goal]]
+figure = "die_area_um2"
+min = 18100.0
+max = 18113.0
