@@ -123,57 +123,78 @@ def cross_check(design, library, layer_name, period_tracks, reserved_tracks, sec
 # clock tree
 
 def clock_nets(design, library, clock_ports, gate_cells):
+    """Return the kind of every clock net, trunk or leaf, with the kinds of cell its inputs belong to."""
     net_of = {}
     for name, net in design.nets.items():
         for instance, pin in net["connections"]:
-            net_of[(instance, pin)] = name
+            if instance != "PIN":
+                net_of[(instance, pin)] = name
 
-    kinds = {}
+    def role(master):
+        if master["class"] == "BLOCK":
+            return "macro"
+        if not any(pin["use"] == "CLOCK" for pin in master["pins"].values()):
+            return "logic"
+        return "gate" if matches(master["name"], gate_cells) else "register"
+
+    def signal_pin(master, name, directions):
+        pin = master["pins"].get(name)
+        if pin is None:
+            raise LayoutError(f"{master['name']} has no pin {name}")
+        return pin["direction"] in directions and pin["use"] not in SUPPLY_USES
+
+    def outputs(instance, master):
+        return [net_of[(instance, name)] for name in master["pins"]
+                if signal_pin(master, name, ("OUTPUT", "INOUT")) and (instance, name) in net_of]
+
+    def sinks(net):
+        for instance, pin_name in net["connections"]:
+            if instance == "PIN":
+                continue
+            master = library.master(design.components[instance]["master"], instance)
+            if signal_pin(master, pin_name, ("INPUT", "INOUT")):
+                yield instance, pin_name, master
+
+    # clock nets: logic passes the clock from any input, a clock gate from its clock pin only
     queue = []
     for port in clock_ports:
         pin = design.pins.get(port)
         if pin is None or pin["net"] is None:
             raise LayoutError(f"clock port {port} is not in PINS with a net")
         queue.append(pin["net"])
-    seen = set()
+    clocked = set()
     while queue:
         name = queue.pop()
-        if name in seen:
+        if name in clocked:
             continue
-        seen.add(name)
         net = design.nets.get(name)
         if net is None:
             raise LayoutError(f"clock net {name} is not in NETS")
-        sinks = Counter()
-        for instance, pin_name in net["connections"]:
-            if instance == "PIN":
-                if design.pins.get(pin_name, {}).get("direction") == "OUTPUT":
-                    sinks["port"] += 1
-                continue
-            master = library.master(design.components[instance]["master"], instance)
-            pin = master["pins"].get(pin_name)
-            if pin is None:
-                raise LayoutError(f"{master['name']} has no pin {pin_name}")
-            if pin["direction"] == "OUTPUT":
-                continue
-            clocked = any(other["use"] == "CLOCK" for other in master["pins"].values())
-            if master["class"] == "BLOCK":
-                sinks["macro"] += 1
-                continue
-            if clocked and matches(master["name"], gate_cells):
-                sinks["gate"] += 1
-                if pin["use"] != "CLOCK":
-                    continue
-            elif clocked:
-                sinks["register"] += 1
-                continue
-            else:
-                sinks["logic"] += 1
-            for output, other in master["pins"].items():
-                if other["direction"] == "OUTPUT" and (instance, output) in net_of:
-                    queue.append(net_of[(instance, output)])
-        leaf = sum(sinks.values()) > 0 and set(sinks) <= {"register", "gate", "macro"}
-        kinds[name] = "leaf" if leaf else "trunk"
+        clocked.add(name)
+        for instance, pin_name, master in sinks(net):
+            kind = role(master)
+            if kind == "logic" or (kind == "gate" and master["pins"][pin_name]["use"] == "CLOCK"):
+                queue.extend(outputs(instance, master))
+
+    def passes_clock(instance, master):
+        kind = role(master)
+        if kind == "logic":
+            return bool(outputs(instance, master))
+        if kind == "gate":
+            clock_pin = next(name for name, pin in master["pins"].items() if pin["use"] == "CLOCK")
+            return net_of.get((instance, clock_pin)) in clocked and bool(outputs(instance, master))
+        return False
+
+    # an input whose cell passes no clock on is an endpoint, and a net with none is a trunk
+    kinds = {}
+    for name in clocked:
+        roles = Counter()
+        endpoints = 0
+        for instance, _, master in sinks(design.nets[name]):
+            roles[role(master)] += 1
+            if not passes_clock(instance, master):
+                endpoints += 1
+        kinds[name] = ("leaf" if endpoints else "trunk", roles)
     return kinds
 
 
@@ -191,8 +212,9 @@ def check_clock_layers(design, library, args, section):
     scale = design.units
     reach = round(args.access_distance * scale)
     kinds = clock_nets(design, library, args.clock_port, args.clock_gate_cells)
-    trunks = sorted(name for name, kind in kinds.items() if kind == "trunk")
+    trunks = sorted(name for name, (kind, _) in kinds.items() if kind == "trunk")
     leaves = len(kinds) - len(trunks)
+    gate_trunks = sum(1 for name in trunks if set(kinds[name][1]) == {"gate"})
     length = Counter()
     allowed = Counter()
     bad = Counter()
@@ -229,11 +251,16 @@ def check_clock_layers(design, library, args, section):
 
     trunk_layers = " and ".join(args.trunk_layers)
     access_layers = ", ".join(args.access_layers)
+    gates = ", ".join(args.clock_gate_cells)
     section.notes.append(
-        f"Clock nets are traced from {', '.join(args.clock_port)} through buffers, inverters and clock gates. "
-        f"A leaf net is one whose every sink is a flop, latch, clock-gate or macro clock pin, and every other "
-        f"clock net is a trunk. Trunk shapes must lie on {trunk_layers}. Shapes on {access_layers} count as "
-        f"pin access when every point of them lies within {args.access_distance:.3f} um of a pin of the same net.")
+        "A clock net is a leaf when at least one of its inputs belongs to a flop, latch, macro or other cell "
+        "that passes no clock on, and every other clock net is a trunk, including one that feeds only clock gates.")
+    section.notes.append(
+        f"Clock nets are traced from {', '.join(args.clock_port)} through every cell that passes the clock on: "
+        f"buffers, inverters and other logic from any input, and clock gates ({gates}) from their clock pin. "
+        f"Any other cell with a clock pin in the LEF is taken for a flop or latch. Trunk shapes must lie on "
+        f"{trunk_layers}. Shapes on {access_layers} count as pin access when every point of them lies within "
+        f"{args.access_distance:.3f} um of a pin of the same net.")
     if design.routed_nets == 0:
         section.fail("the DEF holds no routed net, so it is not a routed database")
     if not trunks:
@@ -246,7 +273,8 @@ def check_clock_layers(design, library, args, section):
     layers = sorted(set(length) | set(allowed) | set(bad), key=library.layer_order.index)
     section.header = ["layer", "trunk wire um", "pin access shapes", "shapes off the trunk layers"]
     section.rows = [[layer, f"{length[layer] / scale:.1f}", str(allowed[layer]), str(bad[layer])] for layer in layers]
-    section.figure = (f"{len(kinds)} clock nets, {len(trunks)} trunk and {leaves} leaf, "
+    section.figure = (f"{len(kinds)} clock nets, {len(trunks)} trunk ({gate_trunks} feeding only clock gates) "
+                      f"and {leaves} leaf, "
                       f"{sum(bad.values())} trunk shapes off {trunk_layers} beyond pin access "
                       f"({sum(allowed.values())} pin access shapes within {args.access_distance:.3f} um)")
 

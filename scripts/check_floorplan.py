@@ -8,6 +8,11 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from lefdef import (SUPPLY_USES, core_box, def_units, is_scan_flop, net_layers, pin_layers, pin_location, read_def,
+                    read_library, signal_pin_count)
+
 REPOSITORY = Path(__file__).resolve().parent.parent
 
 UTILIZATION = 0.52
@@ -21,7 +26,6 @@ MACRO_COUNT = 8
 CHAIN_COUNT = 8
 SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 SUPPLY_LAYERS = ("M8", "M9")
-SUPPLY_USES = {"POWER", "GROUND"}
 PIN_EDGE_TOLERANCE = 1.0
 
 PIN_SIDES = {
@@ -33,239 +37,6 @@ PIN_SIDES = {
 
 class CheckError(Exception):
     pass
-
-
-def tokens_of(text):
-    text = re.sub(r'"[^"]*"', '""', text)
-    text = "\n".join(line.split("#", 1)[0] for line in text.splitlines())
-    return re.findall(r"[^\s;]+|;", text)
-
-
-def block_end(tokens, position, name):
-    while position < len(tokens) - 1:
-        if tokens[position] == "END" and tokens[position + 1] == name:
-            return position
-        position += 1
-    raise CheckError(f"LEF block {name} has no END")
-
-
-def read_macro(tokens, position, end, macro):
-    while position < end:
-        token = tokens[position]
-        if token == "CLASS":
-            macro["class"] = tokens[position + 1]
-            macro["subclass"] = tokens[position + 2] if tokens[position + 2] != ";" else None
-        elif token == "SIZE":
-            macro["size"] = (float(tokens[position + 1]), float(tokens[position + 3]))
-        elif token == "PIN":
-            name = tokens[position + 1]
-            pin_end = block_end(tokens, position + 2, name)
-            pin = {"direction": "INPUT", "use": "SIGNAL", "rects": []}
-            layer = None
-            for index in range(position + 2, pin_end):
-                word = tokens[index]
-                if word == "DIRECTION":
-                    pin["direction"] = tokens[index + 1]
-                elif word == "USE":
-                    pin["use"] = tokens[index + 1]
-                elif word == "LAYER":
-                    layer = tokens[index + 1]
-                elif word == "RECT":
-                    values = [value for value in tokens[index + 1:index + 7] if value != "MASK"]
-                    if tokens[index + 1] == "MASK":
-                        values = tokens[index + 3:index + 7]
-                    pin["rects"].append((layer, *[float(value) for value in values[:4]]))
-            macro["pins"][name] = pin
-            position = pin_end + 1
-        elif token == "OBS":
-            while tokens[position] != "END":
-                position += 1
-        position += 1
-
-
-def read_lef(path, lef):
-    tokens = tokens_of(Path(path).read_text())
-    position = 0
-    while position < len(tokens):
-        token = tokens[position]
-        if token in ("LAYER", "SITE", "MACRO", "VIA", "VIARULE", "NONDEFAULTRULE"):
-            name = tokens[position + 1]
-            end = block_end(tokens, position + 2, name)
-            if token == "LAYER":
-                layer = {"name": name, "type": None, "direction": None}
-                for index in range(position + 2, end):
-                    if tokens[index] in ("TYPE", "DIRECTION") and tokens[index - 1] in (";", name):
-                        layer[tokens[index].lower()] = tokens[index + 1]
-                lef["layers"][name] = layer
-            elif token == "SITE":
-                for index in range(position + 2, end):
-                    if tokens[index] == "SIZE":
-                        lef["sites"][name] = (float(tokens[index + 1]), float(tokens[index + 3]))
-            elif token == "MACRO":
-                macro = {"name": name, "class": "CORE", "subclass": None, "size": None, "pins": {}}
-                read_macro(tokens, position + 2, end, macro)
-                lef["macros"][name] = macro
-            position = end + 2
-        elif token in ("UNITS", "PROPERTYDEFINITIONS", "SPACING"):
-            position = block_end(tokens, position + 1, token) + 2
-        else:
-            position += 1
-
-
-def read_lefs(paths):
-    lef = {"layers": {}, "sites": {}, "macros": {}}
-    for path in paths:
-        read_lef(path, lef)
-    if not lef["macros"]:
-        raise CheckError("no MACRO in the LEF files")
-    return lef
-
-
-def split_statements(tokens, start):
-    statements = []
-    current = []
-    position = start
-    while position < len(tokens):
-        token = tokens[position]
-        if token == "END":
-            return statements, position
-        if token == ";":
-            statements.append(current)
-            current = []
-        else:
-            current.append(token)
-        position += 1
-    raise CheckError("DEF section without END")
-
-
-def points(words):
-    values = []
-    position = 0
-    while position < len(words):
-        if words[position] == "(":
-            values.append((words[position + 1], words[position + 2]))
-            position += 4
-        else:
-            break
-    return values
-
-
-def read_def(path):
-    tokens = tokens_of(Path(path).read_text())
-    design = {
-        "units": None,
-        "die": None,
-        "rows": [],
-        "tracks": {},
-        "components": {},
-        "pins": {},
-        "blockages": [],
-        "nets": {},
-        "special_nets": {},
-        "sections": set(),
-    }
-    position = 0
-    while position < len(tokens):
-        token = tokens[position]
-        if token == "UNITS":
-            design["units"] = float(tokens[position + 3])
-            position += 4
-        elif token == "DIEAREA":
-            end = tokens.index(";", position)
-            corners = [(float(x), float(y)) for x, y in points(tokens[position + 1:end])]
-            xs = [x for x, _ in corners]
-            ys = [y for _, y in corners]
-            design["die"] = (min(xs), min(ys), max(xs), max(ys))
-            position = end + 1
-        elif token == "ROW":
-            end = tokens.index(";", position)
-            words = tokens[position:end]
-            x, y = float(words[3]), float(words[4])
-            count_x, count_y = int(words[7]), int(words[9])
-            step_x = float(words[11]) if len(words) > 11 else 0.0
-            step_y = float(words[12]) if len(words) > 12 else 0.0
-            design["rows"].append((x, y, count_x, count_y, step_x, step_y, words[2]))
-            position = end + 1
-        elif token == "TRACKS":
-            end = tokens.index(";", position)
-            words = tokens[position:end]
-            axis, start, count, step = words[1], float(words[2]), int(words[4]), float(words[6])
-            for layer in words[8:]:
-                design["tracks"][(layer, axis)] = (start, count, step)
-            position = end + 1
-        elif token in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS") and tokens[position + 2] == ";":
-            design["sections"].add(token)
-            statements, end = split_statements(tokens, position + 3)
-            if tokens[end + 1] != token:
-                raise CheckError(f"{path}: {token} section ends with END {tokens[end + 1]}")
-            for words in statements:
-                read_statement(design, token, words)
-            position = end + 2
-        else:
-            position += 1
-    for key, name in (("units", "UNITS"), ("die", "DIEAREA")):
-        if design[key] is None:
-            raise CheckError(f"{path}: no {name}")
-    if not design["rows"]:
-        raise CheckError(f"{path}: no ROW")
-    scale = design["units"]
-    design["die"] = tuple(value / scale for value in design["die"])
-    return design
-
-
-def read_statement(design, section, words):
-    if not words or words[0] != "-":
-        raise CheckError(f"{section} statement does not start with '-': {' '.join(words[:6])}")
-    scale = design["units"]
-    if section == "COMPONENTS":
-        component = {"master": words[2], "status": "UNPLACED", "location": None, "orient": None}
-        for position, word in enumerate(words):
-            if word in ("PLACED", "FIXED", "COVER") and words[position - 1] == "+":
-                component["status"] = word
-                component["location"] = (float(words[position + 2]) / scale, float(words[position + 3]) / scale)
-                component["orient"] = words[position + 5]
-        design["components"][words[1]] = component
-    elif section == "PINS":
-        pin = {"net": None, "direction": None, "use": "SIGNAL", "layers": [], "location": None, "status": "UNPLACED"}
-        for position, word in enumerate(words[:-1]):
-            if words[position - 1] != "+":
-                continue
-            following = words[position + 1]
-            if word == "NET":
-                pin["net"] = following
-            elif word == "DIRECTION":
-                pin["direction"] = following
-            elif word == "USE":
-                pin["use"] = following
-            elif word == "LAYER":
-                pin["layers"].append(following)
-            elif word in ("PLACED", "FIXED", "COVER") and pin["location"] is None:
-                pin["status"] = word
-                pin["location"] = (float(words[position + 2]) / scale, float(words[position + 3]) / scale)
-        design["pins"][words[1]] = pin
-    elif section == "BLOCKAGES":
-        if words[1] != "LAYER":
-            return
-        layer = words[2]
-        for position, word in enumerate(words):
-            if word == "RECT":
-                (x1, y1), (x2, y2) = points(words[position + 1:position + 9])
-                box = sorted((float(x1), float(x2))), sorted((float(y1), float(y2)))
-                design["blockages"].append((layer, box[0][0] / scale, box[1][0] / scale,
-                                            box[0][1] / scale, box[1][1] / scale))
-    else:
-        net = {"connections": [], "layers": set(), "use": "SIGNAL"}
-        position = 2
-        while position < len(words) and words[position] == "(":
-            net["connections"].append((words[position + 1], words[position + 2]))
-            position += 4
-        for index, word in enumerate(words[position:], start=position):
-            if word in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW") and index + 1 < len(words):
-                net["layers"].add(words[index + 1])
-            elif word == "USE" and words[index - 1] == "+":
-                net["use"] = words[index + 1]
-        target = "special_nets" if section == "SPECIALNETS" else "nets"
-        design[target][words[1]] = net
 
 
 def read_make(path, variables):
@@ -285,45 +56,25 @@ def read_make(path, variables):
         variables[name] = value.strip()
 
 
-def core_of(design, lef):
-    boxes = []
-    for x, y, count_x, count_y, step_x, step_y, site in design["rows"]:
-        if lef["sites"].get(site) is None:
-            raise CheckError(f"row site {site} is in no LEF")
-        width, height = lef["sites"][site]
-        scale = design["units"]
-        x0, y0 = x / scale, y / scale
-        x1 = x0 + (count_x - 1) * step_x / scale + width if count_x > 1 else x0 + width
-        y1 = y0 + (count_y - 1) * step_y / scale + height if count_y > 1 else y0 + height
-        boxes.append((x0, y0, x1, y1))
-    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
-            max(box[2] for box in boxes), max(box[3] for box in boxes))
+def microns(design, value):
+    return value / design.units
 
 
-def master_of(lef, component, name):
-    master = lef["macros"].get(component["master"])
-    if master is None:
-        raise CheckError(f"{name}: master {component['master']} is in no LEF")
-    return master
+def core_of(design, library):
+    return tuple(microns(design, value) for value in core_box(design, library))
 
 
-def is_scan_flop(master):
-    return {"SI", "SE"} <= set(master["pins"])
+def master_of(library, component, name):
+    return library.master(component["master"], name)
 
 
-def signal_pin_count(master):
-    return sum(1 for pin in master["pins"].values() if pin["use"] not in SUPPLY_USES)
-
-
-def check_utilization(design, lef):
-    core = core_of(design, lef)
-    site_width = lef["sites"][design["rows"][0][6]][0]
+def check_utilization(design, library):
+    core = core_of(design, library)
+    site_width = microns(design, library.sites[design.rows[0]["site"]][0])
     cells = padding = macros = 0.0
-    for name, component in design["components"].items():
-        master = master_of(lef, component, name)
-        if master["size"] is None:
-            raise CheckError(f"{master['name']} has no SIZE")
-        width, height = master["size"]
+    for name, component in design.components.items():
+        master = master_of(library, component, name)
+        width, height = (microns(design, value) for value in master["size"])
         if master["class"] == "BLOCK":
             macros += width * height
         elif master["class"] in ("CORE", "ENDCAP") and master["subclass"] != "SPACER":
@@ -338,10 +89,11 @@ def check_utilization(design, lef):
     return passed, figure
 
 
-def check_outline(design, lef, settings):
+def check_outline(design, library, settings):
     # The outline is the die, so the aspect is held there and the core, inside the margins, is only reported.
-    core = core_of(design, lef)
-    x0, y0, x1, y1 = design["die"]
+    core = core_of(design, library)
+    die = tuple(microns(design, value) for value in design.die)
+    x0, y0, x1, y1 = die
     aspect = (x1 - x0) / (y1 - y0)
     passed = abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE
     figure = (f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, aspect {aspect:.4f}, "
@@ -349,54 +101,60 @@ def check_outline(design, lef, settings):
               f"{(core[2] - core[0]) / (core[3] - core[1]):.4f})")
     if "DIE_AREA" not in settings or "CORE_AREA" not in settings:
         return False, figure + ", DIE_AREA or CORE_AREA missing from the settings"
-    die = [float(value) for value in settings["DIE_AREA"].split()]
-    if len(die) != 4 or any(abs(a - b) > 0.001 for a, b in zip(die, design["die"])):
+    planned = [float(value) for value in settings["DIE_AREA"].split()]
+    if len(planned) != 4 or any(abs(a - b) > 0.001 for a, b in zip(planned, die)):
         return False, figure + f", DIE_AREA {settings['DIE_AREA']} differs from the DEF"
     settings_core = [float(value) for value in settings["CORE_AREA"].split()]
-    row_height = max(size[1] for size in lef["sites"].values() if size)
+    row_height = microns(design, max(size[1] for size in library.sites.values() if size))
     if len(settings_core) != 4 or any(abs(a - b) > row_height for a, b in zip(settings_core, core)):
         return False, figure + f", rows span {' '.join(f'{value:.3f}' for value in core)} against CORE_AREA"
     return passed, figure
 
 
-def check_stripes(design, lef, layer_name):
-    layer = lef["layers"].get(layer_name)
+def check_stripes(design, library, layer_name):
+    layer = library.layers.get(layer_name)
     if layer is None or layer["direction"] not in ("HORIZONTAL", "VERTICAL"):
         raise CheckError(f"layer {layer_name} or its direction is missing from the LEF")
     horizontal = layer["direction"] == "HORIZONTAL"
-    track = design["tracks"].get((layer_name, "Y" if horizontal else "X"))
-    if track is None:
+    axis = "Y" if horizontal else "X"
+    # tracks of several TRACKS statements are merged
+    patterns = [(start, count, step) for name, track_axis, start, count, step in design.tracks
+                if name == layer_name and track_axis == axis]
+    if not patterns:
         return False, "no tracks in the DEF"
-    scale = design["units"]
-    start, count, step = track[0] / scale, track[1], track[2] / scale
-    x0, y0, x1, y1 = design["die"]
-    core = core_of(design, lef)
+    tracks = sorted({start + index * step for start, count, step in patterns for index in range(count)})
+    step = min(step for _, _, step in patterns)
+    if len(tracks) > 1:
+        step = min(step, min(second - first for first, second in zip(tracks, tracks[1:])))
+    x0, y0, x1, y1 = design.die
+    core = core_box(design, library)
     low, high = (y0, y1) if horizontal else (x0, x1)
     span_low, span_high = (core[0], core[2]) if horizontal else (core[1], core[3])
 
     # stripes: blockage pieces on one band, joined along the layer
     bands = {}
-    for name, bx0, by0, bx1, by1 in design["blockages"]:
-        if name != layer_name:
+    for blockage in design.blockages:
+        if blockage["layer"] != layer_name:
             continue
+        bx0, by0, bx1, by1 = blockage["rect"]
         band, extent = ((by0, by1), (bx0, bx1)) if horizontal else ((bx0, bx1), (by0, by1))
         bands.setdefault(band, []).append(extent)
     if not bands:
         return False, "no routing blockage"
     stripes = sorted(bands)
     for band in stripes:
+        at = f"{microns(design, band[0]):.3f}"
         pieces = sorted(bands[band])
         reach = pieces[0][0]
         if reach > span_low + step:
-            return False, f"stripe at {band[0]:.3f} starts at {reach:.3f}, inside the core"
+            return False, f"stripe at {at} starts at {microns(design, reach):.3f}, inside the core"
         for piece_low, piece_high in pieces:
             if piece_low > reach + step:
-                return False, f"stripe at {band[0]:.3f} has a gap at {reach:.3f}"
+                return False, f"stripe at {at} has a gap at {microns(design, reach):.3f}"
             reach = max(reach, piece_high)
         if reach < span_high - step:
-            return False, f"stripe at {band[0]:.3f} ends at {reach:.3f}, inside the core"
+            return False, f"stripe at {at} ends at {microns(design, reach):.3f}, inside the core"
 
-    tracks = [start + index * step for index in range(count)]
     covered = [sum(1 for position in tracks if band[0] <= position <= band[1]) for band in stripes]
     widths = [band[1] - band[0] for band in stripes]
     if len(stripes) < 2:
@@ -405,8 +163,8 @@ def check_stripes(design, lef, layer_name):
     pitch = sum(pitches) / len(pitches)
     share = covered[0] / (pitch / step)
     total_share = sum(covered) / len(tracks)
-    figure = (f"{len(stripes)} stripes of {covered[0]} tracks every {pitch:.2f} um, {100 * share:.1f}% of tracks "
-              f"in each period, {100 * total_share:.1f}% of all")
+    figure = (f"{len(stripes)} stripes of {covered[0]} tracks every {microns(design, pitch):.2f} um, "
+              f"{100 * share:.1f}% of tracks in each period, {100 * total_share:.1f}% of all")
     if max(pitches) - min(pitches) > step or max(widths) - min(widths) > step or len(set(covered)) > 1:
         return False, figure + ", uneven"
     if stripes[0][0] - low > pitch or high - stripes[-1][1] > pitch:
@@ -419,9 +177,9 @@ def bus_index(name):
     return (match.group(1), int(match.group(2))) if match else (name, None)
 
 
-def pin_side(design, pin):
-    x, y = pin["location"]
-    x0, y0, x1, y1 = design["die"]
+def pin_side(design, location):
+    x, y = (microns(design, value) for value in location)
+    x0, y0, x1, y1 = (microns(design, value) for value in design.die)
     distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
     side = min(distances, key=distances.get)
     return side if distances[side] <= PIN_EDGE_TOLERANCE else None
@@ -430,7 +188,7 @@ def pin_side(design, pin):
 def check_pins(design):
     wrong = []
     signal_pins = 0
-    for name, pin in sorted(design["pins"].items()):
+    for name, pin in sorted(design.pins.items()):
         if pin["use"] in SUPPLY_USES:
             continue
         signal_pins += 1
@@ -440,10 +198,11 @@ def check_pins(design):
         if not planned:
             wrong.append(f"{name} has no planned side")
             continue
-        if pin["location"] is None:
+        location = pin_location(pin)
+        if location is None:
             wrong.append(f"{name} is not placed")
             continue
-        side = pin_side(design, pin)
+        side = pin_side(design, location)
         if side != planned[0]:
             wrong.append(f"{name} on {side or 'no edge'}, planned {planned[0]}")
     if signal_pins == 0:
@@ -456,11 +215,12 @@ def check_pins(design):
 
 def check_bus_order(design):
     buses = {}
-    for name, pin in design["pins"].items():
+    for name, pin in design.pins.items():
         base, index = bus_index(name)
-        if index is None or pin["location"] is None or pin_side(design, pin) != "north":
+        location = pin_location(pin)
+        if index is None or location is None or pin_side(design, location) != "north":
             continue
-        buses.setdefault(base, []).append((index, pin["location"][0]))
+        buses.setdefault(base, []).append((index, location[0]))
     if not buses:
         return False, "no bus on the north edge"
     wrong = []
@@ -477,21 +237,21 @@ def check_bus_order(design):
 def macro_pin_side(master, orient):
     # side of the signal pins on the placed macro
     width, height = master["size"]
-    boxes = [rect for pin in master["pins"].values() if pin["use"] not in SUPPLY_USES for rect in pin["rects"]]
+    boxes = [shape for pin in master["pins"].values() if pin["use"] not in SUPPLY_USES for shape in pin["shapes"]]
     if not boxes:
         return None
-    left = min(rect[1] for rect in boxes)
-    right = width - max(rect[3] for rect in boxes)
+    left = min(shape[1] for shape in boxes)
+    right = width - max(shape[3] for shape in boxes)
     side = "west" if left <= right else "east"
     if orient in ("FN", "S"):
         side = "east" if side == "west" else "west"
     return side
 
 
-def check_macros(design, lef, core):
-    macros = sorted(((component["location"] or (0.0, 0.0))[0], name, component)
-                    for name, component in design["components"].items()
-                    if master_of(lef, component, name)["class"] == "BLOCK")
+def check_macros(design, library, core):
+    macros = sorted(((component["location"] or (0, 0))[0], name, component)
+                    for name, component in design.components.items()
+                    if master_of(library, component, name)["class"] == "BLOCK")
     results = []
     not_fixed = [name for _, name, component in macros if component["status"] != "FIXED"]
     figure = f"{len(macros) - len(not_fixed)} of {len(macros)} macros fixed, {MACRO_COUNT} planned"
@@ -501,42 +261,43 @@ def check_macros(design, lef, core):
 
     off_edge = []
     for _, name, component in macros:
-        if component["location"] is None or abs(component["location"][1] - core[1]) > 0.001:
+        if component["location"] is None or abs(microns(design, component["location"][1]) - core[1]) > 0.001:
             off_edge.append(name)
     figure = f"{len(macros) - len(off_edge)} of {len(macros)} macros on the south core edge at y = {core[1]:.3f}"
     if off_edge:
         figure += ": " + ", ".join(off_edge[:4]) + " not"
     results.append(("macros flush south", bool(macros) and not off_edge, figure))
 
+    # an unplaced macro has no orientation
     wrong = []
-    for index, (_, name, component) in enumerate(macros):
-        side = macro_pin_side(master_of(lef, component, name), component["orient"])
+    orients = [component["orient"] if component["location"] is not None else None for _, _, component in macros]
+    for index, ((_, name, component), orient) in enumerate(zip(macros, orients)):
+        side = macro_pin_side(master_of(library, component, name), orient)
         facing = "east" if index % 2 == 0 else "west"
-        if component["orient"] not in ("N", "FN") or side != facing:
-            wrong.append(f"{name} {component['orient']}")
-    orients = " ".join(component["orient"] or "-" for _, _, component in macros)
-    figure = f"west to east {orients}, pins of each pair face each other"
+        if orient not in ("N", "FN") or side != facing:
+            wrong.append(f"{name} {orient}")
+    figure = f"west to east {' '.join(orient or '-' for orient in orients)}, pins of each pair face each other"
     if wrong:
         figure += ": " + ", ".join(wrong[:4]) + " wrong"
     results.append(("macro orientation", bool(macros) and len(macros) % 2 == 0 and not wrong, figure))
     return results
 
 
-def trace_chains(design, lef, first_stage_pattern):
+def trace_chains(design, library, first_stage_pattern):
     drivers = {}
-    for net_name, net in design["nets"].items():
+    for net_name, net in design.nets.items():
         for instance, pin in net["connections"]:
             drivers.setdefault((instance, pin), net_name)
-    reset_ports = {name for name, pin in design["pins"].items()
+    reset_ports = {name for name, pin in design.pins.items()
                    if pin["direction"] == "INPUT" and fnmatch.fnmatchcase(name, "*rst_n*")}
 
     def master(instance):
-        return master_of(lef, design["components"][instance], instance)
+        return master_of(library, design.components[instance], instance)
 
     def first_stage(instance):
         if fnmatch.fnmatchcase(instance, first_stage_pattern):
             return True
-        data = design["nets"].get(drivers.get((instance, "D")), {"connections": []})
+        data = design.nets.get(drivers.get((instance, "D")), {"connections": []})
         return any(kind == "PIN" and pin in reset_ports for kind, pin in data["connections"])
 
     def next_hops(net_name):
@@ -546,10 +307,10 @@ def trace_chains(design, lef, first_stage_pattern):
         seen = set()
         while queue:
             current, inversions = queue.pop()
-            if current in seen or current not in design["nets"]:
+            if current in seen or current not in design.nets:
                 continue
             seen.add(current)
-            for instance, pin in design["nets"][current]["connections"]:
+            for instance, pin in design.nets[current]["connections"]:
                 if instance == "PIN":
                     found.append(("PIN", pin, inversions))
                     continue
@@ -566,10 +327,10 @@ def trace_chains(design, lef, first_stage_pattern):
     problems = []
     for index in range(CHAIN_COUNT):
         source, sink = f"scan_in[{index}]", f"scan_out[{index}]"
-        if source not in design["pins"] or sink not in design["pins"]:
+        if source not in design.pins or sink not in design.pins:
             problems.append(f"{source} or {sink} missing")
             continue
-        net = design["pins"][source]["net"]
+        net = design.pins[source]["net"]
         members = []
         parities = []
         inversions = 0
@@ -603,8 +364,8 @@ def trace_chains(design, lef, first_stage_pattern):
     return chains, problems, first_stage
 
 
-def check_chains(design, lef, first_stage_pattern, summary_path, order_path):
-    chains, problems, first_stage = trace_chains(design, lef, first_stage_pattern)
+def check_chains(design, library, first_stage_pattern, summary_path, order_path):
+    chains, problems, first_stage = trace_chains(design, library, first_stage_pattern)
     results = []
     figure = f"{len(chains)} of {CHAIN_COUNT} chains traced from scan_in to scan_out"
     if problems:
@@ -618,8 +379,8 @@ def check_chains(design, lef, first_stage_pattern, summary_path, order_path):
     else:
         results.append(("chain balance", False, "no chain"))
 
-    scan_flops = {name for name, component in design["components"].items()
-                  if is_scan_flop(master_of(lef, component, name))}
+    scan_flops = {name for name, component in design.components.items()
+                  if is_scan_flop(master_of(library, component, name))}
     on_chain = {}
     for index, chain in chains.items():
         for instance in chain["members"]:
@@ -679,18 +440,19 @@ def compare_report(chains, summary_path, order_path):
     return bool(listed), figure + ", the same as traced in the DEF"
 
 
-def check_layers(design, settings):
+def check_layers(design, library, settings):
     order = [f"M{index}" for index in range(1, 10)]
     low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
     if low not in order or high not in order:
         return False, f"MIN_ROUTING_LAYER {low} and MAX_ROUTING_LAYER {high} in the settings"
     figure = f"signals {low} to {high}"
     passed = high == SIGNAL_LAYERS[-1] and low in SIGNAL_LAYERS and order.index(low) <= order.index(high)
-    signal_shapes = sorted(name for name, net in design["nets"].items() if net["layers"] & set(SUPPLY_LAYERS))
-    signal_shapes += sorted(name for name, net in design["special_nets"].items()
-                            if net["use"] not in SUPPLY_USES and net["layers"] & set(SUPPLY_LAYERS))
-    signal_pins = sorted(name for name, pin in design["pins"].items()
-                         if pin["use"] not in SUPPLY_USES and set(pin["layers"]) & set(SUPPLY_LAYERS))
+    supply = set(SUPPLY_LAYERS)
+    signal_shapes = sorted(name for name, net in design.nets.items() if net_layers(design, library, net) & supply)
+    signal_shapes += sorted(name for name, net in design.special_nets.items()
+                            if net["use"] not in SUPPLY_USES and net_layers(design, library, net, True) & supply)
+    signal_pins = sorted(name for name, pin in design.pins.items()
+                         if pin["use"] not in SUPPLY_USES and pin_layers(design, library, name) & supply)
     figure += f", {len(signal_shapes)} signal nets and {len(signal_pins)} signal pins on {' or '.join(SUPPLY_LAYERS)}"
     if signal_shapes or signal_pins:
         figure += ": " + ", ".join((signal_shapes + signal_pins)[:4])
@@ -726,32 +488,42 @@ def main():
 
     results = []
     try:
-        lef = read_lefs(lef_paths(arguments))
+        paths = lef_paths(arguments)
         settings = {}
         for name in ("config.mk", "outline.mk"):
             path = Path(arguments.flow_dir) / name
             if not path.is_file():
                 raise CheckError(f"{path} is missing")
             read_make(path, settings)
-        design = read_def(arguments.def_path)
-        floorplan = read_def(arguments.floorplan_def)
-        for path, parsed in ((arguments.def_path, design), (arguments.floorplan_def, floorplan)):
-            for section in ("COMPONENTS", "PINS", "NETS"):
-                if section not in parsed["sections"]:
-                    raise CheckError(f"{path} has no {section} section")
-        core = core_of(design, lef)
 
-        results.append(("utilization", *check_utilization(floorplan, lef)))
-        results.append(("outline", *check_outline(design, lef, settings)))
+        # the library is read at the units of each DEF, and supply wiring is not kept
+        libraries = {}
+        layouts = []
+        for path in (arguments.def_path, arguments.floorplan_def):
+            units = def_units(path)
+            if units not in libraries:
+                libraries[units] = read_library(paths, units)
+            parsed = read_def(path, keep_routing=lambda net: net["use"] not in SUPPLY_USES)
+            for section in ("COMPONENTS", "PINS", "NETS"):
+                if section not in parsed.sections:
+                    raise CheckError(f"{path} has no {section} section")
+            if not parsed.rows:
+                raise CheckError(f"{path}: no ROW")
+            layouts.append((parsed, libraries[units]))
+        (design, library), (floorplan, floorplan_library) = layouts
+        core = core_of(design, library)
+
+        results.append(("utilization", *check_utilization(floorplan, floorplan_library)))
+        results.append(("outline", *check_outline(design, library, settings)))
         for layer in RESERVED_LAYERS:
-            results.append((f"reserved stripes {layer}", *check_stripes(design, lef, layer)))
+            results.append((f"reserved stripes {layer}", *check_stripes(design, library, layer)))
         results.append(("pin sides", *check_pins(design)))
         results.append(("north bus order", *check_bus_order(design)))
-        results.extend(check_macros(design, lef, core))
+        results.extend(check_macros(design, library, core))
         reports = Path(arguments.reports)
-        results.extend(check_chains(design, lef, arguments.first_stage,
+        results.extend(check_chains(design, library, arguments.first_stage,
                                     reports / "scan_chains.txt", reports / "scan_chain_order.txt"))
-        results.append(("routing layers", *check_layers(design, settings)))
+        results.append(("routing layers", *check_layers(design, library, settings)))
     except Exception as error:
         for name, passed, figure in results:
             print(f"{'PASS' if passed else 'FAIL'} {name}: {figure}")

@@ -7,7 +7,20 @@ from pathlib import Path
 SUPPLY_USES = {"POWER", "GROUND"}
 PHYSICAL_CLASSES = {("CORE", "SPACER"), ("CORE", "WELLTAP"), ("ENDCAP", None)}
 ROUTING_KEYWORDS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
+# net options without shapes; SUBNET and VPIN carry shapes of their own and are not read
+NET_OPTIONS = {"SHIELDNET", "XTALK", "NONDEFAULTRULE", "SOURCE", "FIXEDBUMP", "FREQUENCY", "ORIGINAL", "USE",
+               "PATTERN", "ESTCAP", "WEIGHT", "PROPERTY", "VOLTAGE"}
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+INTEGER = re.compile(r"-?\d+")
+COORDINATE = re.compile(r"-?\d+|\*")
+
+# LEF statements that hold nothing the checks use
+LEF_SKIPPED = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE", "MANUFACTURINGGRID",
+               "CLEARANCEMEASURE", "USEMINSPACING", "NOWIREEXTENSIONATPIN", "FIXEDMASK", "MAXVIASTACK",
+               "MINFEATURE", "DIELECTRIC"}
+MACRO_SKIPPED = {"FOREIGN", "EEQ", "LEQ", "SYMMETRY", "SITE", "PROPERTY", "SOURCE", "FIXEDMASK", "POWER"}
+PIN_SKIPPED = {"SHAPE", "TAPERRULE", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "MUSTJOIN", "PROPERTY"}
+GEOMETRY_SKIPPED = {"WIDTH", "CLASS", "RESISTANCE", "PROPERTY", "FOREIGN"}
 
 
 class LayoutError(Exception):
@@ -106,20 +119,35 @@ def lef_polygon_box(tokens, position, scale):
     return min(xs), min(ys), max(xs), max(ys)
 
 
-def lef_geometry(tokens, start, end, scale):
+def lef_geometry(tokens, start, end, scale, owner):
+    # PATH, VIA and ITERATE would need their own reading, so they stop the read
     shapes = []
     layer = None
     position = start
     while position < end:
         word = tokens[position]
+        stop = statement_end(tokens, position)
+        if word in ("RECT", "POLYGON") and layer is None:
+            raise LayoutError(f"{owner}: {word} before any LAYER")
         if word == "LAYER":
             layer = tokens[position + 1]
         elif word == "RECT":
             shapes.append((layer, *lef_rect(tokens, position, scale)))
         elif word == "POLYGON":
             shapes.append((layer, *lef_polygon_box(tokens, position, scale)))
-        position += 1
+        elif word not in GEOMETRY_SKIPPED:
+            raise LayoutError(f"{owner}: LEF statement {word} is not read")
+        position = stop + 1
     return shapes
+
+
+def group_end(tokens, position):
+    # a group without a name, such as PORT or OBS, ends at the first END
+    while position < len(tokens) and tokens[position] != "END":
+        position += 1
+    if position == len(tokens):
+        raise LayoutError("LEF group has no END")
+    return position
 
 
 class Library:
@@ -141,6 +169,8 @@ class Library:
         position = 0
         while position < len(tokens):
             word = tokens[position]
+            if word == "END" and tokens[position + 1:position + 2] == ["LIBRARY"]:
+                break
             if word in ("LAYER", "SITE", "MACRO", "VIA", "VIARULE", "NONDEFAULTRULE") and position + 1 < len(tokens):
                 name = tokens[position + 1]
                 end = block_end(tokens, position + 2, name)
@@ -152,16 +182,27 @@ class Library:
                             self.sites[name] = (round(float(tokens[index + 1]) * scale),
                                                 round(float(tokens[index + 3]) * scale))
                 elif word == "MACRO":
-                    self.read_macro(tokens, position + 2, end, name)
+                    self.read_macro(tokens, position + 2, end, name, path)
                 elif word == "VIA":
-                    self.vias[name] = lef_geometry(tokens, position + 2, end, scale)
+                    self.vias[name] = self.read_via(tokens, position + 2, end, f"{path}: via {name}")
                 elif word == "NONDEFAULTRULE":
-                    self.read_rule(tokens, position + 2, end, name)
+                    self.read_rule(tokens, position + 2, end, name, path)
                 position = end + 2
             elif word in ("UNITS", "PROPERTYDEFINITIONS", "SPACING"):
                 position = block_end(tokens, position + 1, word) + 2
+            elif word == "BEGINEXT":
+                if "ENDEXT" not in tokens[position:]:
+                    raise LayoutError(f"{path}: BEGINEXT has no ENDEXT")
+                position = tokens.index("ENDEXT", position) + 1
+            elif word in LEF_SKIPPED:
+                position = statement_end(tokens, position) + 1
             else:
-                position += 1
+                raise LayoutError(f"{path}: LEF statement {word} is not read")
+
+    def read_via(self, tokens, start, end, owner):
+        if start < end and tokens[start].upper() in ("DEFAULT", "GENERATED"):
+            start += 1
+        return lef_geometry(tokens, start, end, self.scale, owner)
 
     def read_layer(self, tokens, start, end, name):
         layer = {"name": name, "type": None, "direction": None, "pitch": None, "width": None}
@@ -177,7 +218,7 @@ class Library:
             self.layer_order.append(name)
         self.layers[name] = layer
 
-    def read_rule(self, tokens, start, end, name):
+    def read_rule(self, tokens, start, end, name, path):
         widths = {}
         position = start
         while position < end:
@@ -191,18 +232,29 @@ class Library:
             elif tokens[position] == "VIA":
                 via = tokens[position + 1]
                 via_end = block_end(tokens, position + 2, via)
-                self.vias.setdefault(via, lef_geometry(tokens, position + 2, via_end, self.scale))
+                self.vias.setdefault(via, self.read_via(tokens, position + 2, via_end, f"{path}: rule {name} via {via}"))
                 position = via_end + 2
             else:
                 position += 1
         self.rules[name] = widths
 
-    def read_macro(self, tokens, start, end, name):
+    def read_macro(self, tokens, start, end, name, path):
         scale = self.scale
+        owner = f"{path}: macro {name}"
         macro = {"name": name, "class": None, "subclass": None, "size": None, "origin": (0, 0), "pins": {}}
         position = start
         while position < end:
             word = tokens[position]
+            if word == "PIN":
+                pin_name = tokens[position + 1]
+                pin_end = block_end(tokens, position + 2, pin_name)
+                macro["pins"][pin_name] = self.read_pin(tokens, position + 2, pin_end, f"{owner} pin {pin_name}")
+                position = pin_end + 2
+                continue
+            if word in ("OBS", "DENSITY"):
+                position = group_end(tokens, position + 1) + 1
+                continue
+            stop = statement_end(tokens, position)
             if word == "CLASS":
                 macro["class"] = tokens[position + 1]
                 following = tokens[position + 2]
@@ -211,29 +263,9 @@ class Library:
                 macro["size"] = (round(float(tokens[position + 1]) * scale), round(float(tokens[position + 3]) * scale))
             elif word == "ORIGIN":
                 macro["origin"] = (round(float(tokens[position + 1]) * scale), round(float(tokens[position + 2]) * scale))
-            elif word == "PIN":
-                pin_name = tokens[position + 1]
-                pin_end = block_end(tokens, position + 2, pin_name)
-                pin = {"direction": "INPUT", "use": "SIGNAL", "shapes": []}
-                index = position + 2
-                while index < pin_end:
-                    if tokens[index] == "DIRECTION":
-                        pin["direction"] = tokens[index + 1]
-                    elif tokens[index] == "USE":
-                        pin["use"] = tokens[index + 1]
-                    elif tokens[index] == "PORT":
-                        port_end = index
-                        while tokens[port_end] != "END":
-                            port_end += 1
-                        pin["shapes"].extend(lef_geometry(tokens, index + 1, port_end, scale))
-                        index = port_end
-                    index += 1
-                macro["pins"][pin_name] = pin
-                position = pin_end + 1
-            elif word == "OBS":
-                while tokens[position] != "END":
-                    position += 1
-            position += 1
+            elif word not in MACRO_SKIPPED:
+                raise LayoutError(f"{owner}: LEF statement {word} is not read")
+            position = stop + 1
         if macro["class"] is None:
             macro["class"] = "CORE"
         origin = macro["origin"]
@@ -242,6 +274,26 @@ class Library:
                 pin["shapes"] = [(layer, x1 + origin[0], y1 + origin[1], x2 + origin[0], y2 + origin[1])
                                  for layer, x1, y1, x2, y2 in pin["shapes"]]
         self.macros[name] = macro
+
+    def read_pin(self, tokens, start, end, owner):
+        pin = {"direction": "INPUT", "use": "SIGNAL", "shapes": []}
+        position = start
+        while position < end:
+            word = tokens[position]
+            if word == "PORT":
+                port_end = group_end(tokens, position + 1)
+                pin["shapes"].extend(lef_geometry(tokens, position + 1, port_end, self.scale, owner))
+                position = port_end + 1
+                continue
+            stop = statement_end(tokens, position)
+            if word == "DIRECTION":
+                pin["direction"] = tokens[position + 1]
+            elif word == "USE":
+                pin["use"] = tokens[position + 1]
+            elif word not in PIN_SKIPPED and not word.startswith("ANTENNA"):
+                raise LayoutError(f"{owner}: LEF statement {word} is not read")
+            position = stop + 1
+        return pin
 
     def master(self, name, instance=None):
         macro = self.macros.get(name)
@@ -371,7 +423,9 @@ class Design:
 
 SECTIONS = {"COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS", "VIAS", "NONDEFAULTRULES",
             "REGIONS", "GROUPS", "FILLS", "PROPERTYDEFINITIONS", "SCANCHAINS", "PINPROPERTIES",
-            "STYLES", "SLOTS", "COMPONENTMASKSHIFT"}
+            "STYLES", "SLOTS"}
+DEF_SKIPPED = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "NAMESCASESENSITIVE", "TECHNOLOGY", "HISTORY",
+               "GCELLGRID", "COMPONENTMASKSHIFT", "PROPERTY"}
 
 
 def read_def(path, keep_routing=None):
@@ -395,6 +449,8 @@ def read_def(path, keep_routing=None):
                 ended = True
             elif section is None and words[1] in SECTIONS:
                 raise LayoutError(f"{path}: END {words[1]} outside its section")
+            continue
+        if section == "PROPERTYDEFINITIONS":
             continue
         if section is not None:
             if keyword != "-":
@@ -424,6 +480,8 @@ def read_def(path, keep_routing=None):
             layers = words[words.index("LAYER") + 1:] if "LAYER" in words else []
             for layer in layers:
                 design.tracks.append((layer, axis, start, count, step))
+        elif keyword not in DEF_SKIPPED:
+            raise LayoutError(f"{path}: DEF statement {keyword} is not read")
     if section is not None:
         raise LayoutError(f"{path}: section {section} has no END")
     if not ended:
@@ -685,7 +743,9 @@ def routing_elements(design, library, words, special, rule=None):
                     for shape in placed_via(design, library, via, orient, int(corner[0]), int(corner[1])):
                         yield "via", shape[0], shape[1:], via
                 continue
-            # any other option ends the path, and its words are skipped
+            if key not in NET_OPTIONS:
+                raise LayoutError(f"net option {key} is not read")
+            # an option without shapes ends the path
             layer = None
             last = None
             position += 2
@@ -699,6 +759,10 @@ def routing_elements(design, library, words, special, rule=None):
             closing = words.index(")", position)
             values = words[position + 1:closing]
             position = closing + 1
+            if (len(values) not in (2, 3) or not all(INTEGER.fullmatch(value) for value in values[2:])
+                    or not all(COORDINATE.fullmatch(value) for value in values[:2])
+                    or (last is None and "*" in values[:2])):
+                raise LayoutError(f"routing point ( {' '.join(values)} ) is not read")
             x = last[0] if values[0] == "*" else int(values[0])
             y = last[1] if values[1] == "*" else int(values[1])
             extension = int(values[2]) if len(values) > 2 else (0 if special else width // 2)
@@ -775,6 +839,27 @@ def start_path(words, position, special, default_width):
     else:
         width = default_width(layer)
     return layer, width, None, position
+
+
+def net_layers(design, library, net, special=False):
+    """Layers of every wire, via and patch of a net whose routing was kept."""
+    return {layer for _, layer, _, _ in routing_elements(design, library, net["routing"] or [], special, net["rule"])}
+
+
+def pin_layers(design, library, name):
+    """Layers of every port shape of a block pin, placed or not, with its vias taken apart."""
+    layers = set()
+    for port in design.pins[name]["ports"]:
+        for layer, *_ in port["shapes"]:
+            if layer.startswith("VIA:"):
+                layers.update(shape[0] for shape in via_shapes(design, library, layer[4:]))
+            else:
+                layers.add(layer)
+    return layers
+
+
+def pin_location(pin):
+    return next((port["location"] for port in pin["ports"] if port["location"] is not None), None)
 
 
 def instance_pin_shapes(design, library, instance, pin_name):

@@ -160,10 +160,28 @@ def test_signal_layers_above_m7(case):
 
 
 def test_signal_wire_on_m8(case):
-    edit(case / "cqm_placed.def", "- scan_en ( PIN scan_en )", "- scan_en + ROUTED M8 ( 0 39840 ) ( 2000 * ) ( PIN scan_en )")
+    edit(case / "cqm_placed.def", "( u_counter_bank.count\\[47\\]\\[0\\]$_SDFF_PP0_ SE ) + USE SIGNAL ;",
+         "( u_counter_bank.count\\[47\\]\\[0\\]$_SDFF_PP0_ SE ) + USE SIGNAL + ROUTED M8 ( 0 39840 ) ( 2000 * ) ;")
     code, output = run(case)
     assert code != 0
     assert verdict(output, "routing layers") == "FAIL"
+    assert "1 signal nets and 0 signal pins on M8 or M9: scan_en" in output
+
+
+def test_signal_via_to_m8(case):
+    edit(case / "cqm_placed.def", "( u_counter_bank.count\\[47\\]\\[0\\]$_SDFF_PP0_ SE ) + USE SIGNAL ;",
+         "( u_counter_bank.count\\[47\\]\\[0\\]$_SDFF_PP0_ SE ) + USE SIGNAL + ROUTED M7 ( 2000 39840 ) VIA78 ;")
+    code, output = run(case)
+    assert code != 0
+    assert verdict(output, "routing layers") == "FAIL"
+
+
+def test_routing_before_connections_is_unreadable(case):
+    # connections after the routing are not DEF, and the point ( PIN scan_en ) stops the read
+    edit(case / "cqm_placed.def", "- scan_en ( PIN scan_en )", "- scan_en + ROUTED M8 ( 0 39840 ) ( 2000 * ) ( PIN scan_en )")
+    code, output = run(case)
+    assert code != 0
+    assert "FAIL input: routing point ( PIN scan_en ) is not read" in output
 
 
 def test_outline_aspect(case):
@@ -197,6 +215,14 @@ def test_missing_settings_file(case):
     code, output = run(case)
     assert code != 0
     assert "FAIL input" in output
+
+
+def test_unread_def_statement(case):
+    edit(case / "cqm_placed.def", "UNITS DISTANCE MICRONS 1000 ;\n", "UNITS DISTANCE MICRONS 1000 ;\nREGIONGRID 2 ;\n")
+    code, output = run(case)
+    assert code != 0
+    assert "FAIL input" in output
+    assert "DEF statement REGIONGRID is not read" in output
 
 
 def test_truncated_def(case):

@@ -52,7 +52,7 @@ def test_acceptance_good_case_passes(tmp_path, routed):
     assert code == 0, output
     for name in ("reserved tracks", "clock trunk layers", "padding"):
         assert verdict(output, name) == "PASS", output
-    assert "2 trunk and 3 leaf" in output
+    assert "3 trunk (1 feeding only clock gates) and 2 leaf" in output
     assert "4 padded instances" in output
     text = report.read_text()
     assert text.startswith("Acceptance report\n")
@@ -121,6 +121,24 @@ def test_leaf_net_may_use_low_layers(tmp_path, routed):
     assert verdict(output, "clock trunk layers") == "PASS"
 
 
+def test_net_into_clock_gate_is_a_trunk(tmp_path):
+    # clknet_2 feeds u_icg alone, whose output drives clkbuf_3, and it runs on M5
+    code, output, report = acceptance(tmp_path, (CASES / "cqm_gated.def").read_text())
+    assert code == 0, output
+    assert verdict(output, "clock trunk layers") == "PASS"
+    assert "6 clock nets, 4 trunk (1 feeding only clock gates) and 2 leaf" in output
+    assert "feeds only clock gates" in report.read_text()
+
+
+def test_net_into_clock_gate_on_m3(tmp_path):
+    code, output, _ = acceptance(tmp_path, (CASES / "cqm_gated_m3.def").read_text())
+    assert code != 0
+    assert verdict(output, "clock trunk layers") == "FAIL"
+    assert re.search(r"clknet_2: wire on M3 .* um from the nearest pin", output)
+    assert verdict(output, "reserved tracks") == "PASS"
+    assert verdict(output, "padding") == "PASS"
+
+
 def test_padded_cells_abutting(tmp_path, routed):
     bad = edit(routed, "- ff_1 SDFHx1_ASAP7_75t_L + PLACED ( 3564 7290 ) FS", "- ff_1 SDFHx1_ASAP7_75t_L + PLACED ( 3510 7290 ) FS")
     code, output, _ = acceptance(tmp_path, bad)
@@ -164,6 +182,38 @@ def test_cut_short_def_fails(tmp_path, routed):
     code, output, _ = acceptance(tmp_path, routed[:routed.index("NETS 8 ;")])
     assert code != 0
     assert "FAIL" in output and "PASS" not in output
+
+
+def test_unread_def_statement_fails(tmp_path, routed):
+    bad = edit(routed, "UNITS DISTANCE MICRONS 1000 ;\n", "UNITS DISTANCE MICRONS 1000 ;\nREGIONGRID 2 ;\n")
+    code, output, _ = acceptance(tmp_path, bad)
+    assert code != 0
+    assert "DEF statement REGIONGRID is not read" in output
+    assert "PASS" not in output
+
+
+def test_subnet_wiring_is_not_skipped(tmp_path, routed):
+    bad = edit(routed, "- clknet_1 ( clkbuf_1 Y ) ( ff_0 CLK ) ( ff_1 CLK ) + USE CLOCK\n",
+               "- clknet_1 ( clkbuf_1 Y ) ( ff_0 CLK ) ( ff_1 CLK ) + USE CLOCK\n"
+               "      + SUBNET part ( ff_0 CLK ) ( ff_1 CLK ) ROUTED M7 ( 5000 7420 ) ( 5000 9000 )\n")
+    code, output, _ = acceptance(tmp_path, bad)
+    assert code != 0
+    assert verdict(output, "reserved tracks") == "FAIL"
+    assert "net option SUBNET is not read" in output
+
+
+def test_unread_lef_geometry_fails(tmp_path, routed):
+    cells = LEFS[1].read_text()
+    start = cells.index("MACRO BUFx4_ASAP7_75t_L\n")
+    anchor = cells.index("        RECT 0.018 0.126 0.073 0.144 ;\n", start)
+    cells = cells[:anchor] + "        VIA 0.045 0.135 VIA12 ;\n" + cells[anchor:]
+    (tmp_path / "cells.lef").write_text(cells)
+    layout = tmp_path / "cqm.def"
+    layout.write_text(routed)
+    code, output = run("acceptance_report.py", "--def", layout, "--lef", LEFS[0], tmp_path / "cells.lef", LEFS[2])
+    assert code != 0
+    assert "macro BUFx4_ASAP7_75t_L pin A: LEF statement VIA is not read" in output
+    assert "PASS" not in output
 
 
 def test_missing_def_fails(tmp_path):
