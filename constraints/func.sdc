@@ -13,8 +13,8 @@ create_generated_clock -name cfg_clk -source [get_ports core_clk] -edges {1 2 5}
 set_clock_uncertainty -setup 40 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
-# scan_en is left free rather than held low, so that the layout flow, which times this mode
-# alone, also repairs hold on the shift paths
+# mode: functional, scan off
+set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation
 set_timing_derate -early 0.95
