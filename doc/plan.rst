@@ -484,11 +484,14 @@ tracks) per pin. The tight resource is therefore the routing under the edge,
 with the reserved stripes and the padding, not the pin count.
 
 The eight macros sit in the south band, 33.6 um high, flush with the south core
-edge. They form two groups of four and are mirrored in pairs, so that the
-west-edge M4 pins of two macros face one shared channel. The completion
-engine, the pointer array and the credit pools sit between the two groups,
-under the 24 completion and credit pins, so that read addresses and data travel
-at most half the row.
+edge. They form two groups of four. The outer pairs of each group are
+mirrored so that the M4 pins of two macros face one shared channel, and the two
+macros beside the middle face the middle. The completion engine, the pointer
+array and the credit pools sit between the two groups, under the 24 completion
+and credit pins, so that read addresses and data travel at most half the row.
+Read data of the two middle macros leave straight towards their mux. Turned
+the other way, they ran back under and over their own macro, and the first
+detailed-routing call left its knots there.
 
 The AXI slave, the register decode, the cfg_clk gate, the reset synchronizers
 and the scan ports sit at the west edge, which carries 133 pins on 107 um.

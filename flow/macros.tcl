@@ -42,21 +42,37 @@ set east_offset [ord::microns_to_dbu [expr {$core_right - $group_width - $core_l
 set east_left [expr {$core_left + [ord::dbu_to_microns [expr {$east_offset - $east_offset % $track_period}]]}]
 set group_left [list $core_left $east_left]
 
+set positions {}
 set index 0
 foreach name $macros {
   set group [expr {$index / 4}]
   set pair [expr {($index % 4) / 2}]
   set side [expr {$index % 2}]
-  set x [expr {[lindex $group_left $group] + $pair * $pair_width + $side * ($width + $channel)}]
-  set orientation [expr {$side == 0 ? "MY" : "R0"}]
-  place_macro -macro_name $name -location [list $x $core_bottom] -orientation $orientation -exact
-  [$block findInst $name] setPlacementStatus FIRM
-  puts [format "macro %-40s %7.3f %7.3f %s" $name $x $core_bottom $orientation]
+  lappend positions [ord::microns_to_dbu [expr {[lindex $group_left $group] + $pair * $pair_width + $side * ($width + $channel)}]]
   incr index
 }
 
-# The pins of both macros leave on M4 into their channel, so global placement keeps its logic
-# out of the channel. The blockage is soft, so that hold buffers and legalization can still use it.
+# The two macros beside the middle of the band face it, since their read data are muxed
+# there. Each keeps the track offset of its neighbour's pin edge, which faces the same way.
+proc track_shift {from to period} {
+  set shift [expr {($to - $from) % $period}]
+  return [expr {$shift > $period / 2 ? $shift - $period : $shift}]
+}
+set macro_width [$master getWidth]
+set orientations {MY R0 MY MY R0 R0 MY R0}
+set edge [expr {[lindex $positions 3] + $macro_width}]
+lset positions 3 [expr {[lindex $positions 3] + [track_shift $edge [expr {[lindex $positions 2] + $macro_width}] $track_period]}]
+lset positions 4 [expr {[lindex $positions 4] + [track_shift [lindex $positions 4] [lindex $positions 5] $track_period]}]
+
+foreach name $macros x $positions orientation $orientations {
+  set x [ord::dbu_to_microns $x]
+  place_macro -macro_name $name -location [list $x $core_bottom] -orientation $orientation -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  puts [format "macro %-40s %7.3f %7.3f %s" $name $x $core_bottom $orientation]
+}
+
+# Pins leave on M4 into the channels, so global placement keeps its logic out of them. The
+# blockage is soft, so that hold buffers and legalization can still use it.
 set top [expr {[$core yMin] + [$master getHeight]}]
 set channels 0
 foreach group_x $group_left {

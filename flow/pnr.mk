@@ -50,7 +50,7 @@ FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(OUTLINE_MK) flow/config.mk 
 PLACE_INPUTS = flow/padding.tcl flow/elig_flops.tcl flow/release_flops.tcl flow/global_place_hook.tcl \
 	flow/place_report.tcl flow/picture.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_INPUTS = $(LAYOUT_SHIFT_SDC) flow/padding.tcl flow/cts_hook.tcl flow/post_cts_hook.tcl flow/modes.tcl $(PNR_CTS_TCL)
-ROUTE_INPUTS = flow/padding.tcl flow/route_hook.tcl flow/route_layers.tcl flow/clock_trunks.tcl flow/modes.tcl \
+ROUTE_INPUTS = flow/padding.tcl flow/route_hook.tcl flow/route_layers.tcl flow/macro_pin_columns.tcl flow/clock_trunks.tcl flow/modes.tcl \
 	flow/detail_route_hook.tcl flow/post_detail_route_hook.tcl $(PNR_ROUTE_TCL)
 FINAL_INPUTS = flow/final_hook.tcl flow/picture.tcl
 
