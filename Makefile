@@ -35,8 +35,8 @@ include flow/checks.mk
 
 # continuous integration: function checks, the flow through placement and its checks,
 # equivalence, the early sign-off run and the floorplan targets
-.PHONY: ci ci-function ci-early ci-floorplan ci-sim
-CI_STEPS := ci-function place flow-checks flow-checks-fail equiv ci-early ci-floorplan ci-sim
+.PHONY: ci ci-function ci-bench-runs ci-early ci-floorplan ci-sim
+CI_STEPS := ci-function ci-bench-runs place flow-checks flow-checks-fail equiv ci-early ci-floorplan ci-sim
 
 # make stops at the first step that fails, so reaching the end means every step passed
 ci: $(CI_STEPS)
@@ -47,6 +47,10 @@ SIGNOFF_CORES = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 ci-function:
 	signoff run signoff/cqm.toml --only lock,design,bench,coverage,mutants $(SIGNOFF_CORES) --out build/signoff/ci-function
+
+# testbench runs outside the sign-off bench: other top parameters and one random seed
+ci-bench-runs:
+	$(MAKE) --no-print-directory -f tb/bench.mk params random-ci
 
 ci-early: $(LAYOUT_RESULTS)/3_place.odb
 	signoff run signoff/cqm.toml --early $(LAYOUT_RESULTS)/3_place.def $(SIGNOFF_CORES)

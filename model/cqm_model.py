@@ -1,3 +1,5 @@
+from collections import deque
+
 NUM_PORTS = 64
 ENTRIES = 16
 POOLS = 8
@@ -154,10 +156,12 @@ class ContractError(AssertionError):
 
 
 class CqmModel:
-    def __init__(self, num_queues=128, elig_reserve=2):
+    def __init__(self, num_queues=128, elig_reserve=2, scheduler_delay=1):
         assert 96 <= num_queues <= 128
+        assert elig_reserve >= scheduler_delay + 1
         self.num_queues = num_queues
         self.elig_reserve = elig_reserve
+        self.scheduler_delay = scheduler_delay
         self.cycle = 0
         self.allow_break = False
         self.allow_wrap = False
@@ -177,14 +181,14 @@ class CqmModel:
 
         self._reset_checks()
         self.stats = {}
-        self.previous_elig_queue = 0
-        self.previous_elig_port = 0
+        self.decided_elig = deque([(0, 0)] * scheduler_delay, maxlen=scheduler_delay)
 
     # state
 
     def _reset_checks(self):
-        self.limit_history = [[0] * self.num_queues for _ in range(4)]
-        self.port_limit_history = [[0] * NUM_PORTS for _ in range(4)]
+        depth = 3 + self.scheduler_delay
+        self.limit_history = [[0] * self.num_queues for _ in range(depth)]
+        self.port_limit_history = [[0] * NUM_PORTS for _ in range(depth)]
         self.queue_broken = [False] * self.num_queues
         self.port_broken = [False] * NUM_PORTS
 
@@ -422,8 +426,8 @@ class CqmModel:
             self.cfg_known = False
             self.core_ok = None
 
-        self.previous_elig_queue = outputs["elig_queue"] if care["elig_queue"] else 0
-        self.previous_elig_port = outputs["elig_port"] if care["elig_port"] else 0
+        self.decided_elig.append((outputs["elig_queue"] if care["elig_queue"] else 0,
+                                  outputs["elig_port"] if care["elig_port"] else 0))
         self.cycle += 1
         return outputs
 
@@ -542,8 +546,13 @@ class CqmModel:
                 self._count(name)
         if events & ERR_EMPTY:
             self._count("empty")
+        # a scheduler that answers later grants legally on bits that fell in the cycle before, and
+        # the block flags those too
         if events & (ERR_INELIG_QUEUE | ERR_INELIG_PORT):
-            assert self.allow_break, f"cycle {self.cycle}: a legal grant flagged as ineligible"
+            if self.scheduler_delay == 1:
+                assert self.allow_break, f"cycle {self.cycle}: a legal grant flagged as ineligible"
+            else:
+                self._count("late grant flagged")
         if inc_queue is not None and self.queue_count[inc_queue] + 1 == self.queue_limit[inc_queue]:
             self._count("queue filled to limit")
         if inc_port is not None and self.port_count[inc_port] + 1 == min(self.port_limit[inc_port], ENTRIES):
@@ -785,8 +794,9 @@ class CqmModel:
     # contract checks
 
     def _check_contract(self, queue, port):
-        queue_ok = queue < self.num_queues and (self.previous_elig_queue >> queue) & 1
-        port_ok = (self.previous_elig_port >> port) & 1
+        decided_queue, decided_port = self.decided_elig[0]
+        queue_ok = queue < self.num_queues and (decided_queue >> queue) & 1
+        port_ok = (decided_port >> port) & 1
         if queue_ok and port_ok:
             return
         if not self.allow_break:
@@ -798,7 +808,8 @@ class CqmModel:
             self.port_broken[port] = True
 
     def _check_limits(self, inc_queue, inc_port, pin_queue, pin_port):
-        # the bound of an increment at the end of cycle n is the limit of cycle n-3
+        # the bound of an increment at the end of cycle n is the limit of cycle n-3, one cycle
+        # earlier for each cycle that the scheduler answers later
         self.limit_history.pop(0)
         self.limit_history.append(list(self.queue_limit))
         self.port_limit_history.pop(0)

@@ -14,7 +14,7 @@ from cqm_model import (  # noqa: E402
     REG_ID, REG_CONFIG, REG_ERR_STATUS, REG_INJECT_LO, REG_INJECT_HI, REG_INJECT_ARM, REG_DROP_LOG,
     REG_EMPTY_LOG, REG_ECC_LOG, REG_PARITY_LOG, REG_OVERFLOW_LOG, REG_ECC_HANDLE, REG_POOL_SIZE, REG_POOL_CREDIT,
     REG_QUEUE_LIMIT, REG_QUEUE_COUNT, REG_PORT_LIMIT, REG_PORT_COUNT, ID_VALUE, OKAY, SLVERR,
-    ERR_INELIG_QUEUE, ERR_INELIG_PORT, ERR_DROP, ERR_EMPTY, ERR_SINGLE, ERR_DOUBLE, ERR_PARITY,
+    ERR_INELIG_QUEUE, ERR_INELIG_PORT, ERR_DROP, ERR_BAD_QUEUE, ERR_EMPTY, ERR_SINGLE, ERR_DOUBLE, ERR_PARITY,
     ERR_OVERFLOW, WR1, RD1,
 )
 
@@ -71,10 +71,11 @@ class AxiOp:
 
 
 class Harness:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, num_queues=128, elig_reserve=2, scheduler_delay=1, max_cycles=MAX_CYCLES):
         self.name = name
         self.rng = random.Random(seed)
-        self.model = CqmModel()
+        self.model = CqmModel(num_queues, elig_reserve, scheduler_delay)
+        self.max_cycles = max_cycles
         self.lines = []
         self.cycle = 0
         self.window = False
@@ -85,6 +86,7 @@ class Harness:
         self.drive = {name: 0 for name, _ in INPUTS}
         self.prev_outputs = None
         self.prev_care = None
+        self.decided = deque(maxlen=scheduler_delay)
 
         # traffic agents
         self.scheduler = None
@@ -205,8 +207,9 @@ class Harness:
             self.window_cycles += 1
         self.prev_outputs = outputs
         self.prev_care = care
+        self.decided.append((outputs, care))
         self.cycle += 1
-        assert self.cycle <= MAX_CYCLES, f"{self.name}: more than {MAX_CYCLES} cycles"
+        assert self.cycle <= self.max_cycles, f"{self.name}: more than {self.max_cycles} cycles"
         return outputs
 
     def _record(self, x, outputs, care):
@@ -382,17 +385,18 @@ class Harness:
                        and self.model.c1 is None, 200)
         self.consumer = None
 
+    # the bits that the scheduler decides on, one cycle back or more for a later scheduler
     def eligible_queues(self, among=None):
-        if self.prev_outputs is None or not self.prev_care["elig_queue"]:
+        if len(self.decided) < self.decided.maxlen or not self.decided[0][1]["elig_queue"]:
             return []
-        bits = self.prev_outputs["elig_queue"]
+        bits = self.decided[0][0]["elig_queue"]
         candidates = among if among is not None else range(128)
         return [q for q in candidates if (bits >> q) & 1]
 
     def eligible_ports(self, among=None):
-        if self.prev_outputs is None or not self.prev_care["elig_port"]:
+        if len(self.decided) < self.decided.maxlen or not self.decided[0][1]["elig_port"]:
             return []
-        bits = self.prev_outputs["elig_port"]
+        bits = self.decided[0][0]["elig_port"]
         candidates = among if among is not None else range(NUM_PORTS)
         return [p for p in candidates if (bits >> p) & 1]
 
@@ -2219,6 +2223,394 @@ def part_double_error(h):
     h.run(4)
 
 
+# runs with other parameters, written to a folder of their own
+
+def run_queues96(h):
+    top = h.model.num_queues
+    h.power_up()
+    h.read(REG_ID, ID_VALUE)
+    h.read(REG_CONFIG, top | (64 << 8) | (2 << 16))
+    for q in range(128):
+        h.write(queue_limit(q), 8 + q % 8)
+    program(h, port_limits={p: 16 for p in range(NUM_PORTS)}, pool_sizes={i: 400 for i in range(POOLS)})
+    h.settle_axi()
+
+    # limits at and above NUM_QUEUES ignore the write and read 0, as do their counts
+    for q in range(128):
+        h.read(queue_limit(q), 8 + q % 8 if q < top else 0)
+    for q in range(top - 2, 128):
+        h.read(queue_count(q), 0)
+    h.settle_axi()
+
+    # every queue below NUM_QUEUES under full traffic, which never picks a queue above it
+    h.scheduler = random_scheduler()
+    h.run_until(lambda: h.outstanding() >= 48, 200)
+    h.consumer = random_consumer(1.0)
+    h.run(40)
+    h.window = True
+    start = h.cycle
+    for q in range(0, top, 5):
+        h.read(queue_count(q))
+    h.run_until(lambda: h.cycle - start >= 600, 700)
+    h.window = False
+    assert h.window_grants == h.window_cycles and h.window_completions == h.window_cycles
+    h.settle_axi()
+    h.drain()
+    assert not h.model.queue_count[top - 1] and h.grants > 600
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+
+    # A grant to every queue at and above NUM_QUEUES, on an eligible port. It sets ERR_STATUS bits 0
+    # and 3, is stored and released with its queue, and changes only its port's count.
+    bad = ERR_INELIG_QUEUE | ERR_BAD_QUEUE
+    for q in range(top, 128):
+        port = q % NUM_PORTS
+        released = len(h.releases)
+        assert h.eligible_ports([port]) and not h.eligible_queues([q])
+        h.grant(port, q, pool=q % POOLS, allow_break=True)
+        h.run(3)
+        h.read(REG_ERR_STATUS, bad)
+        h.read(queue_count(q), 0)
+        h.read(port_count(port), 1)
+        h.write(REG_ERR_STATUS, bad)
+        h.settle_axi()
+        h.complete(port)
+        h.run(8)
+        assert [record_fields(r)["queue"] for r in h.releases[released:]] == [q]
+        h.read(port_count(port), 0)
+        h.read(REG_ERR_STATUS, 0)
+        h.settle_axi()
+
+    # the same on a port whose bit is low sets bit 1 too
+    h.write(port_limit(63), 0)
+    h.settle_axi()
+    h.run(4)
+    h.grant(63, 127, pool=7, allow_break=True)
+    h.run(3)
+    h.read(REG_ERR_STATUS, bad | ERR_INELIG_PORT)
+    h.write(REG_ERR_STATUS, 0x1FF)
+    h.settle_axi()
+    h.complete(63)
+    h.run(8)
+    h.write(port_limit(63), 16)
+    h.settle_axi()
+
+    # sixteen such grants fill a port, whose bit falls on the way, and the next is dropped and logged
+    # with its queue
+    for i in range(16):
+        h.grant(40, top + i, pool=i % POOLS, allow_break=True)
+    h.grant(40, 125, pool=5, allow_break=True)
+    h.run(4)
+    h.read(port_count(40), 16)
+    h.read(REG_DROP_LOG, 1 | (125 << 8) | (5 << 16) | (40 << 24))
+    h.read(REG_ERR_STATUS, bad | ERR_INELIG_PORT | ERR_DROP)
+    h.settle_axi()
+    released = len(h.releases)
+    for i in range(16):
+        h.complete(40, wait=False)
+    h.run_until(lambda: h.completion_hold is None, 60)
+    h.run(8)
+    assert [record_fields(r)["queue"] for r in h.releases[released:]] == list(range(top, top + 16))
+    h.read(port_count(40), 0)
+    h.write(REG_ERR_STATUS, 0x1FF)
+    h.settle_axi()
+
+    # Check bits 0, 2 and 3 flipped decode as a single error at position 13, which inverts queue bit
+    # 5, so queues 64 to 95 pair with 96 to 127. The completion then decrements the partner only if
+    # the partner lies below NUM_QUEUES. Queues 68 and 70 have one place, so a count left behind
+    # keeps their bits low.
+    h.write(queue_limit(68), 1)
+    h.write(queue_limit(70), 1)
+    h.write(REG_INJECT_LO, 0)
+    h.write(REG_INJECT_HI, ((1 << 58) | (1 << 60) | (1 << 61)) >> 32)
+    h.settle_axi()
+    h.model.allow_wrap = True
+    for queue, low_bit, count in ((100, False, COUNT_MASK), (68, True, 0), (70, False, 1), (102, False, 0)):
+        h.write(REG_INJECT_ARM, 1)
+        h.run_until(lambda: h.model.inject_arm, 20)
+        if queue < top and not low_bit:
+            h.run_until(lambda: h.eligible_queues([queue]), 20)
+        h.grant(9, queue, pool=2, allow_break=queue >= top or low_bit)
+        h.complete(9)
+        h.run(8)
+        h.read(queue_count(68 if queue in (100, 68) else 70), count)
+        h.settle_axi()
+        h.run(20)
+    h.model.allow_wrap = False
+    h.write(REG_INJECT_HI, 0)
+    h.read(REG_ECC_LOG, 4)
+    h.read(REG_ERR_STATUS, ERR_INELIG_QUEUE | ERR_BAD_QUEUE | ERR_SINGLE)
+    h.write(REG_ERR_STATUS, 0x1FF)
+    h.settle_axi()
+
+    # a double error on a queue above NUM_QUEUES pops its port and releases nothing
+    inject(h, (1 << 51) | (1 << 53))
+    released = len(h.releases)
+    record = h.grant(11, 110, pool=3, allow_break=True)
+    h.complete(11)
+    h.run(10)
+    assert len(h.releases) == released
+    h.read(REG_ECC_HANDLE, record_fields(record)["handle"])
+    h.read(port_count(11), 0)
+    h.read(queue_count(110), 0)
+    h.write(REG_ERR_STATUS, 0x1FF)
+    h.settle_axi()
+
+    # the top queue fills to its limit under back-to-back grants and its neighbour stays low
+    h.write(queue_limit(top - 1), 3)
+    h.settle_axi()
+    h.run(4)
+    for i in range(3):
+        assert h.eligible_queues([top - 1])
+        h.grant(12, top - 1)
+    h.run(3)
+    assert not h.eligible_queues([top - 1])
+    h.read(queue_count(top - 1), 3)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.drain()
+    h.run(12)
+    h.read(queue_count(top - 1), 0)
+    h.settle_axi()
+    h.run(4)
+
+
+# The scheduler decides on the bits of two cycles back, so a queue or port takes up to ELIG_RESERVE
+# grants after its last high bit. Grants on a bit that fell in the cycle before are legal for it, and
+# the block flags them in ERR_STATUS as usual.
+def run_reserve3(h):
+    reserve = h.model.elig_reserve
+    assert h.model.scheduler_delay == 2
+    h.power_up()
+    h.read(REG_CONFIG, 128 | (64 << 8) | (reserve << 16))
+    program(h, port_limits={p: 16 for p in range(16)}, pool_sizes={i: 400 for i in range(POOLS)})
+    h.settle_axi()
+
+    def only(queues, ports):
+        def choose(h):
+            eligible_queues = h.eligible_queues(queues)
+            eligible_ports = h.eligible_ports(ports)
+            if not eligible_queues or not eligible_ports:
+                return None
+            return h.record(h.rng.choice(eligible_ports), h.rng.choice(eligible_queues))
+        return choose
+
+    # back-to-back grants to one queue, then to one port, fill it to its limit at most
+    for queue, limit in ((10, 0), (11, 1), (12, 2), (13, 3), (14, 4), (15, 7), (16, 40)):
+        h.write(queue_limit(queue), limit)
+        h.settle_axi()
+        h.scheduler = only([queue], range(16))
+        h.consumer = None
+        h.run(60)
+        assert h.model.queue_count[queue] == (limit if limit >= reserve - 1 else 0), (queue, h.model.queue_count[queue])
+        h.read(queue_count(queue))
+        h.settle_axi()
+        h.drain()
+    program(h, queue_limits={q: 300 for q in range(32)})
+    for port, limit in ((20, 1), (21, 2), (22, 3), (23, 9), (24, 16), (25, 40)):
+        h.write(port_limit(port), limit)
+        h.settle_axi()
+        h.scheduler = only(range(32), [port])
+        h.consumer = None
+        h.run(60)
+        assert h.model.port_count[port] == (min(limit, ENTRIES) if limit >= reserve - 1 else 0), port
+        h.read(port_count(port))
+        h.settle_axi()
+        h.drain()
+
+    # sparse grants, and completions that free room while grants arrive
+    for rate in (0.5, 0.3):
+        program(h, queue_limits={q: 2 + q % 6 for q in range(32)},
+                port_limits={p: 2 + p % 15 for p in range(16)})
+        h.settle_axi()
+        start_traffic(h, range(32), range(16), rate=rate, complete_rate=0.4, min_age=10)
+        h.run(600)
+        h.drain()
+
+    # limits lowered below the count, set to 0 and raised again under full traffic
+    program(h, queue_limits={q: 12 for q in range(16)}, port_limits={p: 16 for p in range(16)})
+    h.settle_axi()
+    start_traffic(h, range(16), range(16), complete_rate=0.6, min_age=20)
+    h.run(200)
+    for queue, port, limit in ((2, 3, 2), (4, 5, 0), (6, 7, 1), (8, 9, 3)):
+        h.write(queue_limit(queue), limit)
+        h.write(port_limit(port), limit)
+    h.settle_axi()
+    h.run(300)
+    program(h, queue_limits={q: 12 for q in range(16)}, port_limits={p: 16 for p in range(16)})
+    h.settle_axi()
+    h.run(300)
+
+    # full rate over many queues with one place left on some, then everything drains
+    program(h, queue_limits={q: 3 + q % 5 for q in range(64)}, port_limits={p: 3 + p % 14 for p in range(64)})
+    h.settle_axi()
+    h.window = True
+    start_traffic(h, range(64), range(64), min_age=4)
+    h.run(800)
+    h.window = False
+    h.drain()
+    h.run(12)
+    for q in range(0, 64, 7):
+        h.read(queue_count(q), 0)
+    h.read(REG_ERR_STATUS)
+    h.write(REG_ERR_STATUS, 0x1FF)
+    h.settle_axi()
+
+    # idle queues and ports with one place alternate in step under the shared phase
+    program(h, queue_limits={q: reserve - 1 for q in range(64, 72)}, port_limits={p: reserve - 1 for p in range(40, 44)})
+    h.settle_axi()
+    h.run(40)
+    h.scheduler = only(range(64, 72), range(40, 44))
+    h.consumer = random_consumer(0.5)
+    h.run(200)
+    h.drain()
+    h.read(REG_ERR_STATUS)
+    h.settle_axi()
+    h.run(4)
+
+
+# long mixed traffic from one seed: grants, completions, stalls, limit and pool writes, reads, resets,
+# contract breaks and injected errors
+def random_limit(rng, ceiling):
+    pick = rng.random()
+    if pick < 0.05:
+        return 0
+    if pick < 0.25:
+        return rng.randint(1, 3)
+    if pick < 0.75:
+        return rng.randint(4, 20)
+    if pick < 0.95:
+        return rng.randint(21, ceiling)
+    return rng.randrange(COUNT_MASK + 1)
+
+
+def random_mask(rng):
+    kind = rng.randrange(6)
+    if kind == 0:
+        bits = [rng.randrange(48, 63)]
+    elif kind == 1:
+        bits = rng.sample(range(48, 63), 2)
+    elif kind == 2:
+        bits = rng.sample(range(48, 63), 3)
+    elif kind == 3:
+        bits = [rng.choice([rng.randrange(48), 63])]
+    elif kind == 4:
+        bits = [rng.randrange(48, 63), rng.randrange(64)]
+    else:
+        bits = rng.sample(range(64), rng.randint(1, 6))
+    mask = 0
+    for bit in bits:
+        mask |= 1 << bit
+    return mask
+
+
+def run_random(h, cycles):
+    rng = h.rng
+    h.model.allow_wrap = True
+    h.power_up()
+
+    # a core reset clears every limit, so a few dozen queues and ports are programmed again after it
+    def configure():
+        program(h, queue_limits={q: random_limit(rng, 64) for q in rng.sample(range(128), rng.randint(8, 32))},
+                port_limits={p: random_limit(rng, 40) for p in rng.sample(range(NUM_PORTS), rng.randint(4, 16))},
+                pool_sizes={i: rng.choice([1, 4, 30, 300, 2047]) for i in range(POOLS)})
+
+    def traffic():
+        stall = rng.choice([0.0, 0.0, 0.1, 0.5, 0.9])
+        hold = rng.choice([0.0, 0.0, 0.2, 0.8])
+        h.release_ready = lambda h: int(h.rng.random() >= stall)
+        h.credit_ready = lambda h: int(h.rng.random() >= hold)
+        queues = None if rng.random() < 0.5 else rng.sample(range(128), rng.randint(1, 24))
+        ports = None if rng.random() < 0.5 else rng.sample(range(NUM_PORTS), rng.randint(1, 12))
+        h.scheduler = random_scheduler(queues, ports, rng.choice([1.0, 1.0, 0.6, 0.2]))
+        h.consumer = random_consumer(rng.choice([1.0, 0.8, 0.4, 0.1]), rng.choice([0, 2, 10, 40]))
+
+    def register_reads():
+        for _ in range(rng.randint(1, 6)):
+            kind = rng.randrange(5)
+            if kind == 0:
+                h.read(queue_count(rng.randrange(128)))
+            elif kind == 1:
+                h.read(port_count(rng.randrange(NUM_PORTS)))
+            elif kind == 2:
+                h.read(pool_credit(rng.randrange(POOLS)))
+            elif kind == 3:
+                h.read(rng.choice([REG_ERR_STATUS, REG_DROP_LOG, REG_EMPTY_LOG, REG_ECC_LOG, REG_PARITY_LOG,
+                                   REG_OVERFLOW_LOG, REG_ECC_HANDLE, REG_INJECT_ARM]))
+            else:
+                h.write(REG_ERR_STATUS, rng.randrange(0x200), strobe=rng.choice([0x1, 0x2, 0x3, 0xF]))
+
+    def limit_writes():
+        for _ in range(rng.randint(1, 8)):
+            strobe = rng.choice([0xF, 0xF, 0x1, 0x2])
+            if rng.random() < 0.6:
+                h.write(queue_limit(rng.randrange(128)), random_limit(rng, 64) | (rng.randrange(1 << 21) << 11), strobe)
+            else:
+                h.write(port_limit(rng.randrange(NUM_PORTS)), random_limit(rng, 40), strobe)
+
+    def contract_break():
+        if rng.random() < 0.5:
+            low_queues = [q for q in range(128) if not h.eligible_queues([q])]
+            if low_queues and h.completion_hold is None:
+                h.grant(rng.randrange(NUM_PORTS), rng.choice(low_queues), allow_break=True)
+        elif h.completion_hold is None:
+            h.forced_completion = rng.randrange(NUM_PORTS)
+            h.step()
+
+    def drain():
+        h.consumer = None
+        h.release_ready = lambda h: 1
+        h.drain(3000)
+
+    def cfg_reset():
+        h.settle_axi()
+        h.to_phase(0)
+        h.drive["cfg_rst_n"] = 0
+        h.axi_hold = True
+        h.run_until(lambda: h.model.cfg_reset, 20)
+        h.run(rng.randint(1, 20))
+        h.drive["cfg_rst_n"] = 1
+        h.run_until(lambda: h.model.cfg_reset == 0, 20)
+        h.axi_hold = False
+
+    configure()
+    traffic()
+    actions = ["traffic"] * 6 + ["reads"] * 3 + ["limits"] * 4 + ["inject"] * 3 + ["break"] * 2
+    actions += ["pools", "drain", "core reset", "cfg reset"]
+    while h.cycle < cycles:
+        action = rng.choice(actions)
+        if action == "traffic":
+            traffic()
+        elif action == "reads":
+            register_reads()
+        elif action == "limits":
+            limit_writes()
+        elif action == "pools":
+            h.write(pool_size(rng.randrange(POOLS)), rng.choice([0, 1, 3, 50, 2047]))
+        elif action == "inject":
+            inject(h, random_mask(rng))
+        elif action == "break":
+            contract_break()
+        elif action == "drain":
+            drain()
+            traffic()
+        elif action == "core reset":
+            h.settle_axi()
+            pulse_core_reset(h, rng.randint(1, 6), rng.randrange(2))
+            configure()
+        else:
+            cfg_reset()
+        h.run(rng.randint(5, 120))
+    h.settle_axi()
+    drain()
+    h.credit_ready = lambda h: 1
+    h.run(20)
+    for address in (REG_ERR_STATUS, REG_DROP_LOG, REG_EMPTY_LOG, REG_ECC_LOG, REG_PARITY_LOG, REG_OVERFLOW_LOG):
+        h.read(address)
+    h.settle_axi()
+    h.run(4)
+
+
 RUNS = {
     "workload": (run_workload, 1),
     "core_reset": (run_core_reset, 2),
@@ -2234,30 +2626,60 @@ RUNS = {
     "queue_sweep": (run_queue_sweep, 12),
 }
 
+PARAMETER_RUNS = {
+    "queues96": (run_queues96, 13, {"num_queues": 96}),
+    "reserve3": (run_reserve3, 14, {"elig_reserve": 3, "scheduler_delay": 2}),
+}
+RANDOM_LIMIT = 60000
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--stats", action="store_true", help="print event counts of each run")
+    parser.add_argument("--random", type=int, metavar="SEED", help="write the random run of this seed only")
+    parser.add_argument("--cycles", type=int, default=20000, help="length of the random run")
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
-    names = args.runs or list(RUNS)
-    os.makedirs(args.out, exist_ok=True)
+    if args.random is not None:
+        assert 0 < args.cycles <= RANDOM_LIMIT, f"a random run takes 1 to {RANDOM_LIMIT} cycles"
+        name = f"random_{args.random}"
+        h = Harness(name, args.random, max_cycles=RANDOM_LIMIT + 5000)
+        run_random(h, args.cycles)
+        os.makedirs(args.out, exist_ok=True)
+        path = h.write_file(args.out, args.random)
+        print(f"{name}: seed {args.random}, {len(h.lines)} cycles, {h.grants} grants, {h.completions} completions "
+              f"-> {os.path.relpath(path)}")
+        print_stats(h, args.stats)
+        return
+    names = args.runs or list(RUNS) + list(PARAMETER_RUNS)
     written = set()
     read = set()
     for name in names:
-        function, seed = RUNS[name]
-        h = Harness(name, seed)
+        if name in PARAMETER_RUNS:
+            function, seed, parameters = PARAMETER_RUNS[name]
+            directory = os.path.join(args.out, "params")
+        else:
+            function, seed = RUNS[name]
+            parameters = {}
+            directory = args.out
+        os.makedirs(directory, exist_ok=True)
+        h = Harness(name, seed, **parameters)
         function(h)
-        path = h.write_file(args.out, seed)
-        written |= h.written
-        read |= h.read_addresses
+        path = h.write_file(directory, seed)
+        if name in RUNS:
+            written |= h.written
+            read |= h.read_addresses
         print(f"{name}: {len(h.lines)} cycles, {h.grants} grants, {h.completions} completions -> {os.path.relpath(path)}")
-        if args.stats:
-            for key in sorted(h.model.stats):
-                print(f"    {key}: {h.model.stats[key]}")
+        print_stats(h, args.stats)
     if not args.runs:
         report_register_coverage(written, read)
+
+
+def print_stats(h, enabled):
+    if enabled:
+        for key in sorted(h.model.stats):
+            print(f"    {key}: {h.model.stats[key]}")
 
 
 def report_register_coverage(written, read):
