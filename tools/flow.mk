@@ -14,6 +14,7 @@ SIM_THREAD_OPTIONS = --threads $(1) --build-threads $(1)
 # options of the router alone, sourced by the layout's hooks
 PNR_CTS_TCL := $(abspath tools/clock_tree.tcl)
 PNR_ROUTE_TCL := $(abspath tools/route.tcl)
+PNR_ECO_TCL := $(abspath tools/eco_route.tcl)
 
 build/cqm/synth/cqm.v: $(STAMP_DIR)/synth.sha
 	@mkdir -p build/cqm/synth
