@@ -184,3 +184,5 @@ flow-checks-fail: $(LAYOUT_RESULTS)/3_place.odb
 		grep -q "^FAIL constraints" $(LAYOUT_WORK)/reports/bad/3_flow_checks.txt; \
 		grep -q "^FAIL endpoints" $(LAYOUT_WORK)/reports/bad/3_flow_checks.txt; \
 	fi
+
+include flow/eco.mk
