@@ -121,6 +121,13 @@ $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(STAMP_DIR)/layout
 		RUN_LOG_NAME_STEM=6_picture PICTURE_DEF=$(abspath $(LAYOUT_WORK))/final/cqm.def \
 		PICTURE_PNG=$(abspath $(LAYOUT_REPORTS))/6_final.png
 
+# floorplan picture with the placed cells of each unit in a colour of their own
+.PHONY: unit-picture
+unit-picture: $(LAYOUT_RESULTS)/3_place.odb
+	$(FLOW) OPENROAD_EXE=$(shell command -v $(OPENROAD)) run RUN_SCRIPT=$(abspath flow/unit_picture.tcl) \
+		RUN_LOG_NAME_STEM=3_unit_picture PICTURE_DEF=$(abspath $(LAYOUT_RESULTS))/3_place.def \
+		PICTURE_PNG=$(abspath $(LAYOUT_REPORTS))/3_units.png
+
 # hand-off views of the routed block
 VIEWS = $(LAYOUT_WORK)/views
 VIEW_SOURCE = $(LAYOUT_RESULTS)/6_final.odb
