@@ -55,8 +55,8 @@ coverage: $(foreach run,$(RUNS),$(BENCH_DIR)/coverage/$(run).dat)
 
 # runs with other top parameters, each with a build of its own
 PARAM_RUNS := queues96 reserve3
-queues96_PARAMETERS := -GNUM_QUEUES=96
-reserve3_PARAMETERS := -GELIG_RESERVE=3
+queues96_PARAMETERS := -DCQM_PARAMETERS -GNUM_QUEUES=96
+reserve3_PARAMETERS := -DCQM_PARAMETERS -GELIG_RESERVE=3
 reserve3_PLUSARGS := +scheduler_delay=2
 
 .PHONY: params random random-ci

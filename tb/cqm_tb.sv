@@ -114,10 +114,15 @@ module cqm_tb #(
   logic [31:0]  s_axi_rdata;
   logic [1:0]   s_axi_rresp;
 
+  // the sign-off bench builds the block with its defaults; other parameters take a define
+`ifdef CQM_PARAMETERS
   cqm #(
     .NUM_QUEUES   (NUM_QUEUES),
     .ELIG_RESERVE (ELIG_RESERVE)
   ) dut (
+`else
+  cqm dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .cfg_rst_n      (cfg_rst_n),
