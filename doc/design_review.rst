@@ -236,3 +236,68 @@ sign-off runs on routed layouts, recorded in the run records.
      - Failed on the design as it stood (double_error alone: 16 mismatches,
        and the merged grant_errors run 48, as the handle register was
        missing). Passed after the change.
+
+Layout findings
+---------------
+
+The signed-off layout of signoff-5 was read against the requirements once more, this
+time its constraints, floorplan, flow scripts, own checks and run records rather than
+the plan. The findings below were serious enough to change the flow or a check. None
+changed the RTL. The new testbench runs for the gaps of the testbench notes (NUM_QUEUES =
+96, ELIG_RESERVE = 3 with a later scheduler, random runs, the re-armed idle check and the
+watchdogs) all passed on the design, so none of them adds a row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 26 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - L1
+     - The acceptance report took a clock net that feeds only clock gates for
+       a leaf, although the gates drive further buffers, and so exempted it
+       from the M5/M6 rule. A net to the cfg_clk gate routed on M3 would have
+       passed. The flow's own walk counts such a net as a trunk.
+     - medium
+     - The report takes the flow's definition. A net is a leaf only where one
+       of its inputs belongs to a cell that passes no clock on.
+     - tests/test_own_checks.py: a gated net routed on M3
+       (tests/cases/own_checks/cqm_gated_m3.def) must fail the report, and the
+       same net on M5 must pass. The routed layout is measured again by
+       ``make acceptance``.
+     - The old report passed the bad input and the new one fails it. On the
+       signoff-7 layout 533 of 1,083 clock nets are trunks (49 of them feed
+       only clock gates), with no shape off M5 and M6 beyond pin access.
+   * - L2
+     - The functional constraints left ``scan_en`` free, for a reason that no
+       longer held: the flow times the shift mode beside the functional one
+       since the clock tree. Paths from ``scan_en`` to every scan flop were
+       timed at 800 MHz in the functional mode and repaired there as if they
+       were functional paths.
+     - low
+     - ``scan_en`` is held at 0 in the functional mode. Synthesis gives the
+       same netlist.
+     - The flow's hold repair after the clock tree and at global routing,
+       with both modes loaded, and sign-off's slack check in each mode at
+       each corner.
+     - signoff-7: hold at FF +4.9 ps in the functional mode and +5.0 ps in
+       scan shift, both met. signoff-5 had +8.5 and +8.8 ps.
+   * - L3
+     - The first detailed-routing call left 22 violations at the macros' pin
+       edges, and only a second call closed the route. Read data of the two
+       middle macros left on the far side of their macro and ran back under
+       or over it, and wires along the pin columns took the M5 tracks that
+       pin access needs. A route that closes only on a retry will fail again
+       at the next ECO.
+     - medium
+     - The two macros beside the middle of the band face it, and global
+       routing gets half the M5 room on a strip along each pin edge. The
+       retry stays, and the number of calls is reported.
+     - route-2: the strips alone on the signed-off clock tree, and the new
+       layout from its floorplan.
+     - On the signed-off clock tree the first call went from 22 violations
+       to 0. The signoff-7 layout closed in one call.

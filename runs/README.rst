@@ -5,26 +5,31 @@ Each row is a run that decided something. Slack is setup at the slow corner (SS,
 100 C) in the functional mode, against 1,250 ps on core_clk with 40 ps of setup uncertainty
 and 5% derates. Before the clock tree, clocks are ideal and parasitics are estimated from
 placement. Hold is at the fast corner. Area is standard-cell area without fill, taps or macros.
+Calls is the number of detailed-routing calls that the route stage made. Before commit
+4ad014b the stage made one call and stopped with whatever was left.
 
-============== ================= ========= ========= ========= ======== ===== ========= ============================
-Run            Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area um2  Record
-============== ================= ========= ========= ========= ======== ===== ========= ============================
-synth-1        synthesis         -157.1    -1,596.5  n/a       n/a      n/a   7,131     `synth-1.rst`_
-place-1        placement         -146.2    -436.0    n/a       n/a      n/a   n/a       `place-1.rst`_
-synth-2        synthesis         -18.7     -330.3    n/a       n/a      n/a   7,288     `place-2.rst`_
-place-2        placement         +172.5    0.0       n/a       n/a      n/a   5,890     `place-2.rst`_
-route-1        GDS (final_8)     +133.3    0.0       +9.6      0        0     6,085     `route-1.rst`_
-signoff-1      sign-off          +152.8    0.0       -0.9      0        0     6,011     `signoff-1.rst`_
-signoff-2      sign-off          +150.5    0.0       +1.9      0        0     6,005     `signoff-2.rst`_
-signoff-3      SIGNOFF PASS      +150.5    0.0       +1.9      0        0     6,005     `signoff-3.rst`_
-synth-3        synthesis         -3.4      -3.4      n/a       n/a      n/a   7,629     `synth-3.rst`_
-place-3        floorplan         n/a       n/a       n/a       n/a      n/a   n/a       `synth-3.rst`_
-signoff-4      SIGNOFF PASS      +158.6    0.0       +9.0      0        0     6,307     `signoff-4.rst`_
-flow3          route (22 left)   n/a       n/a       n/a       n/a      22    n/a       `signoff-5.rst`_
-signoff-5      SIGNOFF PASS      +122.6    0.0       +8.5      0        0     6,279     `signoff-5.rst`_
-equiv-1        equivalence       n/a       n/a       n/a       n/a      n/a   n/a       `equiv-1.rst`_
-signoff-6      SIGNOFF PASS      +122.6    0.0       +8.5      0        0     6,279     `signoff-6.rst`_
-============== ================= ========= ========= ========= ======== ===== ========= ============================
+========= ================= ======== ======== ========= ======== ===== === ======== ================
+Run       Stage reached     WNS (ps) TNS (ps) Hold (ps) Overflow Calls DRC Area um2 Record
+========= ================= ======== ======== ========= ======== ===== === ======== ================
+synth-1   synthesis         -157.1   -1,596.5 n/a       n/a      n/a   n/a 7,131    `synth-1.rst`_
+place-1   placement         -146.2   -436.0   n/a       n/a      n/a   n/a n/a      `place-1.rst`_
+synth-2   synthesis         -18.7    -330.3   n/a       n/a      n/a   n/a 7,288    `place-2.rst`_
+place-2   placement         +172.5   0.0      n/a       n/a      n/a   n/a 5,890    `place-2.rst`_
+route-1   GDS (final_8)     +133.3   0.0      +9.6      0        1     0   6,085    `route-1.rst`_
+signoff-1 sign-off          +152.8   0.0      -0.9      0        1     0   6,011    `signoff-1.rst`_
+signoff-2 sign-off          +150.5   0.0      +1.9      0        1     0   6,005    `signoff-2.rst`_
+signoff-3 SIGNOFF PASS      +150.5   0.0      +1.9      0        1     0   6,005    `signoff-3.rst`_
+synth-3   synthesis         -3.4     -3.4     n/a       n/a      n/a   n/a 7,629    `synth-3.rst`_
+place-3   floorplan         n/a      n/a      n/a       n/a      n/a   n/a n/a      `synth-3.rst`_
+signoff-4 SIGNOFF PASS      +158.6   0.0      +9.0      0        1     0   6,307    `signoff-4.rst`_
+flow3     route (22 left)   n/a      n/a      n/a       n/a      1     22  n/a      `signoff-5.rst`_
+signoff-5 SIGNOFF PASS      +122.6   0.0      +8.5      0        2     0   6,279    `signoff-5.rst`_
+equiv-1   equivalence       n/a      n/a      n/a       n/a      n/a   n/a n/a      `equiv-1.rst`_
+signoff-6 SIGNOFF PASS      +122.6   0.0      +8.5      0        2     0   6,279    `signoff-6.rst`_
+eco-1     ECO (hold +12 ps) +115.8   0.0      +2.1      n/a      n/a   0   n/a      `eco-1.rst`_
+route-2   route, 8 runs     +172.9   0.0      n/a       7        1     0   n/a      `route-2.rst`_
+signoff-7 SIGNOFF PASS      +185.4   0.0      +4.9      7        1     0   6,283    `signoff-7.rst`_
+========= ================= ======== ======== ========= ======== ===== === ======== ================
 
 .. _synth-1.rst: synth-1.rst
 .. _place-1.rst: place-1.rst
@@ -38,3 +43,6 @@ signoff-6      SIGNOFF PASS      +122.6    0.0       +8.5      0        0     6,
 .. _signoff-5.rst: signoff-5.rst
 .. _equiv-1.rst: equiv-1.rst
 .. _signoff-6.rst: signoff-6.rst
+.. _eco-1.rst: eco-1.rst
+.. _route-2.rst: route-2.rst
+.. _signoff-7.rst: signoff-7.rst

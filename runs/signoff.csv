@@ -1,15 +1,15 @@
 name,figure,value
 cqm,bench_completion_rate_pct,100
 cqm,bench_grant_rate_pct,100
-cqm,cell_area_um2,6278.6
+cqm,cell_area_um2,6283.19
 cqm,core_area_um2,16930.5
 cqm,die_area_um2,18106.7
 cqm,excepted_endpoints,0
-cqm,exceptions,1
-cqm,hold_slack_ns,0.008457
+cqm,exceptions,2
+cqm,hold_slack_ns,0.004949
 cqm,period_ns,1.25
-cqm,power_mw,65.1501
-cqm,setup_slack_ns,0.122578
+cqm,power_mw,65.1979
+cqm,setup_slack_ns,0.185352
 cqm,synth_cells,39280
-cqm,timed_endpoints,37574
-cqm,wire_length_um,318944
+cqm,timed_endpoints,30266
+cqm,wire_length_um,319253
