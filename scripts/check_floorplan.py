@@ -268,15 +268,20 @@ def check_macros(design, library, core):
         figure += ": " + ", ".join(off_edge[:4]) + " not"
     results.append(("macros flush south", bool(macros) and not off_edge, figure))
 
-    # an unplaced macro has no orientation
+    # Outer pairs face each other across their channel, and the two macros beside the middle
+    # face the middle. An unplaced macro has no orientation.
     wrong = []
+    half = len(macros) // 2
     orients = [component["orient"] if component["location"] is not None else None for _, _, component in macros]
     for index, ((_, name, component), orient) in enumerate(zip(macros, orients)):
         side = macro_pin_side(master_of(library, component, name), orient)
-        facing = "east" if index % 2 == 0 else "west"
+        if index in (half - 1, half):
+            facing = "east" if index == half - 1 else "west"
+        else:
+            facing = "east" if index % 2 == 0 else "west"
         if orient not in ("N", "FN") or side != facing:
             wrong.append(f"{name} {orient}")
-    figure = f"west to east {' '.join(orient or '-' for orient in orients)}, pins of each pair face each other"
+    figure = f"west to east {' '.join(orient or '-' for orient in orients)}, outer pairs face each other, middle two face the middle"
     if wrong:
         figure += ": " + ", ".join(wrong[:4]) + " wrong"
     results.append(("macro orientation", bool(macros) and len(macros) % 2 == 0 and not wrong, figure))

@@ -70,7 +70,7 @@ def test_north_bus_out_of_order(case):
 
 
 def test_macro_off_the_south_edge(case):
-    edit(case / "cqm_placed.def", "fakeregfile_128x64 + FIXED ( 33240 2160 ) N", "fakeregfile_128x64 + FIXED ( 33240 2430 ) N")
+    edit(case / "cqm_placed.def", "fakeregfile_128x64 + FIXED ( 33240 2160 ) FN", "fakeregfile_128x64 + FIXED ( 33240 2430 ) FN")
     code, output = run(case)
     assert code != 0
     assert verdict(output, "macros flush south") == "FAIL"
@@ -83,8 +83,15 @@ def test_macro_not_fixed(case):
     assert verdict(output, "macros placed and fixed") == "FAIL"
 
 
+def test_middle_macro_turned_away(case):
+    edit(case / "cqm_placed.def", "fakeregfile_128x64 + FIXED ( 46096 2160 ) N", "fakeregfile_128x64 + FIXED ( 46096 2160 ) FN")
+    code, output = run(case)
+    assert code != 0
+    assert verdict(output, "macro orientation") == "FAIL"
+
+
 def test_macro_pair_not_mirrored(case):
-    edit(case / "cqm_placed.def", "fakeregfile_128x64 + FIXED ( 46096 2160 ) FN", "fakeregfile_128x64 + FIXED ( 46096 2160 ) N")
+    edit(case / "cqm_placed.def", "fakeregfile_128x64 + FIXED ( 2160 2160 ) FN", "fakeregfile_128x64 + FIXED ( 2160 2160 ) N")
     code, output = run(case)
     assert code != 0
     assert verdict(output, "macro orientation") == "FAIL"

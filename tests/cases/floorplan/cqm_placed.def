@@ -205,8 +205,8 @@ COMPONENTS 60 ;
     - u_history.u_bank0.u_regfile fakeregfile_128x64 + FIXED ( 2160 2160 ) FN ;
     - u_history.u_bank1.u_regfile fakeregfile_128x64 + FIXED ( 12520 2160 ) N ;
     - u_history.u_bank2.u_regfile fakeregfile_128x64 + FIXED ( 22880 2160 ) FN ;
-    - u_history.u_bank3.u_regfile fakeregfile_128x64 + FIXED ( 33240 2160 ) N ;
-    - u_history.u_bank4.u_regfile fakeregfile_128x64 + FIXED ( 46096 2160 ) FN ;
+    - u_history.u_bank3.u_regfile fakeregfile_128x64 + FIXED ( 33240 2160 ) FN ;
+    - u_history.u_bank4.u_regfile fakeregfile_128x64 + FIXED ( 46096 2160 ) N ;
     - u_history.u_bank5.u_regfile fakeregfile_128x64 + FIXED ( 56456 2160 ) N ;
     - u_history.u_bank6.u_regfile fakeregfile_128x64 + FIXED ( 66816 2160 ) FN ;
     - u_history.u_bank7.u_regfile fakeregfile_128x64 + FIXED ( 77176 2160 ) N ;
