@@ -62,11 +62,12 @@ ci-floorplan: $(LAYOUT_RESULTS)/3_place.odb
 ci-sim: $(LAYOUT_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory scan-sim scan-sim-fail reset-sim reset-sim-fail
 
-# sign-off: the layout to GDS and its ECO, the sign-off command on it, and the project's own scripts
+# sign-off: the layout to GDS, its ECO and views, the sign-off command on it, and the project's own scripts
 # for what the command does not measure
 .PHONY: signoff
 signoff: final
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory views
 	signoff run signoff/cqm.toml $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory acceptance skew vt-share utilization
 	$(MAKE) --no-print-directory scan-sim reset-sim SIM_STAGE=6_final

@@ -128,48 +128,7 @@ unit-picture: $(LAYOUT_RESULTS)/3_place.odb
 		RUN_LOG_NAME_STEM=3_unit_picture PICTURE_DEF=$(abspath $(LAYOUT_RESULTS))/3_place.def \
 		PICTURE_PNG=$(abspath $(LAYOUT_REPORTS))/3_units.png
 
-# hand-off views of the routed block
-VIEWS = $(LAYOUT_WORK)/views
-VIEW_SOURCE = $(LAYOUT_RESULTS)/6_final.odb
-MODEL_SDC = $(LAYOUT_WORK)/objects/model.sdc
-
-.PHONY: views
-views: $(addprefix $(VIEWS)/cqm,.gds .lef .v .sdc .spef _slow.lib _fast.lib)
-
-$(VIEWS)/cqm.gds: $(VIEW_SOURCE)
-	mkdir -p $(VIEWS)
-	cp $(LAYOUT_RESULTS)/6_final.gds $@
-
-$(VIEWS)/cqm.v: $(VIEW_SOURCE)
-	mkdir -p $(VIEWS)
-	cp $(LAYOUT_RESULTS)/6_final.v $@
-
-$(VIEWS)/cqm.sdc: $(VIEW_SOURCE)
-	mkdir -p $(VIEWS)
-	cp $(LAYOUT_RESULTS)/6_final.sdc $@
-
-$(VIEWS)/cqm.lef: $(VIEW_SOURCE) flow/write_lef.tcl
-	mkdir -p $(VIEWS)
-	$(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/write_lef.tcl) RUN_LOG_NAME_STEM=7_lef \
-		ODB_FILE=$(abspath $<) LEF_FILE=$(abspath $@)
-
-# parasitics from the DEF, as sign-off extracts them
-$(VIEWS)/cqm.spef: $(VIEW_SOURCE) flow/write_spef.tcl
-	mkdir -p $(VIEWS)
-	$(FLOW) OPENROAD_EXE=$(shell command -v $(OPENROAD)) run RUN_SCRIPT=$(abspath flow/write_spef.tcl) \
-		RUN_LOG_NAME_STEM=7_spef DEF_FILE=$(abspath $(LAYOUT_RESULTS))/6_final.def SPEF_FILE=$(abspath $@)
-
-# The timing views are written one corner to a session, since with both loaded the fast view
-# took the slow clock-to-output. A driving cell in the constraints would be counted into
-# every arc of the view, so the view's constraints leave it out.
-$(MODEL_SDC): $(LAYOUT_SDC)
-	mkdir -p $(dir $@)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
-
-$(VIEWS)/cqm_%.lib: $(VIEWS)/cqm.spef $(MODEL_SDC) flow/write_model.tcl
-	$(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/write_model.tcl) RUN_LOG_NAME_STEM=7_model_$* \
-		ODB_FILE=$(abspath $(VIEW_SOURCE)) SPEF_FILE=$(abspath $<) MODEL_SDC=$(abspath $(MODEL_SDC)) \
-		MODEL_CORNER=$* LIB_FILE=$(abspath $@)
+include flow/views.mk
 
 # checks that stop the flow after placement
 .PHONY: flow-checks

@@ -4,6 +4,7 @@ design = "design.json"
 [vars]
 layout = "build/cqm/final"
 netlist = "build/cqm/synth/cqm.v"
+views = "build/cqm/views"
 
 [files]
 synth = "$netlist"
@@ -61,3 +62,20 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/no_ecc_handle.patch"
 fails = "bench"
+
+# hand-off views, committed by make views-update, must equal the ones just built
+[[rebuilt]]
+committed = "views/cqm.lef"
+built = "$views/cqm.lef"
+
+[[rebuilt]]
+committed = "views/cqm_*.lib"
+built = "$views/cqm_*.lib"
+
+[[rebuilt]]
+committed = "views/cqm_*.sdc"
+built = "$views/cqm_*.sdc"
+
+[[rebuilt]]
+committed = "views/cqm_scan.txt"
+built = "$views/cqm_scan.txt"
