@@ -71,3 +71,19 @@ signoff: final
 	signoff run signoff/cqm.toml $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory acceptance skew vt-share utilization
 	$(MAKE) --no-print-directory scan-sim reset-sim SIM_STAGE=6_final
+
+# further draws of the DRC deck's windows, each run in a folder of its own, and the windows
+# that all draws reached; the deck cuts the die into 198 windows, 18 by 11
+DRC_SEEDS ?= 4 5 6 7 8 9 10 11 12 13
+DRC_RUNS ?= $(wildcard build/signoff/*/drc)
+.PHONY: drc-seeds drc-windows
+
+drc-seeds:
+	for seed in $(DRC_SEEDS); do \
+		signoff run signoff/cqm.toml --only drc --seed $$seed $(SIGNOFF_CORES) --out build/signoff/drc-seed-$$seed || exit 1; \
+	done
+
+drc-windows:
+	@mkdir -p build/cqm/reports
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) --die 170.208 106.380 --grid 18 11 \
+		--out build/cqm/reports/drc_windows.txt
