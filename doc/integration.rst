@@ -52,6 +52,15 @@ ports leave 1,250 ps of each 2.5 ns cfg_clk cycle to the master's side.
 If ``cfg_phase`` stops, cfg_clk stops, the slave answers no access and a cfg
 reset cannot take effect.
 
+The clock tree starts at the ``core_clk`` pin. On the signoff-7 layout its
+insertion delay to the 6,879 register and macro clock pins is 230.6 to
+275.7 ps at the slow corner and 136.7 to 162.3 ps at the fast corner, so the
+skew is 45.1 and 25.6 ps (``make skew``). The registers at the ports are
+balanced tighter: their mean arrival is 241.9 ps slow and 144.4 ps fast, with
+19.3 ps of spread, and the port budgets above count from that mean. The chip's
+clock tree should deliver ``core_clk`` to the block's pin early by that mean
+against the registers on the other side of each interface.
+
 
 Scheduler
 ---------
@@ -94,7 +103,10 @@ Chip routes over the block
 
 A quarter of the M6 and M7 tracks over the block are reserved for chip routes
 that cross it to the mesh, in stripes of 2.56 um in every 10.24 um, horizontal
-on M6 and vertical on M7. The block draws no signal, clock or supply shape in
+on M6 and vertical on M7. Both sets count from the die origin: the first M6
+stripe runs from y = 3.84 um to 6.40 um and the first M7 stripe from x = 3.84 um
+to 6.40 um, and each repeats every 10.24 um (40 tracks of 0.064 um in every 160),
+giving 10 stripes on M6 and 16 on M7. The block draws no signal, clock or supply shape in
 them. The LEF abstract leaves the stripes open and obstructs the rest of M1 to
 M7, so the chip's router sees exactly where it may cross. Nothing else of the
 chip may route through the block.
@@ -104,7 +116,34 @@ Power
 -----
 
 The block's supply pins, VDD and VSS, are on M9 and belong to its M8 and M9
-mesh. The chip connects its own grid to them. The block's static drop is held
+mesh. The chip connects its own grid to them. Every mesh strap is 1.6 um wide
+with 1.0 um between a VDD and a VSS strap, at a pitch of 10.24 um, so that the
+straps stack over the M6 and M7 straps in the free part of each reserved
+period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 34 34
+
+   * - layer
+     - direction
+     - VDD centres
+     - VSS centres
+   * - M9 (pins)
+     - vertical
+     - x = 9.044 um + 10.24 um k, 16 straps
+     - x = 6.444 um + 10.24 um k, 16 straps
+   * - M8
+     - horizontal
+     - y = 9.044 um + 10.24 um k, 10 straps
+     - y = 6.444 um + 10.24 um k, 10 straps
+
+A chip grid on M9 or above should land on these straps, with its vias at a
+cut pitch of 0.114 um between M8 and M9. At the workload of the bench
+(test=workload, core_clk at 1.25 ns, TT) signoff-7 gives 65.2 mW: 5.7 mW in the
+standard cells, of which 0.06 mW leakage, and 35.5 mW in the macros from their
+Liberty view, of which 1.03 mW leakage, with 24 mW added for the eight macros at
+3 mW each. The block's static drop is held
 within 2.5% per rail, measured from its M9 pins with 3 mW per macro. That limit
 is this block's share. In a hierarchy the drops of the levels add, so the
 chip's grid must keep its own drop to the block's pins within the chip's share.
@@ -130,35 +169,128 @@ The block is full scan with eight chains, from ``scan_in[i]`` to
 a buffer at every scan port. Shift runs at
 100 MHz on ``core_clk`` with ``scan_en`` high, which also opens every clock
 gate, so cfg_clk follows core_clk. ``scan_en`` must be held low in functional
-operation. The macros have no scan access. The order and length of each chain
-are set when the chains are stitched.
+operation, and the functional constraints hold it at 0. The macros have no scan
+access. The order and length of each chain are set when the chains are
+stitched:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chains
+     - flops each
+     - ``scan_out``
+     - note
+   * - 0 to 4
+     - 857
+     - inverted
+     - an odd number of inverting hops
+   * - 5 to 7
+     - 858
+     - true
+     - an even number of inverting hops
+
+ASAP7's scan flop has only an inverted output, so each hop inverts. The flop
+order of every chain is in the scan chain view (see Hand-off views).
 
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the routed database into
-``build/cqm/views/``.
+``make views`` builds the hand-off views from the routed database (the ECO's, where an ECO
+changed it) into ``build/cqm/views/``. The LEF, the Liberty views, the constraints of both
+modes and the scan chain listing are also committed under ``views/``, each with a first
+line that names its generator, and the sign-off run checks that the committed copies equal
+the ones just built. ``make views-update`` copies new builds there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 18 22 60
 
    * - view
-     - content
+     - file
+     - content and source
    * - GDS
-     - full layout, with each macro as an empty cell of its name, since the
-       kit ships no layout of it
-   * - LEF
-     - abstract with the pin order above, the open stripes and the M9 supply
-       pins
-   * - Liberty
-     - timing views of the block at the slow and fast corners, each written
-       with that corner alone loaded
+     - ``cqm.gds``
+     - the full layout from the final stage, with each macro as an empty cell of its name,
+       since the kit ships no layout of it
    * - netlist
-     - routed Verilog netlist with the scan chains stitched
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - constraints of the func mode as the router read them; the shift mode's
-       are ``constraints/shift.sdc``
+     - ``cqm.v``
+     - the routed Verilog netlist, with the scan chains stitched
+   * - LEF
+     - ``cqm.lef``
+     - abstract written from the routed database, with the pin order above, the reserved
+       stripes left open, M1 to M7 obstructed elsewhere and the M9 supply pins
+   * - constraints
+     - ``cqm_func.sdc``, ``cqm_shift.sdc``
+     - each mode's constraints written out by a timing session, with every value resolved,
+       no sourced file and no path of the machine. Port budgets keep ``-reference_pin`` on
+       a named register near the mean clock arrival, because one number can't serve both
+       corners, and the header gives the mean arrivals.
+   * - parasitics
+     - ``cqm_slow.spef``, ``cqm_fast.spef``
+     - extracted from the sign-off DEF at the RC corner that sign-off gives each timing
+       corner. ASAP7 has one set of extraction rules, so the two carry the same values.
+   * - timing
+     - ``cqm_slow.lib``, ``cqm_fast.lib``
+     - timing models of the functional mode, one corner to a session, written from
+       constraints without the driving cell. Check arcs include the block's derates, delay
+       arcs carry none, so the chip applies its own 5% derates to the block.
+   * - scan chains
+     - ``cqm_scan.txt``
+     - every chain traced through the database from ``scan_out`` back to ``scan_in``, with
+       its ports, its length and each flop in shift order
+
+``make views-check`` reads the views alone with the kit's Liberty in a timing session for
+each mode at each corner, and fails on any warning, on a constraint file that sources a file
+or names a path, and on a scan listing that differs from the chains as stitched.
+``make views-check-fail`` shows it failing on each of those three bad inputs.
+
+Known limits of the views:
+
+* The macro ``fakeregfile_128x64`` has a typical-corner Liberty view only. The block's
+  constraints derate its delays by 10% either way, and the slow and fast views carry
+  that estimate, not a characterized corner.
+* The macro is an empty cell in the GDS, so a chip-level DRC or LVS sees only its LEF pins.
+* There is no timing view of scan shift. The clock gates' arcs in the kit's Liberty carry
+  conditions that ``scan_en`` high does not meet, and sign-off times shift mode with a
+  copy of the Liberty without them. A session with the views and the kit's own files
+  clocks only 1,708 of the 6,871 registers in shift mode, and on the signoff-7 layout it
+  gave +2.7 ps of hold at the fast corner where sign-off gave +5.0 ps. A chip team that
+  times shift should remove those conditions the same way.
+* The functional view has no arcs from ``scan_en`` or ``scan_in``, which are held
+  constant in that mode.
+
+Port timing of the views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-timing`` measures each interface in three ways on the signoff-7 layout: a
+session that loads what sign-off loads (its libraries, database, parasitics and the
+committed constraints), the views alone with the kit's Liberty (netlist, SPEF and the
+written SDC), and the Liberty view of the block in a wrapper whose ports carry the same
+drivers, loads and derates. Sign-off's own report has no figure for each port, so the
+first session stands in for it and reproduces its clock latency. Every figure counts from
+the ``core_clk`` edge at the block's pin and leaves out uncertainty. Input setup is the
+data path from the port plus the register's setup less the capture clock latency, input
+hold is the capture latency plus the hold time less the shortest data path, and clock to
+output is the output's arrival after the launching edge. Differences over 3 ps are
+marked.
+
+In the functional mode the views agree with sign-off within 1 ps on every interface,
+and the insertion delays agree exactly. The marked differences are of two kinds:
+
+* Scan shift with the views and the kit's Liberty (up to 11.5 ps on scan input hold and
+  7.5 ps on the mean clock arrival). The session clocks 1,708 of the 6,871 registers, as
+  described above, so both its reference register and its worst paths differ. This is a
+  limit of the kit's Liberty, not of the views. On the signoff-5 layout, timed with
+  sign-off's copy of the Liberty, the views agreed with sign-off within 1.1 ps in shift
+  mode too.
+* The Liberty view on three checks: north input setup is 3.6 ps pessimistic at the slow
+  corner, south input hold 7.7 and 6.4 ps pessimistic, and AXI4-Lite input hold 4.0 and
+  3.2 ps optimistic. The clock-to-output arcs agree within 0.5 ps. The view's check arcs
+  are tables over input and clock slew written without the ports' driving cell, and the
+  difference was not traced arc by arc, so its cause is open. Until then, timing the chip
+  with the Liberty view should keep 5 ps of extra hold margin on the AXI4-Lite inputs, or
+  time those paths with the netlist and SPEF views, which agree with sign-off.
+
+.. include:: views_timing.rst
