@@ -29,6 +29,7 @@ signoff-6 SIGNOFF PASS      +122.6   0.0      +8.5      0        2     0   6,279
 eco-1     ECO (hold +12 ps) +115.8   0.0      +2.1      n/a      n/a   0   n/a      `eco-1.rst`_
 route-2   route, 8 runs     +172.9   0.0      n/a       7        1     0   n/a      `route-2.rst`_
 signoff-7 SIGNOFF PASS      +185.4   0.0      +4.9      7        1     0   6,283    `signoff-7.rst`_
+release-1 SIGNOFF PASS      +185.4   0.0      +4.9      7        1     0   6,283    `release-1.rst`_
 ========= ================= ======== ======== ========= ======== ===== === ======== ================
 
 .. _synth-1.rst: synth-1.rst
@@ -46,3 +47,4 @@ signoff-7 SIGNOFF PASS      +185.4   0.0      +4.9      7        1     0   6,283
 .. _eco-1.rst: eco-1.rst
 .. _route-2.rst: route-2.rst
 .. _signoff-7.rst: signoff-7.rst
+.. _release-1.rst: release-1.rst

@@ -1,0 +1,97 @@
+cqm release 1.0
+===============
+
+Release 1.0 is the signed-off ``cqm`` block as chip integration receives it: the routed
+layout of the full-size design (128 queues, 64 ports, eight ``fakeregfile_128x64``
+macros) on ASAP7 at 800 MHz, with the views that a chip team loads without this
+repository's flow. The integration notes (``doc/integration.rst``) describe the views, the
+port timing and what the chip must provide.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - where
+   * - RTL
+     - ``rtl/``, 13 files, frozen at commit 52ae419
+   * - constraints
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+   * - flow
+     - ``Makefile``, ``flow/``, ``tools/`` (the tools and their versions in
+       ``tools/README.rst``)
+   * - committed views
+     - ``views/cqm.lef``, ``views/cqm_slow.lib``, ``views/cqm_fast.lib``,
+       ``views/cqm_func.sdc``, ``views/cqm_shift.sdc``, ``views/cqm_scan.txt``
+   * - built views
+     - GDS, routed netlist and SPEF at both corners in ``build/cqm/views/``, rebuilt by
+       the commands below and not committed
+   * - testbench and model
+     - ``tb/``, ``model/``, ``tests/cases/``
+   * - run records
+     - ``runs/``
+
+The release was built from commit 249ae00.
+
+Rebuilding
+----------
+
+From a clean checkout of that commit, with ``build/`` empty::
+
+    make signoff
+    signoff run signoff/cqm.toml --release
+    make views
+
+``make signoff`` synthesizes, lays out the block to GDS, runs the post-route ECO stage,
+builds the views, runs the whole sign-off and then the project's own scripts. The layout
+is deterministic at the four threads that the flow pins: the DEF and the netlist rebuild
+byte for byte, and the GDS differs only in its dates.
+
+Sign-off
+--------
+
+The release run (``runs/release-1.rst``) gave SIGNOFF PASS in both the whole run and the
+run with the release bars, with the record check passing and the committed views equal to
+the ones built.
+
+The figures below come from the release run and equal those of signoff-7, which judged
+the same layout.
+
+================================ ============================ ==============================
+target                           specification                release 1.0
+================================ ============================ ==============================
+core_clk setup, SS 0.63 V 100 C  1.25 ns, 40 ps uncertainty,  +185.4 ps
+                                 5% OCV
+hold, FF, both modes             8 ps uncertainty             +4.9 ps func, +5.0 ps shift
+scan shift setup                 100 MHz                      +5.46 ns
+core_clk skew                    at most 80 ps                45.1 ps slow, 25.6 ps fast
+grant and completion rate        100% each                    100% / 100%
+outline                          1.6:1, 52% counting padding  170.208 x 106.380 um,
+                                                              18,107 um2, 52.34%
+signal layers                    M1 to M7, M8/M9 supply       M2 to M7
+SLVT share                       at most 35% of instances     0.09%
+static IR drop                   at most 2.5% per rail        0.87% VDD, 0.88% VSS
+power at the workload, TT        reported, no bound           65.2 mW
+reserved M6/M7 tracks            no shape                     0 shapes
+clock above leaves on M5/M6      apart from pin access        0 shapes off M5/M6
+line / branch coverage           90% each                     99.6% / 99.6%
+mutants caught                   85% all, 70% control         100% / 100%
+detailed-routing calls           one, with retries kept       1
+DRC windows judged               every window                 148 of 198 in 11 draws
+================================ ============================ ==============================
+
+Known limits
+------------
+
+* The macros have a typical-corner Liberty view only, derated by 10% for the slow and fast
+  corners, and an empty layout cell. Timing at the macro pins, power and IR drop rest on
+  those estimates, with 3 mW counted for each macro.
+* There is no timing view of scan shift, and shift timing with the kit's own Liberty loses
+  the clock behind every clock gate (``doc/integration.rst``, Hand-off views).
+* The DRC deck judges a sample of windows in each run. The windows that no draw reached
+  are listed in the release record.
+* Hold at the fast corner has about 5 ps over the 8 ps uncertainty.
+* Testbench gaps are listed in ``tb/README.rst`` under Not covered.
