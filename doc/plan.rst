@@ -651,5 +651,8 @@ R15 and R16 of the second review, each with the directed test that failed
 before it, and the outline above was recomputed from its netlist. Commit
 52ae419 moved the queue and port counters, which the duplicates report showed
 as repeated code, into one module, and gave the same netlist size and timing
-at synthesis. It is the present freeze point, and the outline is fixed. The sign-off results and the run that gave each are in the README and
-the run records.
+at synthesis. It is the present freeze point, and the outline is fixed. The
+layout findings L1 to L3 of the design review changed the functional
+constraints, the macro floorplan and the global-route setup, not the RTL.
+Release 1.0 was built from commit 249ae00. The sign-off results and the run
+that gave each are in the README and the run records.
