@@ -57,9 +57,10 @@ insertion delay to the 6,879 register and macro clock pins is 230.6 to
 275.7 ps at the slow corner and 136.7 to 162.3 ps at the fast corner, so the
 skew is 45.1 and 25.6 ps (``make skew``). The registers at the ports are
 balanced tighter: their mean arrival is 241.9 ps slow and 144.4 ps fast, with
-19.3 ps of spread, and the port budgets above count from that mean. The chip's
-clock tree should deliver ``core_clk`` to the block's pin early by that mean
-against the registers on the other side of each interface.
+19.3 ps of spread, and the port budgets above count from that mean. At the chip
+level the block's ``core_clk`` pin is a sink whose port registers lie that mean
+behind it, and the chip's tree balances the registers on the other side of each
+interface against them.
 
 
 Scheduler
@@ -138,12 +139,12 @@ period:
      - y = 9.044 um + 10.24 um k, 10 straps
      - y = 6.444 um + 10.24 um k, 10 straps
 
-A chip grid on M9 or above should land on these straps, with its vias at a
-cut pitch of 0.114 um between M8 and M9. At the workload of the bench
-(test=workload, core_clk at 1.25 ns, TT) signoff-7 gives 65.2 mW: 5.7 mW in the
-standard cells, of which 0.06 mW leakage, and 35.5 mW in the macros from their
-Liberty view, of which 1.03 mW leakage, with 24 mW added for the eight macros at
-3 mW each. The block's static drop is held
+The chip's supply must reach these M9 straps from above.
+
+At the workload of the bench (test=workload, core_clk at 1.25 ns, TT) signoff-7
+gives 65.2 mW: 5.7 mW in the standard cells, of which 0.06 mW is leakage, and
+35.5 mW in the macros from their Liberty view, of which 1.03 mW is leakage, with
+24 mW added for the eight macros at 3 mW each. The block's static drop is held
 within 2.5% per rail, measured from its M9 pins with 3 mW per macro. That limit
 is this block's share. In a hierarchy the drops of the levels add, so the
 chip's grid must keep its own drop to the block's pins within the chip's share.
