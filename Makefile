@@ -74,7 +74,7 @@ signoff: final
 
 # further draws of the DRC deck's windows, each run in a folder of its own, and the windows
 # that all draws reached; the deck cuts the die into 198 windows, 18 by 11
-DRC_SEEDS ?= 4 5 6 7 8 9 10 11 12 13
+DRC_SEEDS ?= $(shell seq 4 21)
 DRC_RUNS ?= $(wildcard build/signoff/*/drc)
 .PHONY: drc-seeds drc-windows
 

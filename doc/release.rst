@@ -80,7 +80,7 @@ clock above leaves on M5/M6      apart from pin access        0 shapes off M5/M6
 line / branch coverage           90% each                     99.6% / 99.6%
 mutants caught                   85% all, 70% control         100% / 100%
 detailed-routing calls           one, with retries kept       1
-DRC windows judged               every window                 148 of 198 in 11 draws
+DRC windows judged               every window                 159 of 198 in 19 draws
 ================================ ============================ ==============================
 
 Known limits

@@ -63,33 +63,33 @@ DRC draws
 ---------
 
 The deck judges 40 of the die's 198 windows in a run, drawn by the run's seed. The layout
-was judged under ten further seeds, 4 to 13 (``make drc-seeds``, each in a folder of its
-own), on the snapshot that signoff-7 judged, which is this layout. Every draw passed:
+was judged under eighteen further seeds, 4 to 21 (``make drc-seeds``, each in a folder of
+its own), on the snapshot that signoff-7 judged, which is this layout. Every draw passed:
 
 .. code-block:: text
 
-   seed 4 to 13: PASS  drc  3 of 3 items passed
+   seed 4 to 21: PASS  drc  3 of 3 items passed
                  note: the deck ran on 40 of the die's 198 windows; --seed draws others
 
 The report does not say which windows a run judged. ``make drc-windows`` places each
 window from the shapes of the GDS that the run keeps for it, in a grid of 18 by 11 windows
 over the die. Of the grids of 198 windows tried (18 by 11, 11 by 18, 22 by 9, 9 by 22,
 33 by 6 and 6 by 33), it is the only one in which every window of each run falls in a cell
-of its own, and the tally fails on the others. With the default draw of signoff-7 and the ten seeds, 148 of the 198
-windows were reached and 50 were not checked:
+of its own, and the tally fails on the others. With the default draw of signoff-7 and the
+eighteen seeds, 159 of the 198 windows were reached and 39 were not checked (after the
+first ten seeds the count had been 148):
 
 ====== =================================== ==============================
 row    y (um)                              columns not checked
 ====== =================================== ==============================
-0      0.00 to 9.67                        0 1 3 4 5 8 9 11 12 14 15 17
-1      9.67 to 19.34                       0 1 2 3 4 13 14 16 17
+0      0.00 to 9.67                        0 1 3 4 8 9 11 12 14 17
+1      9.67 to 19.34                       0 1 2 3 13 14 16 17
 2      19.34 to 29.01                      0 1 2 3 5 11 12 14 15 16 17
-3      29.01 to 38.68                      0 1 2 3 5 9 11 12 14 17
+3      29.01 to 38.68                      0 1 2 3 5 17
 4      38.68 to 48.35                      0
 6      58.03 to 67.70                      17
-7      67.70 to 77.37                      17
-8      77.37 to 87.04                      14 17
-10     96.71 to 106.38                     0 7 10
+8      77.37 to 87.04                      17
+10     96.71 to 106.38                     10
 ====== =================================== ==============================
 
 Column c spans x = 9.456 c to 9.456 (c + 1) um. Most of the windows not checked lie in the
@@ -100,7 +100,7 @@ which found no violation on the whole die.
 Not checked
 -----------
 
-* 50 of the 198 DRC windows, listed above.
+* 39 of the 198 DRC windows, listed above.
 * The hand-off views in a chip-level run. ``make views-check`` read them alone with the
   kit's Liberty, and ``make views-timing`` compared them with sign-off (integration notes,
   Hand-off views).
