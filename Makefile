@@ -31,6 +31,7 @@ synth: build/cqm/synth/cqm.v
 -include flow/pnr.mk
 include tools/equiv.mk
 include flow/sim.mk
+include flow/rev2.mk
 include flow/checks.mk
 
 # continuous integration: function checks, the flow through placement and its checks,
