@@ -15,17 +15,21 @@ SIM_THREAD_OPTIONS = --threads $(1) --build-threads $(1)
 PNR_CTS_TCL := $(abspath tools/clock_tree.tcl)
 PNR_ROUTE_TCL := $(abspath tools/route.tcl)
 PNR_ECO_TCL := $(abspath tools/eco_route.tcl)
+PNR_MODEL_TCL := $(abspath tools/timing_model.tcl)
 
-build/cqm/synth/cqm.v: $(STAMP_DIR)/synth.sha
-	@mkdir -p build/cqm/synth
+# $(call SYNTH_RUN,OUTPUT_FOLDER,RTL_FILES): the synthesis step, writing OUTPUT_FOLDER/cqm.v
+SYNTH_RUN = mkdir -p $(1) && \
 	TMPDIR=/tmp \
 	SYNTH_TOP=cqm \
-	SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_RTL="$(2)" \
 	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_SLOW_LIB)" \
 	SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
 	SYNTH_SDC=constraints/func.sdc \
-	SYNTH_OUT=build/cqm/synth \
+	SYNTH_OUT=$(1) \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
-	$(SYNTH) --run-record build/cqm/synth/record.txt tools/synth.tcl > build/cqm/synth/synth.log 2>&1 \
-	  || { tail -30 build/cqm/synth/synth.log; exit 1; }
+	$(SYNTH) --run-record $(1)/record.txt tools/synth.tcl > $(1)/synth.log 2>&1 \
+	  || { tail -30 $(1)/synth.log; exit 1; }
+
+build/cqm/synth/cqm.v: $(STAMP_DIR)/synth.sha
+	$(call SYNTH_RUN,build/cqm/synth,$(RTL_FILES))
 	@grep -E "^(cells|area)" build/cqm/synth/counts.txt || true
