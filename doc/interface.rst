@@ -22,6 +22,10 @@ core domain is out of reset in cycle n (see Resets).
 The parameters are NUM_QUEUES (96 to 128, default 128) and ELIG_RESERVE
 (default 2). There are always 64 ports of 16 entries and eight credit pools.
 
+Revision 2 (release 1.1) adds the configuration lock. Each change that it makes
+is marked as revision 2, and everything else holds for release 1.0 and
+revision 2 alike.
+
 
 Ports
 -----
@@ -680,11 +684,14 @@ Responses and strobes
 
 The response is OKAY (0) for a mapped address and SLVERR (2) for any other. A
 write to an unmapped address changes nothing, and a read of one returns 0. An
-access that a core reset cuts short is also answered SLVERR (see Resets), so
-OKAY always means that the access was performed.
+access that a core reset cuts short is also answered SLVERR (see Resets). In
+revision 2, a write that the configuration lock refuses is answered SLVERR as
+well (see Configuration lock). OKAY therefore always means that the access was
+performed.
 Address bits [1:0] and the protection bits are ignored. Only the bytes whose
 strobe is 1 change, so a write with no strobe changes nothing and is answered
-OKAY. A write to a read-only register is answered OKAY and ignored.
+OKAY, unless the lock refuses it. A write to a read-only register is answered
+OKAY and ignored.
 
 
 Registers
@@ -706,7 +713,7 @@ is that of the default parameters.
    * - 0x000
      - ID
      - RO
-     - 0x43514D01
+     - 0x43514D01, in revision 2 0x43514D02
      - [31:0] block identifier
    * - 0x004
      - CONFIG
@@ -765,6 +772,11 @@ is that of the default parameters.
      - RO
      - 0
      - [31:0] handle of the entry of the last double error
+   * - 0x030
+     - CFG_LOCK
+     - RW, set only
+     - 0
+     - [0] LOCK, revision 2 only (see Configuration lock)
    * - 0x100 + 4i
      - POOL_SIZE[i]
      - RW
@@ -796,13 +808,50 @@ is that of the default parameters.
      - 0
      - [10:0] P[p], p from 0 to 63
 
-Every other address is unmapped. For q at or above NUM_QUEUES, QUEUE_LIMIT[q]
-and QUEUE_COUNT[q] are mapped, read 0 and ignore writes.
+Every other address is unmapped, and so is 0x030 in release 1.0. For q at or
+above NUM_QUEUES, QUEUE_LIMIT[q] and QUEUE_COUNT[q] are mapped, read 0 and
+ignore writes.
 
 When INJECT_ARM is 1 in the cycle in which a grant is stored (its cycle 1), the
 entry is written as the encoded entry XOR {INJECT_HI, INJECT_LO}, and
 INJECT_ARM is cleared at the end of that cycle. The mask itself is kept. A
 dropped grant does not take the mask.
+
+Configuration lock
+~~~~~~~~~~~~~~~~~~
+
+Revision 2 adds CFG_LOCK, with which firmware freezes the limits, the pool
+sizes and the error injection once it has programmed them. A write to CFG_LOCK
+with strobe 0 high and data bit 0 set sets LOCK. Any other write to CFG_LOCK,
+a write of 0 included, is answered OKAY and changes nothing. Only a core reset
+clears LOCK.
+
+While LOCK is 1, a write to a register in the table below is not performed and
+is answered SLVERR, whatever its strobes and also with none.
+
+.. list-table:: Registers that the lock holds
+   :header-rows: 1
+   :widths: 24 76
+
+   * - address
+     - registers
+   * - 0x00C to 0x014
+     - INJECT_LO, INJECT_HI and INJECT_ARM
+   * - 0x100 to 0x11C
+     - POOL_SIZE[0] to POOL_SIZE[7]
+   * - 0x400 to 0x5FC
+     - QUEUE_LIMIT[0] to QUEUE_LIMIT[127], also for q at or above NUM_QUEUES
+   * - 0x800 to 0x8FC
+     - PORT_LIMIT[0] to PORT_LIMIT[63]
+
+A write is judged on LOCK as it stands in the core cycle that ends at M1 of
+that write, the edge at which an accepted write takes effect. Reads, ERR_STATUS
+clears, writes to read-only registers and to CFG_LOCK, and all traffic are
+unaffected by the lock.
+
+An injection armed before the lock still takes effect once, because the block
+clears INJECT_ARM without a write. The next stored grant takes the mask as
+usual, and INJECT_ARM can't be set again until a core reset clears LOCK.
 
 Errors
 ~~~~~~
@@ -877,7 +926,9 @@ register takes its reset value. The clock must run during the reset.
   cycle that holds a core cycle of the reset.
 * After the reset, every register has its reset value, every history list and
   the release FIFO are empty, and the round-robin pointer and the injection arm
-  are 0. Grants, completions, releases and credits in flight are lost.
+  are 0. Grants, completions, releases and credits in flight are lost. In
+  revision 2 LOCK is 0 as well, so a limit write taken in the first cfg cycle
+  after the reset is performed.
 * The cfg domain is not affected. An access that the slave accepted before the
   reset completes with its normal timing. A write takes effect only if the
   core domain is out of reset in the core cycles that end at its E1 and M1
@@ -914,7 +965,9 @@ the reset.
 * An access in progress is abandoned without a response. A write that the
   slave started at an edge that ends a cfg cycle out of reset still takes
   effect at the following middle edge.
-* Nothing else in the core domain changes, and traffic goes on.
+* Nothing else in the core domain changes, and traffic goes on. In revision 2
+  LOCK keeps its value, and a write of CFG_LOCK that the slave started before
+  the reset still sets it.
 
 
 Requests that meet
@@ -974,3 +1027,16 @@ Requests that meet
    * - cfg reset and an access
      - See Resets. In the first cfg cycle after the reset no AXI4-Lite
        handshake completes, and in the second one it does.
+   * - write that sets LOCK and the next write (revision 2)
+     - The slave performs one access at a time, and the next write starts
+       after the B handshake of the lock write, so it is judged with LOCK set.
+   * - core reset and LOCK (revision 2)
+     - The reset clears LOCK. A write of CFG_LOCK that the reset cuts short
+       is answered SLVERR and sets nothing. One performed before the reset is
+       answered OKAY, and LOCK is 0 after the reset all the same.
+   * - cfg reset and LOCK (revision 2)
+     - LOCK keeps its value. A write of CFG_LOCK whose response the reset
+       drops still sets LOCK if the slave had started it.
+   * - INJECT_ARM set before the lock and a stored grant (revision 2)
+     - The grant takes the mask and INJECT_ARM falls, as without the lock. A
+       later write of INJECT_ARM is refused until a core reset.

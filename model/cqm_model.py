@@ -29,6 +29,7 @@ OUTPUTS = [
 
 # register map
 ID_VALUE = 0x43514D01
+ID_VALUES = {1: ID_VALUE, 2: 0x43514D02}
 REG_ID = 0x000
 REG_CONFIG = 0x004
 REG_ERR_STATUS = 0x008
@@ -41,6 +42,7 @@ REG_ECC_LOG = 0x020
 REG_PARITY_LOG = 0x024
 REG_OVERFLOW_LOG = 0x028
 REG_ECC_HANDLE = 0x02C
+REG_CFG_LOCK = 0x030
 REG_POOL_SIZE = 0x100
 REG_POOL_CREDIT = 0x140
 REG_QUEUE_LIMIT = 0x400
@@ -136,9 +138,11 @@ def saturate(count):
     return count if count >= 255 else count + 1
 
 
-def register_mapped(address):
+def register_mapped(address, revision=1):
     address &= 0xFFC
     if address <= REG_ECC_HANDLE:
+        return True
+    if revision >= 2 and address == REG_CFG_LOCK:
         return True
     if REG_POOL_SIZE <= address < REG_POOL_SIZE + 4 * POOLS:
         return True
@@ -151,14 +155,29 @@ def register_mapped(address):
     return False
 
 
+# registers that refuse writes while CFG_LOCK is set, QUEUE_LIMIT of every q up to 127 included
+def register_locked(address):
+    address &= 0xFFC
+    if REG_INJECT_LO <= address <= REG_INJECT_ARM:
+        return True
+    if REG_POOL_SIZE <= address < REG_POOL_SIZE + 4 * POOLS:
+        return True
+    if REG_QUEUE_LIMIT <= address < REG_QUEUE_LIMIT + 4 * 128:
+        return True
+    return REG_PORT_LIMIT <= address < REG_PORT_LIMIT + 4 * NUM_PORTS
+
+
 class ContractError(AssertionError):
     pass
 
 
 class CqmModel:
-    def __init__(self, num_queues=128, elig_reserve=2, scheduler_delay=1):
+    def __init__(self, num_queues=128, elig_reserve=2, scheduler_delay=1, revision=1):
         assert 96 <= num_queues <= 128
         assert elig_reserve >= scheduler_delay + 1
+        assert revision in ID_VALUES
+        self.revision = revision
+        self.id_value = ID_VALUES[revision]
         self.num_queues = num_queues
         self.elig_reserve = elig_reserve
         self.scheduler_delay = scheduler_delay
@@ -229,6 +248,7 @@ class CqmModel:
         self.inject_lo = 0
         self.inject_hi = 0
         self.inject_arm = 0
+        self.cfg_lock = 0
         self.read_data = 0
         self.read_ok = 0
         self.write_ok = 0
@@ -314,7 +334,7 @@ class CqmModel:
         address &= 0xFFC
         nq = self.num_queues
         if address == REG_ID:
-            return ID_VALUE
+            return self.id_value
         if address == REG_CONFIG:
             return (nq & 0xFF) | (NUM_PORTS << 8) | (self.elig_reserve << 16)
         if address == REG_ERR_STATUS:
@@ -342,6 +362,8 @@ class CqmModel:
             return count | (pool << 8)
         if address == REG_ECC_HANDLE:
             return self.ecc_handle
+        if address == REG_CFG_LOCK and self.revision >= 2:
+            return self.cfg_lock
         if REG_POOL_SIZE <= address < REG_POOL_SIZE + 4 * POOLS:
             return self.pool_size[(address - REG_POOL_SIZE) >> 2]
         if REG_POOL_CREDIT <= address < REG_POOL_CREDIT + 4 * POOLS:
@@ -661,10 +683,13 @@ class CqmModel:
         if accepted is not None:
             self.pool_credit[accepted] += 1
 
-        # register writes
+        # register writes, refused while LOCK is set in the cycle that ends at this edge
         clear = 0
         arm_written = False
-        if axi_write:
+        refused = axi_write and self.cfg_lock and register_locked(self.aw_addr)
+        if refused:
+            self._count("locked write refused")
+        elif axi_write:
             clear, arm_written = self._write_register(self.aw_addr, self.w_data, self.w_strb)
 
         # status and injection
@@ -683,7 +708,7 @@ class CqmModel:
         if read_value is not None:
             self.read_data = read_value
             self.read_ok = 1
-        self.write_ok = int(axi_write)
+        self.write_ok = int(axi_write and not refused)
 
         # pipeline registers
         self.g1 = x["grant_data"] if take else None
@@ -728,6 +753,9 @@ class CqmModel:
         elif REG_PORT_LIMIT <= address < REG_PORT_LIMIT + 4 * NUM_PORTS:
             port = (address - REG_PORT_LIMIT) >> 2
             self.port_limit[port] = self._merge(self.port_limit[port], data, strobe, COUNT_MASK)
+        elif address == REG_CFG_LOCK and self.revision >= 2:
+            if strobe & data & 1:
+                self.cfg_lock = 1
         return clear, arm_written
 
     def _cfg_edge(self, x, outputs, read_data, read_ok, write_ok):
@@ -754,7 +782,8 @@ class CqmModel:
             self.ar_addr = x["s_axi_araddr"]
 
         # engine, on the flags before this edge
-        mapped = register_mapped
+        def mapped(address):
+            return register_mapped(address, self.revision)
         if state == IDLE:
             if aw_full and w_full:
                 self.state = WR1

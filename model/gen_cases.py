@@ -10,10 +10,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cqm_model import (  # noqa: E402
     CqmModel, INPUTS, OUTPUTS, NUM_PORTS, ENTRIES, POOLS, FIFO_DEPTH, COUNT_MASK, make_record, record_fields,
-    register_mapped,
+    register_mapped, register_locked, REG_CFG_LOCK,
     REG_ID, REG_CONFIG, REG_ERR_STATUS, REG_INJECT_LO, REG_INJECT_HI, REG_INJECT_ARM, REG_DROP_LOG,
     REG_EMPTY_LOG, REG_ECC_LOG, REG_PARITY_LOG, REG_OVERFLOW_LOG, REG_ECC_HANDLE, REG_POOL_SIZE, REG_POOL_CREDIT,
-    REG_QUEUE_LIMIT, REG_QUEUE_COUNT, REG_PORT_LIMIT, REG_PORT_COUNT, ID_VALUE, OKAY, SLVERR,
+    REG_QUEUE_LIMIT, REG_QUEUE_COUNT, REG_PORT_LIMIT, REG_PORT_COUNT, OKAY, SLVERR,
     ERR_INELIG_QUEUE, ERR_INELIG_PORT, ERR_DROP, ERR_BAD_QUEUE, ERR_EMPTY, ERR_SINGLE, ERR_DOUBLE, ERR_PARITY,
     ERR_OVERFLOW, WR1, RD1,
 )
@@ -23,10 +23,17 @@ CONTROL = [("present", 1), ("window", 1)]
 MAX_CYCLES = 8192
 COMMAND = "python3 model/gen_cases.py"
 
+# outputs of the core domain, which a lock write must leave as they are
+CORE_OUTPUTS = ("grant_ready", "elig_queue", "elig_port", "release_valid", "release_data", "cpl_ready",
+                "credit_valid", "credit_pool", "credit_count")
 
-def line_layout():
+
+# revision 2 lines carry the number of the directed test that a cycle belongs to, 0 for none
+def line_layout(revision=1):
     fields = CONTROL + INPUTS + [("expect_" + name, width) for name, width in OUTPUTS]
     fields.append(("care", len(OUTPUTS)))
+    if revision >= 2:
+        fields.insert(0, ("test", 8))
     used = sum(width for _, width in fields)
     return [("spare", LINE_BITS - used)] + fields
 
@@ -68,15 +75,23 @@ class AxiOp:
         self.sequence = 0
         self.result = None
         self.response = None
+        self.locked = False
 
 
 class Harness:
-    def __init__(self, name, seed, num_queues=128, elig_reserve=2, scheduler_delay=1, max_cycles=MAX_CYCLES):
+    def __init__(self, name, seed, num_queues=128, elig_reserve=2, scheduler_delay=1, max_cycles=MAX_CYCLES,
+                 revision=1):
         self.name = name
+        self.revision = revision
         self.rng = random.Random(seed)
-        self.model = CqmModel(num_queues, elig_reserve, scheduler_delay)
+        self.model = CqmModel(num_queues, elig_reserve, scheduler_delay, revision)
         self.max_cycles = max_cycles
+        self.layout = line_layout(revision)
         self.lines = []
+        self.test = 0
+        self.tests_begun = set()
+        self.core_trace = []
+        self.lock_data = 1
         self.cycle = 0
         self.window = False
         self.window_cycles = 0
@@ -160,6 +175,8 @@ class Harness:
 
         model.step(x)
         self._record(x, outputs, care)
+        self.core_trace.append(tuple(outputs[name] if care[name] else None for name in CORE_OUTPUTS)
+                               + (x["grant_valid"], x["grant_data"], x["cpl_valid"], x["cpl_port"]))
 
         # pin-level view, completion first
         if x["cpl_valid"] and outputs["cpl_ready"]:
@@ -213,7 +230,7 @@ class Harness:
         return outputs
 
     def _record(self, x, outputs, care):
-        values = {"present": 1, "window": int(self.window)}
+        values = {"present": 1, "window": int(self.window), "test": self.test}
         values.update(x)
         for name, _ in OUTPUTS:
             values["expect_" + name] = outputs[name] if care[name] else 0
@@ -222,7 +239,7 @@ class Harness:
             mask = (mask << 1) | int(care[name])
         values["care"] = mask
         word = 0
-        for name, width in line_layout():
+        for name, width in self.layout:
             value = values.get(name, 0)
             assert 0 <= value < (1 << width), (name, value)
             word = (word << width) | value
@@ -259,6 +276,7 @@ class Harness:
                     x["s_axi_wvalid"] = 1
         if self.write_current is None and self.write_ops and self._may_start(self.write_ops[0]):
             op = self.write_ops.popleft()
+            op.locked = bool(self.model.cfg_lock)
             self.write_current = op
             self.w_delay = op.w_delay
             x["s_axi_awvalid"] = 1
@@ -306,7 +324,8 @@ class Harness:
         else:
             self.read_addresses.add(op.address & 0xFFC)
         if op.resp is None:
-            op.resp = OKAY if register_mapped(op.address) else SLVERR
+            refused = op.kind == "w" and op.locked and register_locked(op.address)
+            op.resp = OKAY if register_mapped(op.address, self.revision) and not refused else SLVERR
         if op.resp != "any":
             assert op.response == op.resp, (self.name, self.cycle, hex(op.address), op.response)
         if op.expect is not None:
@@ -332,6 +351,18 @@ class Harness:
 
     def axi_busy(self):
         return bool(self.write_ops or self.read_ops or self.write_current or self.read_current)
+
+    # directed tests of revision 2, marked in the lines of their cycles
+
+    def begin(self, name):
+        number, run, _ = DIRECTED[name]
+        assert run == self.name and self.revision >= 2, (name, self.name)
+        self.test = number
+        self.tests_begun.add(name)
+
+    def end(self):
+        self.settle_axi()
+        self.test = 0
 
     # sequencing
 
@@ -426,11 +457,12 @@ class Harness:
     # output
 
     def write_file(self, directory, seed):
-        layout = line_layout()
+        layout = self.layout
         digits = LINE_BITS // 4
         path = os.path.join(directory, self.name + ".hex")
+        revision = f", revision {self.revision}" if self.revision >= 2 else ""
         with open(path, "w") as handle:
-            handle.write(f"// generated by {COMMAND} (run {self.name}, seed {seed}); do not edit\n")
+            handle.write(f"// generated by {COMMAND} (run {self.name}, seed {seed}{revision}); do not edit\n")
             handle.write("// fields, most significant first: "
                          + " ".join(f"{name}:{width}" for name, width in layout) + "\n")
             for word in self.lines:
@@ -479,7 +511,7 @@ def program(h, queue_limits=None, port_limits=None, pool_sizes=None):
 
 def run_workload(h):
     h.power_up()
-    h.read(REG_ID, ID_VALUE)
+    h.read(REG_ID, h.model.id_value)
     h.read(REG_CONFIG, 128 | (64 << 8) | (2 << 16))
     program(h, port_limits={p: 16 + (p % 8) for p in range(NUM_PORTS)},
             pool_sizes={i: 256 + i for i in range(POOLS)})
@@ -494,9 +526,13 @@ def run_workload(h):
     h.consumer = random_consumer(1.0)
     h.run(40)
 
-    # steady window
+    # steady window, in which revision 2 sets the lock
     h.window = True
     start = h.cycle
+    if h.revision >= 2:
+        h.begin("lock_mid_traffic")
+        h.write(REG_CFG_LOCK, h.lock_data)
+        h.read(REG_CFG_LOCK, h.lock_data)
     h.settle_axi()
     for q in range(128):
         h.read(queue_count(q))
@@ -506,6 +542,8 @@ def run_workload(h):
     assert h.window_grants == h.window_cycles, (h.window_grants, h.window_cycles)
     assert h.window_completions == h.window_cycles, (h.window_completions, h.window_cycles)
     h.settle_axi()
+    if h.revision >= 2:
+        h.end()
 
     h.drain()
     h.run(12)
@@ -651,7 +689,7 @@ def run_core_reset(h):
             h.bready = lambda h: 0
             h.write(pool_size(1), 5)
             h.run_until(lambda: h.model.bvalid, 40)
-            h.read(REG_ID, ID_VALUE if offset >= 0 else 0, concurrent=True, resp=OKAY if offset >= 0 else SLVERR)
+            h.read(REG_ID, h.model.id_value if offset >= 0 else 0, concurrent=True, resp=OKAY if offset >= 0 else SLVERR)
             h.run_until(lambda: h.model.ar_full, 20)
         else:
             h.rready = lambda h: 0
@@ -680,6 +718,8 @@ def run_core_reset(h):
 
     # core resets begun in each cycle of an access
     part_axi_reset(h)
+    if h.revision >= 2:
+        part_lock_core_reset(h)
 
 
 def run_cfg_reset(h):
@@ -742,6 +782,8 @@ def run_cfg_reset(h):
         h.read(queue_count(q), 0)
     h.settle_axi()
     h.run(4)
+    if h.revision >= 2:
+        part_lock_cfg_reset(h, cfg_reset)
 
 
 # events are made one at a time and an 8-bit log count is read at points that set and clear every
@@ -1061,6 +1103,8 @@ def run_ecc_errors(h):
     h.read(REG_ERR_STATUS, 0)
     h.settle_axi()
     h.run(4)
+    if h.revision >= 2:
+        part_lock_injection(h)
 
 
 def sweep_queue(h, queue, limit, ports, fillers):
@@ -1819,7 +1863,7 @@ def strobe_steps(h, address, width):
 def run_registers(h):
     # scan_en is raised only while both domains are held in reset, which they then clear again
     h.power_up(scan_pulse=True)
-    h.read(REG_ID, ID_VALUE)
+    h.read(REG_ID, h.model.id_value)
     h.read(REG_CONFIG, 128 | (64 << 8) | (2 << 16))
     h.settle_axi()
 
@@ -1859,7 +1903,7 @@ def run_registers(h):
     # read-only registers ignore writes, unmapped ones answer SLVERR
     for address in (REG_ID, REG_CONFIG, REG_DROP_LOG, REG_ECC_LOG, pool_credit(3), queue_count(7), port_count(9)):
         h.write(address, 0xFFFFFFFF)
-    h.read(REG_ID, ID_VALUE)
+    h.read(REG_ID, h.model.id_value)
     h.read(queue_count(7), 0)
     h.read(port_count(9), 0)
     h.read(pool_credit(3), 0)
@@ -1881,6 +1925,9 @@ def run_registers(h):
         h.read(queue_count(q), 0)
     h.settle_axi()
     h.run(4)
+
+    if h.revision >= 2:
+        part_lock_registers(h)
 
     # what pool sizes offer and bound
     part_pool_credits(h)
@@ -2145,7 +2192,7 @@ def part_axi_reset(h):
                 offset = reset_at + 4 - h.taken_at["aw" if kind == "w" else "ar"]
                 seen[(kind, op.response)].add(offset)
                 if kind == "r":
-                    assert (op.response, op.result) in ((OKAY, ID_VALUE), (SLVERR, 0)), (op.response, op.result)
+                    assert (op.response, op.result) in ((OKAY, h.model.id_value), (SLVERR, 0)), (op.response, op.result)
                 h.run(4)
                 program(h, queue_limits={3: 20}, pool_sizes={1: 9})
                 h.settle_axi()
@@ -2223,12 +2270,260 @@ def part_double_error(h):
     h.run(4)
 
 
+# revision 2: the configuration lock
+
+# one register of each class that the lock freezes, with a value written before the lock
+LOCKED_SAMPLES = (
+    (REG_INJECT_LO, 0x5AC3F00F),
+    (REG_INJECT_HI, 0x00A50000),
+    (REG_INJECT_ARM, 0),
+    (pool_size(0), 0x123),
+    (pool_size(POOLS - 1), 0x6DB),
+    (queue_limit(0), 0x2C5),
+    (queue_limit(127), 0x51A),
+    (port_limit(0), 0x0F3),
+    (port_limit(NUM_PORTS - 1), 0x70C),
+)
+
+# name: (number, run, what it shows); the numbers are marked in the case lines
+DIRECTED = {
+    "id_revision_2": (1, "registers", "ID reads 0x43514D02"),
+    "lock_read": (2, "registers", "CFG_LOCK reads 0 with OKAY before the lock and 1 with OKAY after it"),
+    "before_lock": (3, "registers", "writes to each locked class before the lock give OKAY and take effect, "
+                                    "and CFG_LOCK writes without strobe 0 or data bit 0 leave it clear"),
+    "locked_writes": (4, "registers", "writes to each locked class while locked give SLVERR, and the registers "
+                                      "read back unchanged with OKAY"),
+    "locked_no_strobe": (5, "registers", "a write with no strobes to a locked register gives SLVERR"),
+    "lock_write_zero": (6, "registers", "writing 0 to CFG_LOCK gives OKAY and leaves it set"),
+    "err_status_locked": (7, "registers", "ERR_STATUS is still cleared while locked"),
+    "core_reset_clears": (8, "core_reset", "a core reset alone in mid-traffic clears LOCK, and a limit write "
+                                           "taken in the first cfg cycle after it is accepted"),
+    "cfg_reset_keeps": (9, "cfg_reset", "cfg resets alone, one of them dropping the response of the lock "
+                                        "write, leave LOCK set"),
+    "armed_before_lock": (10, "ecc_errors", "an injection armed before the lock takes effect once, and INJECT_ARM "
+                                            "can't be armed again while locked"),
+    "lock_mid_traffic": (11, "workload", "the lock set in the steady window changes no grant, eligibility, "
+                                         "release or credit"),
+    "locked_above_queues": (12, "queues96", "QUEUE_LIMIT of the first and last queue and of queues at and above "
+                                            "NUM_QUEUES = 96 refuse writes while locked"),
+}
+
+
+def part_lock_registers(h):
+    h.scheduler = None
+    h.consumer = None
+    h.begin("id_revision_2")
+    h.read(REG_ID, 0x43514D02)
+    h.end()
+
+    h.begin("lock_read")
+    h.read(REG_CFG_LOCK, 0)
+    h.end()
+
+    h.begin("before_lock")
+    for address, value in LOCKED_SAMPLES:
+        h.write(address, ~value & 0xFFFFFFFF)
+        h.write(address, value)
+        h.read(address, value)
+    h.write(REG_INJECT_ARM, 1)
+    h.read(REG_INJECT_ARM, 1)
+    h.write(REG_INJECT_ARM, 0)
+    h.read(REG_INJECT_ARM, 0)
+    h.write(REG_CFG_LOCK, 0xFFFFFFFF, strobe=0xE)
+    h.write(REG_CFG_LOCK, 0xFFFFFFFE)
+    h.write(REG_CFG_LOCK, 0x1, strobe=0x0)
+    h.read(REG_CFG_LOCK, 0)
+    h.end()
+
+    # the first locked write follows the lock write back to back
+    h.begin("lock_read")
+    h.write(REG_CFG_LOCK, 0x1, strobe=0x1)
+    h.read(REG_CFG_LOCK, 1)
+    h.end()
+
+    h.begin("locked_writes")
+    for address, value in LOCKED_SAMPLES:
+        h.write(address, ~value & 0xFFFFFFFF, resp=SLVERR)
+        h.write(address, 0xFFFFFFFF, strobe=0x1, resp=SLVERR)
+        h.write(address, 0, strobe=0xA, resp=SLVERR)
+        h.read(address, value)
+    h.read(REG_CFG_LOCK, 1)
+    h.end()
+
+    h.begin("locked_no_strobe")
+    for address, value in LOCKED_SAMPLES:
+        h.write(address, ~value & 0xFFFFFFFF, strobe=0x0, resp=SLVERR)
+    h.read(queue_limit(0), LOCKED_SAMPLES[5][1])
+    h.end()
+
+    h.begin("lock_write_zero")
+    h.write(REG_CFG_LOCK, 0)
+    h.read(REG_CFG_LOCK, 1)
+    h.write(REG_CFG_LOCK, 0xFFFFFFFE, strobe=0xF)
+    h.write(REG_CFG_LOCK, 0x1, strobe=0x0)
+    h.read(REG_CFG_LOCK, 1)
+    h.write(port_limit(0), 0x7FF, resp=SLVERR)
+    h.read(port_limit(0), LOCKED_SAMPLES[7][1])
+    h.end()
+
+    # a completion on an empty port sets ERR_STATUS bit 4 and a grant to a port of limit 0 sets bit 1
+    h.begin("err_status_locked")
+    h.read(REG_CFG_LOCK, 1)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.complete(17)
+    h.run(4)
+    h.read(REG_ERR_STATUS, ERR_EMPTY)
+    h.write(REG_ERR_STATUS, ERR_EMPTY)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.grant(9, 66, pool=4, allow_break=True)
+    h.run(3)
+    h.read(REG_ERR_STATUS, ERR_INELIG_PORT)
+    h.write(REG_ERR_STATUS, 0x1FF, strobe=0x2)
+    h.read(REG_ERR_STATUS, ERR_INELIG_PORT)
+    h.write(REG_ERR_STATUS, 0x1FF)
+    h.read(REG_ERR_STATUS, 0)
+    h.read(REG_EMPTY_LOG, lambda value: value >> 8 == 17)
+    h.read(REG_CFG_LOCK, 1)
+    h.settle_axi()
+    h.complete(9)
+    h.run(8)
+    h.read(port_count(9), 0)
+    h.read(queue_count(66), 0)
+    h.end()
+
+
+def part_lock_core_reset(h):
+    h.begin("core_reset_clears")
+    program(h, port_limits={p: 16 for p in range(16)}, queue_limits={q: 12 for q in range(32)},
+            pool_sizes={i: 64 for i in range(POOLS)})
+    h.settle_axi()
+    start_traffic(h, range(32), range(16), min_age=4)
+    h.run(60)
+    h.write(REG_CFG_LOCK, 1)
+    h.write(queue_limit(9), 3, resp=SLVERR)
+    h.read(queue_limit(9), 12)
+    h.read(REG_CFG_LOCK, 1)
+    h.settle_axi()
+    h.run(40)
+    assert h.outstanding() > 0
+
+    # a limit write offered during the reset is taken in the first cfg cycle after it
+    def offer(cycle, first):
+        if cycle == first - 2:
+            h.write(queue_limit(9), 5)
+            h.read(queue_limit(9), 5, concurrent=True)
+    h.to_phase(0)
+    first = pulse_core_reset(h, 3, 0, offer)
+    h.run(2)
+    assert h.taken_at["aw"] == h.taken_at["w"] == first + 1, (h.taken_at, first)
+    h.settle_axi()
+    h.read(REG_CFG_LOCK, 0)
+    h.write(port_limit(3), 9)
+    h.read(port_limit(3), 9)
+    h.write(pool_size(2), 40)
+    h.read(pool_size(2), 40)
+    h.settle_axi()
+    h.drain()
+    h.write(REG_ERR_STATUS, 0x1FF)
+    h.read(REG_ERR_STATUS, 0)
+    h.end()
+    h.run(4)
+
+
+def part_lock_cfg_reset(h, cfg_reset):
+    h.begin("cfg_reset_keeps")
+    start_traffic(h, range(32), range(16), min_age=8)
+    h.write(queue_limit(10), 15)
+    h.settle_axi()
+    h.run(40)
+
+    # the response of the lock write is dropped, but the write was performed
+    h.bready = lambda h: 0
+    h.write(REG_CFG_LOCK, 1)
+    h.run_until(lambda: h.model.bvalid, 40)
+    h.run(4)
+    cfg_reset(12)
+    h.bready = lambda h: 1
+    h.read(REG_CFG_LOCK, 1)
+    h.write(queue_limit(10), 2, resp=SLVERR)
+    h.read(queue_limit(10), 15)
+    h.settle_axi()
+    h.run(20)
+    cfg_reset(3)
+    h.read(REG_CFG_LOCK, 1)
+    h.write(port_limit(4), 3, resp=SLVERR)
+    h.read(port_limit(4), 16)
+    h.settle_axi()
+    h.run(40)
+    h.drain()
+    h.read(queue_count(10), 0)
+    h.end()
+    h.run(4)
+
+
+def part_lock_injection(h):
+    h.begin("armed_before_lock")
+    h.scheduler = None
+    h.consumer = None
+    h.to_phase(0)
+    pulse_core_reset(h, 2, 0)
+    program(h, port_limits={5: 16}, queue_limits={7: 16}, pool_sizes={2: 16})
+    h.settle_axi()
+
+    # entry bit 32, the low hash bit, gives a parity error alone
+    h.write(REG_INJECT_HI, 0x1)
+    h.write(REG_INJECT_ARM, 1)
+    h.write(REG_CFG_LOCK, 1)
+    h.read(REG_INJECT_ARM, 1)
+    h.settle_axi()
+    h.run(4)
+    released = len(h.releases)
+    first = h.grant(5, 7, pool=2)
+    h.run(3)
+    h.read(REG_INJECT_ARM, 0)
+    h.write(REG_INJECT_ARM, 1, resp=SLVERR)
+    h.write(REG_INJECT_HI, 0x2, resp=SLVERR)
+    h.read(REG_INJECT_ARM, 0)
+    h.read(REG_INJECT_HI, 0x1)
+    h.settle_axi()
+    second = h.grant(5, 7, pool=2)
+    h.complete(5)
+    h.complete(5)
+    h.run(8)
+    assert h.releases[released:] == [first ^ (1 << 32), second], [hex(r) for r in h.releases[released:]]
+    h.read(REG_PARITY_LOG, 1 | (5 << 8))
+    h.read(REG_ERR_STATUS, ERR_PARITY)
+    h.read(pool_credit(2), lambda value: value <= 2)
+    h.read(REG_CFG_LOCK, 1)
+    h.end()
+    h.run(4)
+
+
+def part_lock_queues(h):
+    top = h.model.num_queues
+    h.begin("locked_above_queues")
+    for q, value in ((0, 6), (top - 1, 7), (top, 9), (100, 10), (127, 11)):
+        h.write(queue_limit(q), value)
+        h.read(queue_limit(q), value if q < top else 0)
+    h.write(REG_CFG_LOCK, 1)
+    for q in (0, top - 1, top, 100, 127):
+        h.write(queue_limit(q), 0x7FF, resp=SLVERR)
+        h.write(queue_limit(q), 0, strobe=0x0, resp=SLVERR)
+    for q, value in ((0, 6), (top - 1, 7), (top, 0), (100, 0), (127, 0)):
+        h.read(queue_limit(q), value)
+    h.read(REG_CFG_LOCK, 1)
+    h.end()
+    h.run(4)
+
+
 # runs with other parameters, written to a folder of their own
 
 def run_queues96(h):
     top = h.model.num_queues
     h.power_up()
-    h.read(REG_ID, ID_VALUE)
+    h.read(REG_ID, h.model.id_value)
     h.read(REG_CONFIG, top | (64 << 8) | (2 << 16))
     for q in range(128):
         h.write(queue_limit(q), 8 + q % 8)
@@ -2373,6 +2668,8 @@ def run_queues96(h):
     h.read(queue_count(top - 1), 0)
     h.settle_axi()
     h.run(4)
+    if h.revision >= 2:
+        part_lock_queues(h)
 
 
 # The scheduler decides on the bits of two cycles back, so a queue or port takes up to ELIG_RESERVE
@@ -2577,6 +2874,8 @@ def run_random(h, cycles):
     traffic()
     actions = ["traffic"] * 6 + ["reads"] * 3 + ["limits"] * 4 + ["inject"] * 3 + ["break"] * 2
     actions += ["pools", "drain", "core reset", "cfg reset"]
+    if h.revision >= 2:
+        actions.append("lock")
     while h.cycle < cycles:
         action = rng.choice(actions)
         if action == "traffic":
@@ -2598,6 +2897,8 @@ def run_random(h, cycles):
             h.settle_axi()
             pulse_core_reset(h, rng.randint(1, 6), rng.randrange(2))
             configure()
+        elif action == "lock":
+            h.write(REG_CFG_LOCK, 1)
         else:
             cfg_reset()
         h.run(rng.randint(5, 120))
@@ -2635,16 +2936,21 @@ RANDOM_LIMIT = 60000
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--out", help="folder of the case files, tests/cases or tests/cases/rev2 by default")
+    parser.add_argument("--revision", type=int, choices=(1, 2), default=1, help="revision of the block")
     parser.add_argument("--stats", action="store_true", help="print event counts of each run")
     parser.add_argument("--random", type=int, metavar="SEED", help="write the random run of this seed only")
     parser.add_argument("--cycles", type=int, default=20000, help="length of the random run")
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
+    if args.out is None:
+        args.out = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+        if args.revision >= 2:
+            args.out = os.path.join(args.out, "rev2")
     if args.random is not None:
         assert 0 < args.cycles <= RANDOM_LIMIT, f"a random run takes 1 to {RANDOM_LIMIT} cycles"
         name = f"random_{args.random}"
-        h = Harness(name, args.random, max_cycles=RANDOM_LIMIT + 5000)
+        h = Harness(name, args.random, max_cycles=RANDOM_LIMIT + 5000, revision=args.revision)
         run_random(h, args.cycles)
         os.makedirs(args.out, exist_ok=True)
         path = h.write_file(args.out, args.random)
@@ -2655,6 +2961,7 @@ def main():
     names = args.runs or list(RUNS) + list(PARAMETER_RUNS)
     written = set()
     read = set()
+    begun = set()
     for name in names:
         if name in PARAMETER_RUNS:
             function, seed, parameters = PARAMETER_RUNS[name]
@@ -2664,16 +2971,44 @@ def main():
             parameters = {}
             directory = args.out
         os.makedirs(directory, exist_ok=True)
-        h = Harness(name, seed, **parameters)
+        h = Harness(name, seed, revision=args.revision, **parameters)
         function(h)
+        if name == "workload" and args.revision >= 2:
+            check_lock_leaves_core(h, function, seed)
         path = h.write_file(directory, seed)
         if name in RUNS:
             written |= h.written
             read |= h.read_addresses
+        begun |= h.tests_begun
         print(f"{name}: {len(h.lines)} cycles, {h.grants} grants, {h.completions} completions -> {os.path.relpath(path)}")
         print_stats(h, args.stats)
     if not args.runs:
-        report_register_coverage(written, read)
+        report_register_coverage(written, read, args.revision)
+        if args.revision >= 2:
+            missing = sorted(set(DIRECTED) - begun)
+            assert not missing, "directed tests never run: " + " ".join(missing)
+            write_directed_index(args.out)
+
+
+# the same run with a lock write that leaves LOCK clear must give the same core outputs, cycle by cycle
+def check_lock_leaves_core(h, function, seed):
+    shadow = Harness(h.name, seed, revision=h.revision)
+    shadow.lock_data = 0
+    function(shadow)
+    assert len(shadow.core_trace) == len(h.core_trace), (len(shadow.core_trace), len(h.core_trace))
+    for cycle, (locked, unlocked) in enumerate(zip(h.core_trace, shadow.core_trace)):
+        assert locked == unlocked, f"{h.name}: the lock changes the core outputs in cycle {cycle}"
+    print(f"{h.name}: core outputs of all {len(h.core_trace)} cycles equal those of the run without the lock")
+
+
+def write_directed_index(directory):
+    path = os.path.join(directory, "directed.txt")
+    with open(path, "w") as handle:
+        handle.write(f"# generated by {COMMAND} --revision 2; do not edit\n")
+        handle.write("# number, run, name and what the test shows\n")
+        for name, (number, run, text) in sorted(DIRECTED.items(), key=lambda item: item[1][0]):
+            handle.write(f"{number} {run} {name} {text}\n")
+    print(f"directed tests: {len(DIRECTED)} -> {os.path.relpath(path)}")
 
 
 def print_stats(h, enabled):
@@ -2682,9 +3017,11 @@ def print_stats(h, enabled):
             print(f"    {key}: {h.model.stats[key]}")
 
 
-def report_register_coverage(written, read):
-    readable = [a for a in range(0, 0x1000, 4) if register_mapped(a)]
+def report_register_coverage(written, read, revision):
+    readable = [a for a in range(0, 0x1000, 4) if register_mapped(a, revision)]
     writable = [REG_ERR_STATUS, REG_INJECT_LO, REG_INJECT_HI, REG_INJECT_ARM]
+    if revision >= 2:
+        writable.append(REG_CFG_LOCK)
     writable += [pool_size(i) for i in range(POOLS)]
     writable += [queue_limit(q) for q in range(128)] + [port_limit(p) for p in range(NUM_PORTS)]
     missing_read = [a for a in readable if a not in read]
