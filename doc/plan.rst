@@ -493,8 +493,211 @@ Read data of the two middle macros leave straight towards their mux. Turned
 the other way, they ran back under and over their own macro, and the first
 detailed-routing call left its knots there.
 
-The AXI slave, the register decode, the cfg_clk gate, the reset synchronizers
-and the scan ports sit at the west edge, which carries 133 pins on 107 um.
+The west edge carries 133 pins on 107 um: the AXI4-Lite ports, ``core_clk``, the
+resets, ``cfg_phase`` and the scan ports. The cfg_clk gate, the reset
+synchronizers and the registers of the AXI4-Lite handshake sit at that edge. The
+rest of register access is placed in the middle of the die, as described below.
+
+Register access
+~~~~~~~~~~~~~~~
+
+The floorplan has no region or fence for register access, so the placer puts it
+where its nets pull it. In the layout of release 1.0 (the signoff-7 layout) only
+the handshake registers sit at the west pins. The request buffers, the register
+decode and the read registers sit in the middle of the die, with the counter
+bank to the north, the credit pools to the south and the completion engine to the
+east. The floorplan picture drawn by ``make unit-picture`` shows them in red.
+Positions are cell centres in um from the lower-left corner of the 170.208 by
+106.380 um die, whose centre is (85.1, 53.2). The west pins span y = 37.9 to
+104.2 um, and the AXI4-Lite pins have their centroid at y = 76.7 um. Cells are
+counted without taps, fillers and macros, 43,370 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 10 22 36
+
+   * - unit
+     - cells
+     - share
+     - centroid (um)
+     - cells in the west, middle and east thirds
+   * - counter bank
+     - 28,166
+     - 64.9%
+     - (75.1, 75.9)
+     - 42%, 31%, 27%
+   * - history list
+     - 7,388
+     - 17.0%
+     - (125.1, 44.1)
+     - 5%, 21%, 74%
+   * - completion engine
+     - 2,593
+     - 6.0%
+     - (98.9, 40.4)
+     - 0%, 96%, 4%
+   * - credit pools
+     - 1,902
+     - 4.4%
+     - (78.3, 20.3)
+     - 1%, 99%, 0%
+   * - register access
+     - 2,136
+     - 4.9%
+     - (72.1, 53.7)
+     - 19%, 79%, 2%
+   * - grant ingress
+     - 1,107
+     - 2.6%
+     - (79.7, 82.1)
+     - 26%, 48%, 26%
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 10 18 20
+
+   * - registers of register access
+     - count
+     - centroid (um)
+     - x range (um)
+   * - handshake and state of ``u_axi_slave`` (ready, valid, full, ``state``,
+       ``s_axi_bresp``, ``core_ok``), ``u_csr.write_ack`` and ``u_csr.phase_q``
+     - 16
+     - (6.5, 64.3)
+     - 3.3 to 12.3
+   * - request buffers ``wr_data``, ``wr_addr``, ``wr_strb`` and ``rd_addr``
+     - 56
+     - (57.6, 69.1)
+     - 51.4 to 76.3
+   * - read registers ``far_data``, ``near_data``, ``read_data``,
+       ``s_axi_rdata``, ``s_axi_rresp`` and their flags
+     - 112
+     - (75.8, 53.5)
+     - 4.5 to 87.1
+   * - injection registers and ``status``
+     - 74
+     - (81.4, 47.1)
+     - 74.8 to 86.7
+   * - error logs (counts, last port, queue, pool, entry and handle)
+     - 125
+     - (90.8, 39.8)
+     - 81.1 to 119.7
+   * - ``u_axi_slave`` in all
+     - 104
+     - (54.9, 63.9)
+     - 3.3 to 77.8
+   * - ``u_csr`` in all
+     - 279
+     - (84.2, 45.6)
+     - 4.9 to 119.7
+
+The registers of ``u_axi_slave`` span y = 47.4 to 72.5 um and those of
+``u_csr`` y = 22.0 to 79.5 um. Of the west third of the core (x below 57.5 um)
+``u_axi_slave`` has 52 of its registers and ``u_csr`` 5, and one of the two
+``s_axi_rresp`` bits sits at the pins.
+
+The reason is in the nets. Register access is 4.9% of the cells, but it writes
+and reads the counter bank, which holds 65% of them and spans the whole north
+band. Each data bit ``wr_data[10:0]`` reaches 203 to 205 register pins, and the
+byte strobe ``wr_strb[0]`` reaches 1,626. The write address reaches the 192
+limit clock gates and the 88 pool-size bits, and the read mux brings 399
+registers to each of the 11 ``far_data`` bits. The 112 AXI4-Lite pins, against
+this, connect to 67 input and 43 output registers. The placer therefore draws
+the request buffers and the read registers to the middle of the bank. The error
+logs follow the completion engine and the credit pools, which report the
+events.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 20 9 11 12 12
+
+   * - path
+     - register-access side
+     - other side
+     - cells
+     - farthest pair (um)
+     - with the register-access side at the west edge (um)
+     - routed length (um)
+   * - write data
+     - 36 request buffers
+     - 2,310 register pins (2,112 in the counter bank, 88 in the credit pools)
+     - 2,862
+     - 129.5
+     - 186.2
+     - 19,051
+   * - write address and enable
+     - 10 request buffers
+     - 365 register and gate pins (192 limit gates, 88 pool-size bits)
+     - 662
+     - 111.1
+     - 161.3
+     - 7,761
+   * - counter read mux (``counter_rd_*``)
+     - 11 ``far_data`` registers
+     - 4,249 registers (4,224 in the counter bank)
+     - 6,535
+     - 131.2
+     - 184.3
+     - 58,270
+   * - pool and local read mux (``pool_rd_*``)
+     - 32 ``near_data`` registers
+     - 425 registers (176 in the credit pools)
+     - 330
+     - 110.1
+     - 181.8
+     - 4,135
+   * - AXI4-Lite inputs
+     - 67 registers
+     - 71 pins
+     - 215
+     - 110.2
+     - not computed
+     - 4,682
+   * - AXI4-Lite outputs
+     - 43 registers
+     - 41 pins
+     - 86
+     - 85.0
+     - not computed
+     - 3,411
+
+The farthest pair is the largest distance from one register or pin on the
+register-access side to a register or pin that its logic cone reaches. The next
+column gives the same distance with the register-access side moved to the west
+core edge at its own height. The routed length of the read muxes leaves out the
+counter and pool registers' own nets (20,273 and 6,119 um), because the counters
+use them too.
+
+A west placement would serve worse. Moving the request buffers and the read
+registers to the west edge lengthens the farthest branch of each wide tree by 50
+to 72 um, in trees that reach 365 to 4,249 register and gate pins. It would
+shorten only the AXI4-Lite wires, which are timed on cfg_clk with 1,210 ps
+inside the block. On the signoff-7 layout the AXI4-Lite inputs need 147.7 ps and
+the outputs arrive 592.0 ps after the clock edge at the slow corner (cqm
+integration, Port timing of the views). The paths from the request buffers through the decode and the read
+mux end on core_clk registers and are timed in one core cycle of 1.25 ns (see
+Clocks), so they are the ones that gain from short wires.
+
+Revision 2 adds the configuration lock to the register decode, one flop and 30
+to 60 gates that decode the write address and gate the write strobe. They lie in
+the write address and enable cone, whose cells have their centroid at
+(73.3, 56.6) um, and are expected to be placed with it in the middle of the die.
+Revision 2 has not been laid out, so this is not measured.
+
+The figures come from the final DEF of release 1.0, measured by::
+
+    python3 scripts/unit_placement.py --def build/cqm/final/cqm.def --lef LEF... --routed
+
+with the technology, standard-cell and macro LEF files that the layout checks
+read. The placed DEF gives the same register positions within 0.1 um, and 2,015
+cells (4.8%) of register access before the clock tree and the repairs. Synthesis
+keeps the module path only in the names of registers, clock gates and macros.
+Every other cell takes the unit that most of its neighbours carry, by the rule
+of the unit picture, and the script's count of 41,515 of 44,191 instances with a
+unit on the placed DEF equals the picture's. A path is the logic cone between
+named registers, or pins, and the register data and gate enable pins that it
+reaches. Distances are Manhattan distances between cell centres. The script
+measures placement only, so the slack of these paths was not measured with it.
 
 Reserved tracks
 ~~~~~~~~~~~~~~~
