@@ -21,3 +21,68 @@ $(REV2_SRC)/applied.txt: $(STAMP_DIR)/rev2-sources.sha
 		echo $$patch >> $@.new; \
 	done
 	mv $@.new $@
+
+# reference netlist, synthesized from the patched copy with the settings of release 1.0
+REV2_SYNTH := $(REV2)/synth/cqm.v
+
+$(eval $(call content_stamp,rev2-synth,$(REV2_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/flow.mk))
+$(STAMP_DIR)/rev2-synth.sha: $(REV2_SRC)/applied.txt
+
+.PHONY: rev2-synth
+rev2-synth: $(REV2_SYNTH)
+
+$(REV2_SYNTH): $(STAMP_DIR)/rev2-synth.sha
+	$(call SYNTH_RUN,$(REV2)/synth,$(REV2_RTL_FILES))
+	@grep -E "^ +[0-9]+ +[0-9.]+ cells" $(REV2)/synth/counts.txt || true
+
+# The netlist change: the routed netlist of release 1.0 against the reference, registers
+# matched by name and nets by simulation. Address registers are drawn from the mapped ranges
+# half of the time, so that each register's decode is exercised.
+REV2_START_ODB = $(firstword $(shell ls -t $(LAYOUT_WORK)/results/asap7/cqm/eco/6_final.odb \
+	$(LAYOUT_RESULTS)/6_final.odb 2>/dev/null) $(LAYOUT_RESULTS)/6_final.odb)
+REV2_PATCH := $(REV2)/patch
+REV2_LOCAL := 0x0-0x3c
+REV2_ADDRESSES := $(subst $(space),$(comma),$(strip $(foreach copy,1 2 3 4 5 6 7 8,$(REV2_LOCAL)) \
+	0x100-0x11c 0x140-0x15c 0x400-0x7fc 0x800-0x9fc 0xa00 0xffc))
+
+$(REV2_PATCH)/start.v: $(REV2_START_ODB) flow/write_eco_netlist.tcl
+	@mkdir -p $(@D)
+	ODB_FILE=$(abspath $<) VERILOG_FILE=$(abspath $@) $(PNR) -no_init -exit flow/write_eco_netlist.tcl \
+		> $(@D)/start.log 2>&1 || { tail -5 $(@D)/start.log; exit 1; }
+
+$(REV2_PATCH)/patch.json: $(REV2_PATCH)/start.v $(REV2_SYNTH) scripts/eco_patch.py
+	$(PYTHON) scripts/eco_patch.py $(foreach lib,$(EQUIV_LIBS),--liberty $(lib)) \
+		--old $(REV2_PATCH)/start.v --new $(REV2_SYNTH) --ignore-port 'scan_out*' \
+		--bias u_axi_slave.wr_addr=$(REV2_ADDRESSES) --bias u_axi_slave.rd_addr=$(REV2_ADDRESSES) \
+		--bias u_axi_slave.state=1,3,4 --bias u_csr.phase_q=1 \
+		--work $(REV2_PATCH)/proofs --report $@ --listing $(REV2_PATCH)/patch.list | tee $(REV2_PATCH)/patch.txt
+
+.PHONY: rev2-patch
+rev2-patch: $(REV2_PATCH)/patch.json
+
+# The ECO on the routed database of release 1.0: new cells beside their loads, the new flop
+# stitched and clocked, only the changed nets routed, then fill. Its database takes the place
+# of a flow result under build/rev2, so that the post-route ECO stage and the views run there
+# with LAYOUT_WORK=build/rev2.
+REV2_RESULTS := $(REV2)/results/asap7/cqm/base
+REV2_DONE := $(REV2)/rev2_eco.done
+
+$(eval $(call content_stamp,rev2-eco,flow/rev2_eco.tcl flow/eco_report.tcl flow/padding.tcl flow/route_layers.tcl \
+	flow/macro_pin_columns.tcl flow/detail_route_hook.tcl $(PNR_ECO_TCL)))
+
+.PHONY: rev2-layout
+rev2-layout: $(REV2_DONE)
+
+$(REV2_DONE): $(REV2_PATCH)/patch.json $(STAMP_DIR)/rev2-eco.sha
+	@mkdir -p $(REV2_RESULTS) $(REV2)/reports $(REV2)/final
+	rm -f $@ $(REV2)/results/asap7/cqm/eco/6_final.odb
+	$(PNR_FLOW) WORK_HOME=$(abspath $(REV2)) LAYOUT_REPORTS=$(abspath $(REV2))/reports run \
+		RUN_SCRIPT=$(abspath flow/rev2_eco.tcl) RUN_LOG_NAME_STEM=8_rev2_eco \
+		ECO_START=$(abspath $(REV2_START_ODB)) ECO_PATCH=$(abspath $(REV2_PATCH))/patch.list \
+		ECO_SCAN_DIR=$(abspath $(LAYOUT_REPORTS)) ECO_REPORT=$(abspath $(REV2))/reports/rev2_eco.txt \
+		PNR_ECO_TCL='$(PNR_ECO_TCL)'
+	$(PNR_FLOW) WORK_HOME=$(abspath $(REV2)) do-gds
+	cp $(REV2_RESULTS)/6_final.gds $(REV2)/final/cqm.gds
+	$(PNR_FLOW) WORK_HOME=$(abspath $(REV2)) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=8_def \
+		ODB_FILE=$(abspath $(REV2_RESULTS))/6_final.odb DEF_FILE=$(abspath $(REV2))/final/cqm.def
+	touch $@

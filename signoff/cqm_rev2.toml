@@ -49,4 +49,24 @@ what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "AXI4-Lite protection is not used and registers are word-aligned, so the two low address bits are ignored"
 
-# the revision's own targets and the frozen table follow once the ECO stage is in place
+# the configuration lock left off one class of registers must fail the bench
+[[fault]]
+patch = "tests/cases/faults/lock_not_enforced.patch"
+build = "make rev2-sources"
+fails = "bench"
+
+# the ECO against the routed database of release 1.0
+[frozen]
+start = "$start"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_csr.lock$_SDFFE_PP0P_"]
+reason = "the new LOCK flop is a sink added to the leaf of the core_clk tree that serves the register decode"
+
+# the revision's own targets
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 150
