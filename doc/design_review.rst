@@ -301,3 +301,70 @@ watchdogs) all passed on the design, so none of them adds a row.
        layout from its floorplan.
      - On the signed-off clock tree the first call went from 22 violations
        to 0. The signoff-7 layout closed in one call.
+
+Revision 2
+----------
+
+The plan's section on revision 2, the configuration lock, was reviewed from the
+requirements, the plan, the released interface specification and the RTL, with ordinary
+operation, limits, mode changes and budgets worked together. Four findings were shown
+with a failing case, and the plan was changed for the first three. Each row's test or
+run was made on revision 2 as built by the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 26 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - V1
+     - A read of CFG_LOCK was answered SLVERR. After a write of 1 to 0x030 the read
+       data is 1, but the mapped-address decode of release 1.0 ends at 0x02C, so
+       ``rresp`` is SLVERR and firmware cannot confirm the lock.
+     - medium
+     - 0x030 joins the mapped-address decode of both responses.
+     - testbench: lock_read, in the registers run of the revision 2 bench, reads
+       CFG_LOCK before and after the lock.
+     - Failed on the release 1.0 RTL (``s_axi_rresp`` 2 where 0 was expected),
+       passed on revision 2 (rev2-bench-1).
+   * - V2
+     - The ECO route could move wires that it was not asked to. Rerouting the new
+       flop's leaf and the scan nets beside it lets the router shift neighbouring
+       wires and clock trunks, and the frozen clock-tree item compares cells and
+       sinks, not wires, so a moved trunk would have passed.
+     - medium
+     - Every net whose pins did not change, the clock trunks among them, is held as
+       special wiring while the changed nets are routed. A goal bounds the nets
+       rerouted, and each further net is listed with its reason.
+     - The ECO stage's own count of nets whose wiring changed, the sign-off
+       command's frozen check and its goal on ``nets_rerouted``, and the
+       acceptance report's trunk section and the skew script on the revision 2
+       layout beside release 1.0's.
+     - See eco-rev2-1 and signoff-rev2-1.
+   * - V3
+     - Stitching LOCK into the nearest chain could leave the chains two flops
+       apart: chains 0 to 4 hold 857 flops and 5 to 7 hold 858, so chain 5 would
+       grow to 859, the floorplan check's balance rule fails and every pattern
+       grows by a cycle.
+     - low
+     - LOCK joins the nearest of the shortest chains, and the scan listing is
+       rebuilt, since the flops after it in that chain shift with the other
+       polarity.
+     - The scan shift simulation through every chain of the revision 2 netlist,
+       and the scan listing of the views of release 1.1.
+     - See eco-rev2-1 and signoff-rev2-1.
+   * - V4
+     - The revision's goals (cells added, cells moved) stand in a project file that
+       the lock does not hold, so a later commit could raise them and the lock
+       check would still pass.
+     - low
+     - No change. A late change's targets belong to its own sign-off
+       configuration, and only the specification's limits are locked; that
+       configuration includes the locked limits unchanged.
+     - Review of each change against the plan's figures (150 cells, no cell
+       moved).
+     - The configuration holds 150 cells and no cell moved.

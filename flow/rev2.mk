@@ -86,3 +86,62 @@ $(REV2_DONE): $(REV2_PATCH)/patch.json $(STAMP_DIR)/rev2-eco.sha
 	$(PNR_FLOW) WORK_HOME=$(abspath $(REV2)) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=8_def \
 		ODB_FILE=$(abspath $(REV2_RESULTS))/6_final.odb DEF_FILE=$(abspath $(REV2))/final/cqm.def
 	touch $@
+
+# After the ECO stage the post-route ECO repairs timing in both modes at both corners, in
+# build/rev2 as in build/cqm. Its database, where it wrote one, is the final one.
+REV2_FLOW = $(MAKE) --no-print-directory LAYOUT_WORK=$(REV2) -o $(REV2_RESULTS)/6_final.odb
+REV2_FINAL = $(firstword $(shell ls -t $(REV2)/results/asap7/cqm/eco/6_final.odb $(REV2_RESULTS)/6_final.odb 2>/dev/null))
+REV2_NETLIST = $(REV2_FINAL:.odb=.v)
+
+.PHONY: rev2 rev2-checks rev2-sim
+rev2: rev2-layout
+	$(REV2_FLOW) eco
+
+# the project's own checks on the revision 2 layout, beside those of release 1.0
+rev2-checks:
+	@mkdir -p $(REV2)/reports
+	$(MAKE) --no-print-directory acceptance ACCEPTANCE_DEF=$(REV2)/final/cqm.def CHECK_REPORTS=$(REV2)/reports
+	$(MAKE) --no-print-directory skew vt-share CHECK_DEF=$(REV2)/final/cqm.def CHECK_SPEF= \
+		CHECK_REPORTS=$(REV2)/reports CHECK_WORK=$(REV2)/checks
+	$(PYTHON) scripts/utilization.py --inform --def $(REV2)/final/cqm.def --lef $(CHECK_LEFS) \
+		--out $(REV2)/reports/utilization_latest.rst
+
+# scan shift through every chain, the lengthened one included, and the four-state reset run
+rev2-sim:
+	@test -f "$(REV2_NETLIST)" || { echo "rev2-sim: no netlist of the revision 2 layout"; exit 1; }
+	@$(call scan_shift,$(REV2_NETLIST),$(REV2)/reports/scan_chains.txt,$(REV2)/sim/scan)
+	@status=0; \
+	$(call reset_check,$(REV2_SYNTH),$(REV2)/sim/reset_synth,) || status=1; \
+	$(call reset_check,$(REV2_NETLIST),$(REV2)/sim/reset_final,) || status=1; \
+	exit $$status
+
+# pictures of the added cells and rerouted nets, on the whole die and on their box
+.PHONY: rev2-picture
+rev2-picture: $(REV2_DONE)
+	$(FLOW) WORK_HOME=$(abspath $(REV2)) OPENROAD_EXE=$(shell command -v $(OPENROAD)) run \
+		RUN_SCRIPT=$(abspath flow/rev2_picture.tcl) RUN_LOG_NAME_STEM=8_picture \
+		PICTURE_DEF=$(abspath $(REV2))/final/cqm.def CHANGES_FILE=$(abspath $(REV2))/reports/rev2_changes.txt \
+		PICTURE_PNG=$(abspath $(REV2))/reports/rev2
+
+# revision 2 from the release 1.0 database to its sign-off and own checks
+.PHONY: rev2-signoff
+rev2-signoff: rev2
+	$(MAKE) --no-print-directory views-rev2
+	signoff run signoff/cqm_rev2.toml $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory rev2-checks rev2-sim
+
+# Draws of the DRC deck on the revision 2 layout, until every window that holds an added cell
+# or a rerouted wire has been judged; rev2-drc-windows lists those windows with their draws.
+REV2_DRC_SEEDS ?= $(shell seq 1 8)
+REV2_DRC_RUNS ?= $(wildcard build/signoff/cqm_rev2/drc build/signoff/rev2-drc-seed-*/drc)
+.PHONY: rev2-drc-seeds rev2-drc-windows
+
+rev2-drc-seeds:
+	for seed in $(REV2_DRC_SEEDS); do \
+		signoff run signoff/cqm_rev2.toml --only drc --seed $$seed $(SIGNOFF_CORES) --out build/signoff/rev2-drc-seed-$$seed || exit 1; \
+	done
+
+rev2-drc-windows:
+	@mkdir -p $(REV2)/reports
+	$(PYTHON_EXE) scripts/drc_windows.py $(REV2_DRC_RUNS) --die 170.208 106.380 --grid 18 11 \
+		--changes $(REV2)/reports/rev2_changes.txt --out $(REV2)/reports/drc_windows.txt

@@ -122,6 +122,21 @@ foreach move $moves {
       if {[$net getBTermCount] > 0} {
         error "rev2 eco: spliced net [$net getName] drives a port"
       }
+
+      # The new driver takes over the old one's loads, so it takes at least its drive.
+      # Synthesis sized it for the loads of the new netlist, which are placed elsewhere.
+      set old_driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+      set new_driver [lindex [lmap iterm [$target getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+      if {[regexp {x(\d+)} [[$old_driver getMaster] getName] -> old_drive]
+          && [regexp {^(.*)x(\d+)(_.*)$} [[$new_driver getMaster] getName] -> base new_drive suffix]
+          && $new_drive < $old_drive} {
+        set stronger [$db findMaster ${base}x${old_drive}$suffix]
+        if {$stronger ne "NULL"} {
+          eco_puts $report "drive: [$new_driver getName] from [[$new_driver getMaster] getName] to\
+            [$stronger getName], as [$old_driver getName] ([[$old_driver getMaster] getName])"
+          $new_driver swapMaster $stronger
+        }
+      }
     }
     endpoint {
       set iterm [$block findITerm $where]
@@ -285,9 +300,9 @@ foreach name $registers {
 }
 
 # scan listing with the new flop; each flop's QN feeds the next SI, so polarities alternate
-file mkdir $::env(REPORTS_DIR)
-set summary [open $::env(REPORTS_DIR)/scan_chains.txt w]
-set listing [open $::env(REPORTS_DIR)/scan_chain_order.txt w]
+file mkdir $::env(LAYOUT_REPORTS)
+set summary [open $::env(LAYOUT_REPORTS)/scan_chains.txt w]
+set listing [open $::env(LAYOUT_REPORTS)/scan_chain_order.txt w]
 puts $summary "chain input output length output_polarity"
 puts $listing "chain position instance inverted"
 foreach chain [lsort -integer [dict keys $order]] {
@@ -497,6 +512,36 @@ foreach name $further {
     incr unexplained
   }
 }
+
+# what changed, with the box of each cell and wire in um, for the DRC windows and the picture
+set changes [open $::env(LAYOUT_REPORTS)/rev2_changes.txt w]
+puts $changes "kind name x_min y_min x_max y_max"
+foreach inst $added {
+  set box [$inst getBBox]
+  puts $changes [format "cell %s %.3f %.3f %.3f %.3f" [$inst getName] [expr {[$box xMin] / 1000.0}] \
+    [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+}
+foreach name $rerouted {
+  set boxes {}
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    set box [$shape getBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach box $boxes {
+    puts $changes [format "shape %s %.3f %.3f %.3f %.3f" $name {*}[lmap value $box {expr {$value / 1000.0}}]]
+  }
+  puts $changes [format "net %s %.3f %.3f %.3f %.3f" $name \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] / 1000.0}] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] / 1000.0}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] / 1000.0}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] / 1000.0}]]
+}
+close $changes
 
 set check_report $::env(REPORTS_DIR)/8_rev2_check_drc.rpt
 drt::check_drc -output_file $check_report

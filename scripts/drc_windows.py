@@ -29,6 +29,7 @@ def main():
     parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
+    parser.add_argument("--changes", help="cells and wire shapes of an ECO, as the revision 2 stage lists them")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     columns, rows = args.grid
@@ -59,8 +60,40 @@ def main():
             x0, y0 = column * width / columns, row * height / rows
             report.write(f"  column {column} row {row}: x {x0:.2f} to {x0 + width / columns:.2f} um, "
                          f"y {y0:.2f} to {y0 + height / rows:.2f} um\n")
+        if args.changes:
+            status = changed_windows(args.changes, reached, columns, rows, width, height, report)
     print(open(args.out).read(), end="")
-    return 0
+    return status if args.changes else 0
+
+
+def changed_windows(path, reached, columns, rows, width, height, report):
+    """Each window that holds an added cell or a shape of a rerouted wire, with the draws that
+    reached it. Returns 1 if one of them was never reached."""
+    step_x, step_y = width / columns, height / rows
+    holds = {}
+    with open(path) as changes:
+        header = changes.readline().split()
+        if header[:2] != ["kind", "name"]:
+            raise SystemExit(f"drc windows: {path} is not a list of changes")
+        for line in changes:
+            kind, name, x1, y1, x2, y2 = line.split()
+            if kind == "net":
+                continue
+            if kind not in ("cell", "shape"):
+                raise SystemExit(f"drc windows: unparsed line in {path}: {line.strip()}")
+            x1, y1, x2, y2 = map(float, (x1, y1, x2, y2))
+            for column in range(max(0, int(x1 // step_x)), min(columns - 1, int(x2 // step_x)) + 1):
+                for row in range(max(0, int(y1 // step_y)), min(rows - 1, int(y2 // step_y)) + 1):
+                    holds.setdefault((column, row), set()).add(("cell " if kind == "cell" else "net ") + name)
+    unreached = [cell for cell in holds if cell not in reached]
+    report.write(f"windows that hold an added cell or a rerouted wire: {len(holds)}, "
+                 f"reached: {len(holds) - len(unreached)}, not reached: {len(unreached)}\n")
+    for column, row in sorted(holds, key=lambda cell: (cell[1], cell[0])):
+        items = holds[(column, row)]
+        cells = sum(1 for item in items if item.startswith("cell "))
+        draws = ", ".join(folder.rstrip("/").split("/")[-2] for folder in reached.get((column, row), [])) or "none"
+        report.write(f"  column {column} row {row}: {cells} cells, {len(items) - cells} nets; draws: {draws}\n")
+    return 1 if unreached else 0
 
 
 if __name__ == "__main__":
