@@ -32,12 +32,14 @@ synth: build/cqm/synth/cqm.v
 include tools/equiv.mk
 include flow/sim.mk
 include flow/rev2.mk
+include flow/views_rev2.mk
 include flow/checks.mk
 
 # continuous integration: function checks, the flow through placement and its checks,
 # equivalence, the early sign-off run and the floorplan targets
-.PHONY: ci ci-function ci-bench-runs ci-early ci-floorplan ci-sim
-CI_STEPS := ci-function ci-bench-runs place flow-checks flow-checks-fail equiv ci-early ci-floorplan ci-sim
+.PHONY: ci ci-function ci-bench-runs ci-early ci-floorplan ci-sim ci-rev2 ci-rev2-function
+CI_STEPS := ci-function ci-bench-runs ci-rev2-function ci-rev2 place flow-checks flow-checks-fail equiv \
+	ci-early ci-floorplan ci-sim
 
 # make stops at the first step that fails, so reaching the end means every step passed
 ci: $(CI_STEPS)
@@ -53,6 +55,14 @@ ci-function:
 ci-bench-runs:
 	$(MAKE) --no-print-directory -f tb/bench.mk params random-ci
 
+# revision 2: the sign-off function checks on the patched RTL, and its bench runs, parameter
+# run and the directed tests that must fail on the release 1.0 RTL
+ci-rev2-function: rev2-sources
+	signoff run signoff/cqm_rev2.toml --only lock,design,bench,coverage,mutants $(SIGNOFF_CORES) --out build/signoff/ci-rev2-function
+
+ci-rev2:
+	$(MAKE) --no-print-directory -f tb/rev2.mk ci-rev2
+
 ci-early: $(LAYOUT_RESULTS)/3_place.odb
 	signoff run signoff/cqm.toml --early $(LAYOUT_RESULTS)/3_place.def $(SIGNOFF_CORES)
 
@@ -63,8 +73,8 @@ ci-floorplan: $(LAYOUT_RESULTS)/3_place.odb
 ci-sim: $(LAYOUT_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory scan-sim scan-sim-fail reset-sim reset-sim-fail
 
-# sign-off: the layout to GDS, its ECO and views, the sign-off command on it, and the project's own scripts
-# for what the command does not measure
+# sign-off of release 1.0: the layout to GDS, its ECO and views, the sign-off command on it, and the
+# project's own scripts for what the command does not measure; then revision 2 on its database
 .PHONY: signoff
 signoff: final
 	$(MAKE) --no-print-directory eco
@@ -72,6 +82,7 @@ signoff: final
 	signoff run signoff/cqm.toml $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory acceptance skew vt-share utilization
 	$(MAKE) --no-print-directory scan-sim reset-sim SIM_STAGE=6_final
+	$(MAKE) --no-print-directory rev2-signoff
 
 # further draws of the DRC deck's windows, each run in a folder of its own, and the windows
 # that all draws reached; the deck cuts the die into 198 windows, 18 by 11

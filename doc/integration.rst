@@ -288,10 +288,235 @@ and the insertion delays agree exactly. The marked differences are of two kinds:
   mode too.
 * The Liberty view on three checks: north input setup is 3.6 ps pessimistic at the slow
   corner, south input hold 7.7 and 6.4 ps pessimistic, and AXI4-Lite input hold 4.0 and
-  3.2 ps optimistic. The clock-to-output arcs agree within 0.5 ps. The view's check arcs
-  are tables over input and clock slew written without the ports' driving cell, and the
-  difference was not traced arc by arc, so its cause is open. Until then, timing the chip
-  with the Liberty view should keep 5 ps of extra hold margin on the AXI4-Lite inputs, or
-  time those paths with the netlist and SPEF views, which agree with sign-off.
+  3.2 ps optimistic. The clock-to-output arcs agree within 0.5 ps. Both causes are traced
+  under Views of release 1.1. Timing the chip with the 1.0 Liberty view should keep 5 ps
+  of extra hold margin on the AXI4-Lite inputs, 3 ps on the other inputs and 1 ps on every
+  other arc, or time those paths with the netlist and SPEF views, which agree with sign-off.
 
 .. include:: views_timing.rst
+
+
+Views of release 1.1
+--------------------
+
+Release 1.1 is revision 2 of the block, a functional ECO on the routed database of release
+1.0. Its views have the same files and names as those of release 1.0 and are committed under
+``views/1.1/``. The views of release 1.0 stay under ``views/`` and still rebuild byte for
+byte from the 1.0 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - target
+     - action
+   * - ``make views-rev2``
+     - builds the views from the revision 2 database into ``build/rev2/views/``, with the
+       rules of ``make views``. It never rebuilds the layout and fails if there is none.
+   * - ``make views-update-rev2``
+     - copies the committed views to ``views/1.1/``
+   * - ``make views-check-rev2``
+     - ``make views-check`` and ``make views-check-fail`` on those views
+   * - ``make views-timing-rev2``
+     - the port timing of ``make views-timing``, then every arc of the Liberty view against
+       sign-off's timing of its port. It needs sign-off's timing group on the revision 2
+       layout in ``build/signoff/cqm_rev2``, and fails on an arc that is more optimistic
+       than its margin below, on a port that only one side times and on a missing table.
+
+The LEF, constraints, parasitics and scan listing are written as for release 1.0. The
+Liberty views differ in one setting of the timer that writes them: the inputs of a gate
+that carry one signal are timed one by one, as sign-off times them (Tools, Router options).
+
+Differences of the 1.0 Liberty view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each arc of the Liberty view was compared with sign-off's timing of the same port on the
+signoff-7 layout, beside a run of sign-off's timing group on that layout: the setup and
+hold arcs of the 146 inputs and the latest and earliest clock to output of the 323 outputs,
+938 arcs at each corner. Pessimism removal was turned off in the session that stands for
+sign-off, so that each port's figure is its worst over all its paths. That changed no
+figure by more than 0.05 ps, so the choice of path was not a cause. Neither were the
+parasitics, since the views' SPEF equals sign-off's but for its date line, nor the clock
+tree, whose latency in the view is within 0.2 ps of sign-off's on the paths below. Two
+causes account for every difference above 1 ps.
+
+The first is in how the view was written. The timer that writes it takes the inputs of a
+gate that carry one signal as switching together, where sign-off takes them one by one.
+The netlist has such pairs behind several north and south inputs and ahead of some
+``release_data`` outputs. For example ``cpl_port[1]`` reaches both A2 and A3 of an AO32
+gate ahead of ``u_completion.c1_port[1]``, and at the fast corner its hold arc asks for
+113.2 ps where sign-off asks for 106.1 ps. Written with the inputs timed one by one, the
+arc asks for 105.9 ps. Timing them one by one brings the pessimism of up to 14.1 ps on
+north setup, 12.8 ps on south hold and 9.1 ps on the north clock-to-output arcs down to
+what the second cause leaves.
+
+The second is a limit of a Liberty view, not of its writer. Many input buffers stand well
+inside the block, so that their pins carry a long wire: the buffer of ``s_axi_awaddr[2]``
+is 86 um from its pin, behind 14.5 fF of wire. The view gives that wire as the pin's
+capacitance and starts its arcs from a clean edge at the pin. A driver at the chip then
+sees the whole capacitance, unshielded by the wire's resistance, and is slower than into
+the real wire, while the wire's own delay is counted again inside the arc. The data path
+is therefore longer in the view, so its hold arcs are optimistic and its setup arcs
+pessimistic. At the fast corner, with the BUFx4_ASAP7_75t_L of the block's constraints as
+driver:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - ``s_axi_awaddr[2]`` to ``u_axi_slave.wr_addr[2]``, fast corner
+     - sign-off (ps)
+     - Liberty view (ps)
+   * - driver, pin wire and input buffer
+     - 33.1
+     - 9.7 driver into 14.9 fF, 26.7 in the arc
+   * - rest of the data path
+     - 27.8
+     - 27.9
+   * - capture clock latency
+     - 161.4
+     - 161.6
+   * - hold time
+     - 5.5
+     - 5.5
+   * - hold requirement (latency plus hold time less data path)
+     - 106.0
+     - 102.9
+
+The timer that writes the view gives sign-off's 60.9 ps for this data path when the port
+carries the driving cell, so the difference lies only in splitting the wire from its driver
+at the pin. It grows with the pin's capacitance in the view, as on the 1.0 layout with the
+views written as for release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 33 33
+
+   * - pin capacitance
+     - inputs
+     - hold arcs against sign-off, slow / fast (ps)
+     - setup arcs against sign-off, slow / fast (ps)
+   * - under 4 fF
+     - 29
+     - -0.2 to +0.4 / -0.2 to +0.4
+     - -0.7 to +0.2 / -0.5 to +0.9
+   * - 4 to 8 fF
+     - 51
+     - +0.2 to +1.7 / +0.2 to +1.4
+     - -2.3 to -0.2 / -1.8 to -0.2
+   * - 8 to 12 fF
+     - 44
+     - +1.1 to +4.3 / +0.9 to +3.4
+     - -4.9 to -1.4 / -3.6 to -0.6
+   * - 12 fF and over
+     - 22
+     - +2.1 to +4.7 / +2.2 to +3.4
+     - -5.4 to -2.7 / -3.6 to -2.3
+
+A positive figure is optimistic, with a hold or setup requirement that is smaller in the
+view than in sign-off. Revision 2 is a functional ECO and leaves the input buffers where they
+are, so these differences remain in release 1.1.
+
+Margins of the 1.1 Liberty view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip that times the block with the Liberty view of release 1.1 must add these margins to
+the block's arcs, the largest that applies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - arcs
+     - margin (ps)
+     - most optimistic, 1.0 layout / revision 2 layout (ps)
+   * - hold of the AXI4-Lite inputs (``s_axi_*``)
+     - 6
+     - 4.7 / 4.8
+   * - hold of every other input
+     - 3
+     - 2.7 / 2.7
+   * - every other arc
+     - 1
+     - 0.9 / 0.4
+
+The margins were measured with BUFx4_ASAP7_75t_L driving every input, the driving cell of
+the block's constraints. A chip that drives the inputs otherwise, or cannot spare the
+margins, should time those paths with the netlist and SPEF views, which agree with
+sign-off. ``make views-timing-rev2`` holds every arc to its margin.
+
+The 1.0 layout with the views written as for release 1.1 gave these ranges of the view
+against sign-off, by interface. The interfaces not listed agree within 1 ps in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 15 15 15 15
+
+   * - interface
+     - figure (ps, optimistic positive)
+     - 1.0, slow
+     - 1.1, slow
+     - 1.0, fast
+     - 1.1, fast
+   * - north
+     - input setup
+     - +0.1 to -14.1
+     - +0.1 to -3.0
+     - -0.1 to -7.9
+     - +0.1 to -2.8
+   * - north
+     - input hold
+     - +2.6 to -9.9
+     - +2.7 to -0.1
+     - +2.5 to -5.0
+     - +2.5 to -0.1
+   * - north
+     - clock to output, latest
+     - +0.5 to -8.1
+     - +0.5 to -0.8
+     - +0.1 to -5.2
+     - +0.1 to -0.4
+   * - north
+     - clock to output, earliest
+     - +0.1 to -9.1
+     - +0.1 to -0.5
+     - +0.1 to -5.5
+     - +0.1 to -0.2
+   * - south
+     - input setup
+     - -0.4 to -7.1
+     - +0.2 to -1.3
+     - 0.0 to -2.4
+     - 0.0 to -0.5
+   * - south
+     - input hold
+     - +0.6 to -12.8
+     - +0.7 to -0.1
+     - +0.4 to -7.2
+     - +0.4 to -0.1
+   * - AXI4-Lite
+     - input setup
+     - 0.0 to -5.4
+     - 0.0 to -5.4
+     - +0.7 to -3.6
+     - +0.9 to -3.6
+   * - AXI4-Lite
+     - input hold
+     - +4.5 to -0.6
+     - +4.7 to -0.1
+     - +3.4 to -0.4
+     - +3.4 to -0.2
+
+Port timing of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below come from ``make views-timing-rev2`` on a copy of the revision 2 layout
+as ``make rev2-layout`` and the post-route ECO stage left it, beside a run of sign-off's
+timing group on that copy, which passed (setup +73.2 ps, hold +4.6 ps). The first tables
+compare each interface as for release 1.0. The last give, for each interface, the most
+optimistic and the most pessimistic arc of the Liberty view against sign-off, with the
+margin above. Every one of the 1,876 arcs is within its margin. The views of release 1.1
+were read alone without a warning in each mode at each corner (``make views-check-rev2``).
+A later revision 2 layout needs these views and tables made again.
+
+.. include:: views_timing_1_1.rst

@@ -10,6 +10,7 @@ VIEW_DEF = $(LAYOUT_WORK)/final/cqm.def
 VIEW_MODES = func shift
 VIEW_CORNERS = slow fast
 MODEL_SDC = $(LAYOUT_WORK)/objects/model.sdc
+MODEL_SCRIPT ?= flow/write_model.tcl
 
 # views that are committed under views/, and must rebuild the same from the same layout
 COMMITTED_VIEWS = cqm.lef $(foreach corner,$(VIEW_CORNERS),cqm_$(corner).lib) \
@@ -69,8 +70,8 @@ $(MODEL_SDC): $(VIEWS)/cqm_func.sdc
 	mkdir -p $(dir $@)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-$(VIEWS)/cqm_%.lib: $(VIEWS)/cqm_%.spef $(MODEL_SDC) flow/write_model.tcl
-	$(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/write_model.tcl) RUN_LOG_NAME_STEM=7_model_$* \
+$(VIEWS)/cqm_%.lib: $(VIEWS)/cqm_%.spef $(MODEL_SDC) $(MODEL_SCRIPT)
+	$(PNR_FLOW) run RUN_SCRIPT=$(abspath $(MODEL_SCRIPT)) RUN_LOG_NAME_STEM=7_model_$* \
 		ODB_FILE=$(abspath $(VIEW_SOURCE)) SPEF_FILE=$(abspath $<) MODEL_SDC=$(abspath $(MODEL_SDC)) \
 		MODEL_CORNER=$* LIB_FILE=$(abspath $@)
 

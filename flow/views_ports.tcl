@@ -57,6 +57,13 @@ if {$source eq "views"} {
   set_timing_derate -late 1.05
 }
 
+# Each port's figure is read from its worst path. Clock reconvergence pessimism removal between
+# the reference pin and a register can make that path another than the one with the worst
+# figure, so PORTS_CRPR=0 turns it off.
+if {[info exists ::env(PORTS_CRPR)] && $::env(PORTS_CRPR) eq "0"} {
+  sta::set_crpr_enabled 0
+}
+
 # the report is empty where no path is found
 proc checks {args} {
   sta::redirect_string_begin
