@@ -70,3 +70,26 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 150
+
+# the 176 nets whose pins the change touches, and the three neighbours listed in the ECO
+# record, which the router was given back where a new pin could not be reached
+[[goal]]
+figure = "nets_rerouted"
+max = 179
+
+# hand-off views of release 1.1, committed by make views-update-rev2, must equal the ones just built
+[[rebuilt]]
+committed = "views/1.1/cqm.lef"
+built = "$views/cqm.lef"
+
+[[rebuilt]]
+committed = "views/1.1/cqm_*.lib"
+built = "$views/cqm_*.lib"
+
+[[rebuilt]]
+committed = "views/1.1/cqm_*.sdc"
+built = "$views/cqm_*.sdc"
+
+[[rebuilt]]
+committed = "views/1.1/cqm_scan.txt"
+built = "$views/cqm_scan.txt"
