@@ -13,3 +13,17 @@ cqm,setup_slack_ns,0.185352
 cqm,synth_cells,39280
 cqm,timed_endpoints,30266
 cqm,wire_length_um,319253
+cqm_rev2,bench_completion_rate_pct,100
+cqm_rev2,bench_grant_rate_pct,100
+cqm_rev2,cell_area_um2,6289.86
+cqm_rev2,core_area_um2,16930.5
+cqm_rev2,die_area_um2,18106.7
+cqm_rev2,excepted_endpoints,0
+cqm_rev2,exceptions,2
+cqm_rev2,hold_slack_ns,0.004642
+cqm_rev2,period_ns,1.25
+cqm_rev2,power_mw,65.2114
+cqm_rev2,setup_slack_ns,0.05351
+cqm_rev2,synth_cells,39077
+cqm_rev2,timed_endpoints,30270
+cqm_rev2,wire_length_um,321170
