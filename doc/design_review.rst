@@ -344,7 +344,12 @@ run was made on revision 2 as built by the ECO stage.
        command's frozen check and its goal on ``nets_rerouted``, and the
        acceptance report's trunk section and the skew script on the revision 2
        layout beside release 1.0's.
-     - See eco-rev2-1 and signoff-rev2-1.
+     - 176 nets changed their pins; 179 were rerouted, the three others listed with
+       their reason, and the only clock net among them is the leaf that gained LOCK.
+       The goal passed. Trunks: 533 of 1,083 clock nets, 0 shapes off M5 and M6, as
+       in release 1.0; skew 52.6 / 45.5 ps on both layouts, measured alike
+       (eco-rev2-1, signoff-rev2-1). A first layout without the drive rule had the
+       post-route ECO's router move a trunk; it was not signed off.
    * - V3
      - Stitching LOCK into the nearest chain could leave the chains two flops
        apart: chains 0 to 4 hold 857 flops and 5 to 7 hold 858, so chain 5 would
@@ -356,7 +361,9 @@ run was made on revision 2 as built by the ECO stage.
        polarity.
      - The scan shift simulation through every chain of the revision 2 netlist,
        and the scan listing of the views of release 1.1.
-     - See eco-rev2-1 and signoff-rev2-1.
+     - LOCK joined chain 3 (857 to 858 flops, as chains 5 to 7), whose output is
+       now true. Scan shift passed through all eight chains, and the listing of
+       ``views/1.1`` shows the new order (signoff-rev2-1).
    * - V4
      - The revision's goals (cells added, cells moved) stand in a project file that
        the lock does not hold, so a later commit could raise them and the lock

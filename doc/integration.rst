@@ -429,10 +429,10 @@ the block's arcs, the largest that applies:
 
    * - arcs
      - margin (ps)
-     - most optimistic, 1.0 layout / revision 2 layout (ps)
+     - most optimistic, 1.0 layout / release 1.1 layout (ps)
    * - hold of the AXI4-Lite inputs (``s_axi_*``)
      - 6
-     - 4.7 / 4.8
+     - 4.7 / 4.7
    * - hold of every other input
      - 3
      - 2.7 / 2.7
@@ -510,13 +510,12 @@ against sign-off, by interface. The interfaces not listed agree within 1 ps in b
 Port timing of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tables below come from ``make views-timing-rev2`` on a copy of the revision 2 layout
-as ``make rev2-layout`` and the post-route ECO stage left it, beside a run of sign-off's
-timing group on that copy, which passed (setup +73.2 ps, hold +4.6 ps). The first tables
-compare each interface as for release 1.0. The last give, for each interface, the most
-optimistic and the most pessimistic arc of the Liberty view against sign-off, with the
-margin above. Every one of the 1,876 arcs is within its margin. The views of release 1.1
-were read alone without a warning in each mode at each corner (``make views-check-rev2``).
-A later revision 2 layout needs these views and tables made again.
+The tables below come from ``make views-timing-rev2`` on the layout of release 1.1,
+beside the sign-off run signoff-rev2-1 on that layout (setup +53.5 ps, hold +4.6 ps). The
+first tables compare each interface as for release 1.0. The last give, for each
+interface, the most optimistic and the most pessimistic arc of the Liberty view against
+sign-off, with the margin above. Every one of the 1,876 arcs is within its margin. The
+views of release 1.1 were read alone without a warning in each mode at each corner
+(``make views-check-rev2``).
 
 .. include:: views_timing_1_1.rst

@@ -681,8 +681,10 @@ Clocks), so they are the ones that gain from short wires.
 Revision 2 adds the configuration lock to the register decode, one flop and 30
 to 60 gates that decode the write address and gate the write strobe. They lie in
 the write address and enable cone, whose cells have their centroid at
-(73.3, 56.6) um, and are expected to be placed with it in the middle of the die.
-Revision 2 has not been laid out, so this is not measured.
+(73.3, 56.6) um. In the layout of revision 2 (eco-rev2-1) its 59 added cells
+have their centroid at (70.4, 52.9) um and LOCK stands at (67.0, 66.2) um, in
+the middle of the die with that cone. One gate of the write-response decode
+stands at the west edge beside ``s_axi_bresp``.
 
 The figures come from the final DEF of release 1.0, measured by::
 
@@ -857,5 +859,8 @@ as repeated code, into one module, and gave the same netlist size and timing
 at synthesis. It is the present freeze point, and the outline is fixed. The
 layout findings L1 to L3 of the design review changed the functional
 constraints, the macro floorplan and the global-route setup, not the RTL.
-Release 1.0 was built from commit 249ae00. The sign-off results and the run
-that gave each are in the README and the run records.
+Release 1.0 was built from commit 249ae00. Revision 2, the configuration lock,
+is a functional ECO on its routed database: the RTL change is a patch applied to
+a copy, so ``rtl/`` stays the release 1.0 freeze, and release 1.1 was built from
+commit 0f72574. The sign-off results and the run that gave each are in the
+README and the run records.
