@@ -95,3 +95,106 @@ Known limits
   are listed in the release record.
 * Hold at the fast corner has about 5 ps over the 8 ps uncertainty.
 * Testbench gaps are listed in ``tb/README.rst`` under Not covered.
+
+cqm release 1.1
+===============
+
+Release 1.1 is revision 2 of the block: release 1.0 with a configuration lock (CFG_LOCK at
+0x030, ID 0x43514D02) that lets firmware freeze the programmed limits, pool sizes and error
+injection after boot. The interface specification (``doc/interface.rst``, Configuration
+lock) gives its function. It was made as a functional ECO on the routed database of
+release 1.0: 59 cells were added beside their loads, no cell of release 1.0 moved, and
+only the 176 nets whose pins changed and three listed neighbours were routed again. The
+ports, pins, outline, placement and clock tree of release 1.0 are kept, so the LEF view is
+unchanged and the chip's floorplan and routing to the block stand.
+
+What changes for the chip
+-------------------------
+
+* The ID register reads 0x43514D02. CFG_LOCK is mapped, and a write to a locked register
+  is answered SLVERR once the lock is set.
+* Scan chain 3 holds 858 flops, with LOCK after
+  ``u_counter_bank.g_queue[97].g_used.u_counter.limit[8]``, and its output is no longer
+  inverted. The scan listing ``views/1.1/cqm_scan.txt`` gives every chain.
+* The Liberty views are written with the inputs of a gate that carry one signal timed one
+  by one, and the chip should keep the margins of the integration notes (Views of
+  release 1.1) on the arcs named there.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - where
+   * - RTL change
+     - ``eco/rtl.patch``, applied by ``make rev2-sources`` to a copy of the release 1.0
+       RTL in ``build/rev2/src/``; ``rtl/`` is that of release 1.0
+   * - testbench change and cases
+     - ``eco/tb.patch``, ``tb/rev2.mk``, ``tests/cases/rev2/``
+   * - ECO stage
+     - ``flow/rev2.mk``, ``flow/rev2_eco.tcl``, ``scripts/eco_patch.py``
+   * - sign-off configuration
+     - ``signoff/cqm_rev2.toml``, which includes the locked limits unchanged
+   * - committed views
+     - ``views/1.1/``, the same six files as release 1.0
+   * - run records
+     - ``runs/eco-rev2-1.rst``, ``runs/signoff-rev2-1.rst``, ``runs/release-1.1.rst``
+
+The release was built from commit 0f72574.
+
+Rebuilding
+----------
+
+From a clean checkout of that commit, with ``build/`` empty::
+
+    make signoff
+    signoff run signoff/cqm_rev2.toml --release
+    make views
+
+``make signoff`` rebuilds and signs off release 1.0 as before, then runs ``make
+rev2-signoff``: the patched copy and its synthesis, the netlist change, the ECO stage, the
+post-route ECO stage, the views of release 1.1, the whole sign-off of ``cqm_rev2`` and the
+project's own scripts on its layout.
+
+Sign-off
+--------
+
+The release run (``runs/release-1.1.rst``) gave SIGNOFF PASS for release 1.0 and for
+revision 2 in ``make signoff``, and again for revision 2 with the release bars, with the
+record check passing and the committed views of both releases equal to the ones built.
+The revision 2 layout and netlist were byte for byte those that signoff-rev2-1 judged.
+
+================================ ============================ ==============================
+target                           specification                release 1.1
+================================ ============================ ==============================
+core_clk setup, SS 0.63 V 100 C  1.25 ns, 40 ps uncertainty,  +53.5 ps
+                                 5% OCV
+hold, FF, both modes             8 ps uncertainty             +4.6 ps func, +4.8 ps shift
+scan shift setup                 100 MHz                      +5.46 ns
+core_clk skew                    at most 80 ps                44.0 ps slow, 25.2 ps fast
+grant and completion rate        100% each                    100% / 100%
+outline                          1.6:1, 52% counting padding  that of release 1.0
+SLVT share                       at most 35% of instances     0.09%
+static IR drop                   at most 2.5% per rail        0.88%
+power at the workload, TT        reported, no bound           65.2 mW
+reserved M6/M7 tracks            no shape                     0 shapes
+clock above leaves on M5/M6      apart from pin access        0 shapes off M5/M6
+line / branch coverage           90% each                     99.6% / 99.6%
+mutants caught                   85% all, 70% control         100% / 100%
+cells added, moved               at most 150, none            59, 0
+nets rerouted                    changed pins, further listed 176 and 3 listed
+DRC windows of the change        every one judged             52 of 52 in 7 draws
+================================ ============================ ==============================
+
+Known limits
+------------
+
+* Setup slack at the slow corner is +53.5 ps, against +185.4 ps in release 1.0, because the
+  lock's decode lengthens the write enables of the queue limits.
+* Five nets of release 1.0 lost all their loads, and their drivers stay as dead logic,
+  since no cell of release 1.0 may be removed.
+* The Liberty views need the margins of the integration notes on the arcs named there.
+* The limits of release 1.0 above stand for release 1.1 as well.

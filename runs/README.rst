@@ -30,6 +30,10 @@ eco-1     ECO (hold +12 ps) +115.8   0.0      +2.1      n/a      n/a   0   n/a  
 route-2   route, 8 runs     +172.9   0.0      n/a       7        1     0   n/a      `route-2.rst`_
 signoff-7 SIGNOFF PASS      +185.4   0.0      +4.9      7        1     0   6,283    `signoff-7.rst`_
 release-1 SIGNOFF PASS      +185.4   0.0      +4.9      7        1     0   6,283    `release-1.rst`_
+rev2-b1   revision 2 bench  n/a      n/a      n/a       n/a      n/a   n/a n/a      `rev2-bench-1.rst`_
+eco-rev2  ECO, 59 cells     +23.3    0.0      +6.2      0        2     0   6,290    `eco-rev2-1.rst`_
+so-rev2-1 SIGNOFF PASS      +53.5    0.0      +4.6      0        2     0   6,290    `signoff-rev2-1.rst`_
+rel-1.1   SIGNOFF PASS      +53.5    0.0      +4.6      0        2     0   6,290    `release-1.1.rst`_
 ========= ================= ======== ======== ========= ======== ===== === ======== ================
 
 .. _synth-1.rst: synth-1.rst
@@ -48,3 +52,7 @@ release-1 SIGNOFF PASS      +185.4   0.0      +4.9      7        1     0   6,283
 .. _route-2.rst: route-2.rst
 .. _signoff-7.rst: signoff-7.rst
 .. _release-1.rst: release-1.rst
+.. _rev2-bench-1.rst: rev2-bench-1.rst
+.. _eco-rev2-1.rst: eco-rev2-1.rst
+.. _signoff-rev2-1.rst: signoff-rev2-1.rst
+.. _release-1.1.rst: release-1.1.rst

@@ -139,6 +139,6 @@ signoff-rev2-1.
 Not checked here
 ----------------
 
-Timing and DRC of the revision are judged in signoff-rev2-1. The router's own check covers
-the whole die. The DRC deck's draws over the windows that hold the change are in
-signoff-rev2-1.
+This stage checks the whole die with the router's own rule check only. Timing of the
+revision is judged in signoff-rev2-1, and the DRC deck's draws over the windows that hold
+the change are in release-1.1.
