@@ -17,14 +17,15 @@ PNR_ROUTE_TCL := $(abspath tools/route.tcl)
 PNR_ECO_TCL := $(abspath tools/eco_route.tcl)
 PNR_MODEL_TCL := $(abspath tools/timing_model.tcl)
 
-# $(call SYNTH_RUN,OUTPUT_FOLDER,RTL_FILES): the synthesis step, writing OUTPUT_FOLDER/cqm.v
+# $(call SYNTH_RUN,OUTPUT_FOLDER,RTL_FILES[,LIBRARIES[,SDC]]): the synthesis step, writing
+# OUTPUT_FOLDER/cqm.v; the libraries and constraints default to those of release 1.0
 SYNTH_RUN = mkdir -p $(1) && \
 	TMPDIR=/tmp \
 	SYNTH_TOP=cqm \
 	SYNTH_RTL="$(2)" \
-	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_SLOW_LIB)" \
+	SYNTH_LIBS="$(or $(3),$(SLOW_LIBS) $(MACRO_SLOW_LIB))" \
 	SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
-	SYNTH_SDC=constraints/func.sdc \
+	SYNTH_SDC=$(or $(4),constraints/func.sdc) \
 	SYNTH_OUT=$(1) \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(SYNTH) --run-record $(1)/record.txt tools/synth.tcl > $(1)/synth.log 2>&1 \
