@@ -5,17 +5,22 @@
 # registers of the placed netlist of 52ae419 in 1,200 s (INCONCLUSIVE, exit 2); with them it
 # proves the same netlist in about a minute.
 
-EQUIV_DIR := build/cqm/equiv
+# another layout (the 1 GHz grade) sets its folder, RTL, synthesis folder and that folder's stamp
+EQUIV_WORK ?= build/cqm
+EQUIV_RTL ?= $(RTL_FILES)
+EQUIV_SYNTH ?= build/cqm/synth
+EQUIV_SYNTH_STAMP ?= $(STAMP_DIR)/synth.sha
+EQUIV_DIR := $(EQUIV_WORK)/equiv
 EQUIV_STAGE ?= 3_place
 EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(MACRO_SLOW_LIB)
 
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/result.txt
 
-$(EQUIV_DIR)/ref/cqm.v: $(STAMP_DIR)/synth.sha
+$(EQUIV_DIR)/ref/cqm.v: $(EQUIV_SYNTH_STAMP)
 	@mkdir -p $(@D)
 	$(SYNTH) ref --top cqm $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
-		--findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+		--findings $(@D)/findings.txt -o $@ $(EQUIV_RTL) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
 
 $(EQUIV_DIR)/net/cqm.v: $(LAYOUT_RESULTS)/$(EQUIV_STAGE).odb
 	@mkdir -p $(@D)
@@ -23,10 +28,10 @@ $(EQUIV_DIR)/net/cqm.v: $(LAYOUT_RESULTS)/$(EQUIV_STAGE).odb
 		ODB_FILE=$(abspath $<) VERILOG_FILE=$(abspath $(@D))/full.v
 	$(PYTHON) scripts/drop_ports.py $(@D)/full.v $@ --port scan_out
 
-$(EQUIV_DIR)/stages/hints.lec: build/cqm/synth/cqm.v
+$(EQUIV_DIR)/stages/hints.lec: $(EQUIV_SYNTH)/cqm.v
 	rm -rf $(EQUIV_DIR)/stages
 	@mkdir -p $(EQUIV_DIR)
-	cp -r build/cqm/synth/stages $(EQUIV_DIR)/stages
+	cp -r $(EQUIV_SYNTH)/stages $(EQUIV_DIR)/stages
 
 $(EQUIV_DIR)/job.yaml: tools/equiv.mk
 	@mkdir -p $(@D)
