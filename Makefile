@@ -33,13 +33,14 @@ include tools/equiv.mk
 include flow/sim.mk
 include flow/rev2.mk
 include flow/views_rev2.mk
+include flow/grade.mk
 include flow/checks.mk
 
 # continuous integration: function checks, the flow through placement and its checks,
 # equivalence, the early sign-off run and the floorplan targets
-.PHONY: ci ci-function ci-bench-runs ci-early ci-floorplan ci-sim ci-rev2 ci-rev2-function
+.PHONY: ci ci-function ci-bench-runs ci-early ci-floorplan ci-sim ci-rev2 ci-rev2-function ci-grade
 CI_STEPS := ci-function ci-bench-runs ci-rev2-function ci-rev2 place flow-checks flow-checks-fail equiv \
-	ci-early ci-floorplan ci-sim
+	ci-early ci-floorplan ci-sim ci-grade
 
 # make stops at the first step that fails, so reaching the end means every step passed
 ci: $(CI_STEPS)
@@ -73,16 +74,28 @@ ci-floorplan: $(LAYOUT_RESULTS)/3_place.odb
 ci-sim: $(LAYOUT_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory scan-sim scan-sim-fail reset-sim reset-sim-fail
 
+# the 1 GHz grade through placement: its flow checks, floorplan and port checks, equivalence of
+# the placed netlist and the early sign-off run on the placed DEF
+ci-grade:
+	$(MAKE) --no-print-directory grade-place
+	$(MAKE) --no-print-directory grade-flow-checks grade-floorplan-checks grade-port-cells
+	$(MAKE) --no-print-directory grade-equiv
+	$(MAKE) --no-print-directory grade-early
+
 # sign-off of release 1.0: the layout to GDS, its ECO and views, the sign-off command on it, and the
-# project's own scripts for what the command does not measure; then revision 2 on its database
+# project's own scripts for what the command does not measure; then revision 2 on its database,
+# and the 1 GHz grade from its own synthesis
 .PHONY: signoff
 signoff: final
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views
 	signoff run signoff/cqm.toml $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory acceptance skew vt-share utilization
+	$(MAKE) --no-print-directory acceptance vt-share utilization
+	$(MAKE) --no-print-directory skew CHECK_DEF=build/cqm/final/cqm.def \
+		CHECK_SPEF=build/cqm/views/cqm_slow.spef CHECK_FAST_SPEF=build/cqm/views/cqm_fast.spef
 	$(MAKE) --no-print-directory scan-sim reset-sim SIM_STAGE=6_final
 	$(MAKE) --no-print-directory rev2-signoff
+	$(MAKE) --no-print-directory grade-signoff
 
 # further draws of the DRC deck's windows, each run in a folder of its own, and the windows
 # that all draws reached; the deck cuts the die into 198 windows, 18 by 11

@@ -19,6 +19,7 @@ CHECK_DEF ?= $(firstword $(shell ls -t $(CHECK_STAGES:%=$(LAYOUT_RESULTS)/%.def)
 # stripes, so the acceptance report reads the final DEF that make writes from the database.
 ACCEPTANCE_DEF ?= build/cqm/final/cqm.def
 CHECK_SPEF ?= $(wildcard $(CHECK_DEF:.def=.spef))
+CHECK_FAST_SPEF ?=
 CHECK_REPORTS ?= $(LAYOUT_REPORTS)
 CHECK_WORK ?= build/checks
 
@@ -47,6 +48,7 @@ skew:
 	@mkdir -p $(CHECK_REPORTS) $(CHECK_WORK)/skew
 	$(PYTHON) scripts/clock_skew.py --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
 		--lef $(CHECK_LEFS) --slow-lib $(call check_libs,SS) --fast-lib $(call check_libs,FF) \
+		$(if $(CHECK_FAST_SPEF),--fast-spef $(CHECK_FAST_SPEF)) \
 		--sdc $(LAYOUT_SDC) --rc $(PLATFORM_DIR)/setRC.tcl --openroad $(OPENROAD) --threads 1 \
 		--work $(CHECK_WORK)/skew --out $(CHECK_REPORTS)/skew.rst
 
@@ -62,3 +64,17 @@ utilization:
 	@mkdir -p $(CHECK_REPORTS)
 	$(PYTHON) scripts/utilization.py --def $(LAYOUT_RESULTS)/2_floorplan.def --lef $(CHECK_LEFS) --out $(CHECK_REPORTS)/utilization.rst
 	$(PYTHON) scripts/utilization.py --inform --def $(CHECK_DEF) --lef $(CHECK_LEFS) --out $(CHECK_REPORTS)/utilization_latest.rst
+
+# one cell beside each pin, the target of the 1 GHz grade; release 1.0 and 1.1 fail it
+PORT_CELL_LIMIT ?= 5
+# a placed layout's clock port still drives every clock pin
+PORT_CELL_UNTREED ?= $(if $(filter %/2_floorplan.def %/3_place.def,$(CHECK_DEF)),core_clk)
+UNREAD_INPUTS := s_axi_awprot* s_axi_arprot* s_axi_awaddr[[]0] s_axi_awaddr[[]1] s_axi_araddr[[]0] s_axi_araddr[[]1]
+
+.PHONY: port-cells
+port-cells:
+	@test -n "$(CHECK_DEF)" || { echo "port-cells: no DEF in $(LAYOUT_RESULTS)"; exit 1; }
+	@mkdir -p $(CHECK_REPORTS)
+	$(PYTHON) scripts/port_cells.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --limit $(PORT_CELL_LIMIT) \
+		--unread $(foreach name,$(UNREAD_INPUTS),'$(name)') $(if $(PORT_CELL_UNTREED),--untreed $(PORT_CELL_UNTREED)) \
+		--out $(CHECK_REPORTS)/port_cells.rst

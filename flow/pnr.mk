@@ -13,6 +13,12 @@ LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
 OUTLINE_MK ?= flow/outline.mk
 LAYOUT_WORK ?= build/cqm
+# the flow's configuration, and the prefix of the layout's content stamps: a second layout
+# (the 1 GHz grade) runs the same stages with its own configuration and stamps
+LAYOUT_CONFIG ?= flow/config.mk
+LAYOUT_STAMP ?= layout
+# hooks of that configuration beyond release 1.0's, by stage
+LAYOUT_PLACE_INPUTS ?=
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/cqm/base
 LAYOUT_REPORTS = $(LAYOUT_WORK)/reports
 PIN_TCL = $(LAYOUT_WORK)/pins.tcl
@@ -27,7 +33,7 @@ RESERVED_TRACKS = 40
 
 # The flow would synthesize again on every call unless make takes its netlist and SDC as old.
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
 	WORK_HOME=$(abspath $(LAYOUT_WORK)) \
 	NUM_CORES=4 \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
@@ -44,21 +50,21 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PNR_FLOW = $(FLOW) OPENROAD_EXE=$(PNR) PNR_CTS_TCL=$(PNR_CTS_TCL) PNR_ROUTE_TCL=$(PNR_ROUTE_TCL)
 
 # stage inputs
-FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(OUTLINE_MK) flow/config.mk flow/pnr.mk \
+FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(OUTLINE_MK) $(sort flow/config.mk $(LAYOUT_CONFIG)) flow/pnr.mk \
 	flow/dont_use.tcl flow/pins.py flow/floorplan_hook.tcl flow/stripes.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/route_layers.tcl $(wildcard flow/scan_swap.tcl)
 PLACE_INPUTS = flow/padding.tcl flow/elig_flops.tcl flow/release_flops.tcl flow/global_place_hook.tcl \
-	flow/place_report.tcl flow/picture.tcl $(wildcard flow/scan_stitch.tcl)
+	flow/place_report.tcl flow/picture.tcl $(wildcard flow/scan_stitch.tcl) $(LAYOUT_PLACE_INPUTS)
 CTS_INPUTS = $(LAYOUT_SHIFT_SDC) flow/padding.tcl flow/cts_hook.tcl flow/post_cts_hook.tcl flow/modes.tcl $(PNR_CTS_TCL)
 ROUTE_INPUTS = flow/padding.tcl flow/route_hook.tcl flow/route_layers.tcl flow/macro_pin_columns.tcl flow/clock_trunks.tcl flow/modes.tcl \
 	flow/detail_route_hook.tcl flow/post_detail_route_hook.tcl $(PNR_ROUTE_TCL)
 FINAL_INPUTS = flow/final_hook.tcl flow/picture.tcl
 
-$(eval $(call content_stamp,layout-floorplan,$(FLOORPLAN_INPUTS)))
-$(eval $(call content_stamp,layout-place,$(PLACE_INPUTS)))
-$(eval $(call content_stamp,layout-cts,$(CTS_INPUTS)))
-$(eval $(call content_stamp,layout-route,$(ROUTE_INPUTS)))
-$(eval $(call content_stamp,layout-final,$(FINAL_INPUTS)))
+$(eval $(call content_stamp,$(LAYOUT_STAMP)-floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call content_stamp,$(LAYOUT_STAMP)-place,$(PLACE_INPUTS)))
+$(eval $(call content_stamp,$(LAYOUT_STAMP)-cts,$(CTS_INPUTS)))
+$(eval $(call content_stamp,$(LAYOUT_STAMP)-route,$(ROUTE_INPUTS)))
+$(eval $(call content_stamp,$(LAYOUT_STAMP)-final,$(FINAL_INPUTS)))
 
 .PHONY: outline floorplan place cts route final
 
@@ -76,9 +82,9 @@ route: $(LAYOUT_RESULTS)/5_route.odb
 final: $(LAYOUT_RESULTS)/6_final.odb
 
 # the netlist is made before its content is stamped; its date alone reruns nothing
-$(STAMP_DIR)/layout-floorplan.sha: | $(LAYOUT_NETLIST)
+$(STAMP_DIR)/$(LAYOUT_STAMP)-floorplan.sha: | $(LAYOUT_NETLIST)
 
-$(LAYOUT_RESULTS)/2_floorplan.odb: $(STAMP_DIR)/layout-floorplan.sha
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(STAMP_DIR)/$(LAYOUT_STAMP)-floorplan.sha
 	@test -f $(OUTLINE_MK) || { echo "$(OUTLINE_MK) is missing: run make outline"; exit 1; }
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_REPORTS)
 	$(PYTHON) flow/pins.py --netlist $(LAYOUT_NETLIST) --outline $(OUTLINE_MK) \
@@ -91,26 +97,26 @@ $(LAYOUT_RESULTS)/2_floorplan.odb: $(STAMP_DIR)/layout-floorplan.sha
 	$(PNR_FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_def \
 		ODB_FILE=$(abspath $@) DEF_FILE=$(abspath $(@:.odb=.def))
 
-$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(STAMP_DIR)/layout-place.sha
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(STAMP_DIR)/$(LAYOUT_STAMP)-place.sha
 	$(PNR_FLOW) do-place
 	$(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/place_report.tcl) RUN_LOG_NAME_STEM=3_report
 	$(FLOW) OPENROAD_EXE=$(shell command -v $(OPENROAD)) run RUN_SCRIPT=$(abspath flow/picture.tcl) \
 		RUN_LOG_NAME_STEM=3_picture PICTURE_DEF=$(abspath $(@:.odb=.def)) \
 		PICTURE_PNG=$(abspath $(LAYOUT_REPORTS))/3_place.png
 
-$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(STAMP_DIR)/layout-cts.sha
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(STAMP_DIR)/$(LAYOUT_STAMP)-cts.sha
 	$(PNR_FLOW) do-cts
 	$(PNR_FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=4_def \
 		ODB_FILE=$(abspath $@) DEF_FILE=$(abspath $(@:.odb=.def))
 
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/4_cts.odb $(STAMP_DIR)/layout-route.sha
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/4_cts.odb $(STAMP_DIR)/$(LAYOUT_STAMP)-route.sha
 	$(PNR_FLOW) do-route
 	$(PNR_FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=5_def \
 		ODB_FILE=$(abspath $@) DEF_FILE=$(abspath $(@:.odb=.def))
 
 # The flow's own final DEF has lost the routing blockages of the reserved stripes, so the DEF
 # for sign-off is written again from the database.
-$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(STAMP_DIR)/layout-final.sha
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(STAMP_DIR)/$(LAYOUT_STAMP)-final.sha
 	$(PNR_FLOW) do-finish
 	$(PNR_FLOW) do-gds
 	mkdir -p $(LAYOUT_WORK)/final
@@ -152,3 +158,4 @@ flow-checks-fail: $(LAYOUT_RESULTS)/3_place.odb
 	fi
 
 include flow/eco.mk
+include flow/final_timing.mk

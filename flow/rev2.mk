@@ -97,11 +97,13 @@ REV2_NETLIST = $(REV2_FINAL:.odb=.v)
 rev2: rev2-layout
 	$(REV2_FLOW) eco
 
-# the project's own checks on the revision 2 layout, beside those of release 1.0
+# the project's own checks on the revision 2 layout, beside those of release 1.0, with skew
+# measured on the parasitics of its views
 rev2-checks:
 	@mkdir -p $(REV2)/reports
 	$(MAKE) --no-print-directory acceptance ACCEPTANCE_DEF=$(REV2)/final/cqm.def CHECK_REPORTS=$(REV2)/reports
-	$(MAKE) --no-print-directory skew vt-share CHECK_DEF=$(REV2)/final/cqm.def CHECK_SPEF= \
+	$(MAKE) --no-print-directory skew vt-share CHECK_DEF=$(REV2)/final/cqm.def \
+		CHECK_SPEF=$(REV2)/views/cqm_slow.spef CHECK_FAST_SPEF=$(REV2)/views/cqm_fast.spef \
 		CHECK_REPORTS=$(REV2)/reports CHECK_WORK=$(REV2)/checks
 	$(PYTHON) scripts/utilization.py --inform --def $(REV2)/final/cqm.def --lef $(CHECK_LEFS) \
 		--out $(REV2)/reports/utilization_latest.rst

@@ -11,6 +11,8 @@ VIEW_MODES = func shift
 VIEW_CORNERS = slow fast
 MODEL_SDC = $(LAYOUT_WORK)/objects/model.sdc
 MODEL_SCRIPT ?= flow/write_model.tcl
+# the folder of the layout's constraints, one file for each mode
+VIEW_CONSTRAINTS ?= constraints
 
 # views that are committed under views/, and must rebuild the same from the same layout
 COMMITTED_VIEWS = cqm.lef $(foreach corner,$(VIEW_CORNERS),cqm_$(corner).lib) \
@@ -57,9 +59,9 @@ $(VIEWS)/cqm_%.spef: $(VIEW_SOURCE) flow/write_spef.tcl
 # Each mode's constraints are read with both corners and their parasitics loaded, so that
 # the register chosen as reference for the port budgets is near the mean at both, and are
 # written out with every name and value resolved.
-$(VIEWS)/cqm_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cqm_$(corner).spef) constraints/%.sdc flow/write_sdc.tcl
+$(VIEWS)/cqm_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cqm_$(corner).spef) $(VIEW_CONSTRAINTS)/%.sdc flow/write_sdc.tcl
 	$(FLOW) OPENROAD_EXE=$(shell command -v $(OPENROAD)) run RUN_SCRIPT=$(abspath flow/write_sdc.tcl) \
-		RUN_LOG_NAME_STEM=7_sdc_$* DEF_FILE=$(abspath $(VIEW_DEF)) MODE_SDC=$(abspath constraints/$*.sdc) \
+		RUN_LOG_NAME_STEM=7_sdc_$* DEF_FILE=$(abspath $(VIEW_DEF)) MODE_SDC=$(abspath $(VIEW_CONSTRAINTS)/$*.sdc) \
 		SLOW_SPEF=$(abspath $(VIEWS)/cqm_slow.spef) FAST_SPEF=$(abspath $(VIEWS)/cqm_fast.spef) \
 		VIEW_SDC=$(abspath $@)
 
@@ -143,7 +145,7 @@ views-timing: views
 	for corner in $(VIEW_CORNERS); do \
 		for mode in $(VIEW_MODES); do \
 			$(call port_session,$(STA),views,$${mode},$${corner}); \
-			$(call port_session,$(OPENROAD),signoff,$${mode},$${corner},SIGNOFF_OUT=$(abspath $(VIEWS_SIGNOFF)) SIGNOFF_SDC=$(abspath constraints)/$${mode}.sdc); \
+			$(call port_session,$(OPENROAD),signoff,$${mode},$${corner},SIGNOFF_OUT=$(abspath $(VIEWS_SIGNOFF)) SIGNOFF_SDC=$(abspath $(VIEW_CONSTRAINTS))/$${mode}.sdc); \
 		done; \
 		$(call port_session,$(STA),model,func,$${corner},MODEL_TOP=$(abspath $(VIEWS_TIMING))/model_top.v); \
 	done; \

@@ -15,6 +15,7 @@ SCRIPT = Path(__file__).resolve().parent / "clock_skew.tcl"
 
 
 def run_corner(args, corner, libs, work):
+    spef = args.fast_spef if corner == "fast" and args.fast_spef else args.spef
     arrivals = work / f"{corner}_arrivals.txt"
     log = work / f"{corner}.log"
     arrivals.unlink(missing_ok=True)
@@ -23,7 +24,7 @@ def run_corner(args, corner, libs, work):
                        SKEW_LIBS=" ".join(str(Path(path).resolve()) for path in libs),
                        SKEW_DEF=str(Path(args.def_file).resolve()),
                        SKEW_SDC=str(Path(args.sdc).resolve()),
-                       SKEW_SPEF=str(Path(args.spef).resolve()) if args.spef else "",
+                       SKEW_SPEF=str(Path(spef).resolve()) if spef else "",
                        SKEW_RC=str(Path(args.rc).resolve()),
                        SKEW_ARRIVALS=str(arrivals))
     command = args.openroad.split() + ["-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(SCRIPT)]
@@ -78,6 +79,7 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--rc", required=True, help="layer resistance and capacitance settings")
     parser.add_argument("--spef", help="extracted parasitics; placement estimate without it")
+    parser.add_argument("--fast-spef", help="extracted parasitics of the fast corner, where they differ")
     parser.add_argument("--clock", nargs="+", default=["core_clk", "cfg_clk"],
                         help="clocks whose registers are counted, all from the core_clk tree")
     parser.add_argument("--target", type=float, default=80.0, help="ps")
@@ -90,7 +92,7 @@ def main():
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    missing = [path for path in [args.def_file, args.sdc, args.rc, args.spef] + args.lef + args.slow_lib + args.fast_lib
+    missing = [path for path in [args.def_file, args.sdc, args.rc, args.spef, args.fast_spef] + args.lef + args.slow_lib + args.fast_lib
                if path and not Path(path).is_file()]
     if missing:
         print(f"FAIL clock skew: not measured, missing {', '.join(missing)}")
@@ -143,6 +145,8 @@ def main():
     if args.out:
         text = rst_title("Clock skew", "=")
         source = f"the parasitics in ``{args.spef}``" if args.spef else "parasitics estimated from the placement"
+        if args.spef and args.fast_spef:
+            source = f"the parasitics in ``{args.spef}`` (slow) and ``{args.fast_spef}`` (fast)"
         text.append(f"Measured on ``{args.def_file}`` with {source}. The result is "
                     f"**{'PASS' if passed else 'FAIL'}**: {figure}.")
         text.append("")

@@ -358,3 +358,29 @@ def test_clock_skew_missing_def_fails(tmp_path):
                        "--work", tmp_path / "skew")
     assert code != 0
     assert "not measured" in output
+
+
+# port cells
+
+PORT_CASES = REPOSITORY / "tests" / "cases" / "port_cells"
+
+
+def test_port_cells_good_case_passes(tmp_path):
+    status, output = run("port_cells.py", "--def", PORT_CASES / "good.def", "--lef", *LEFS, "--limit", 5,
+                         "--unread", "unused", "--out", tmp_path / "ports.rst")
+    assert status == 0 and verdict(output, "port cells") == "PASS", output
+
+
+def test_port_cells_unread_input_must_be_listed(tmp_path):
+    status, output = run("port_cells.py", "--def", PORT_CASES / "good.def", "--lef", *LEFS, "--limit", 5,
+                         "--out", tmp_path / "ports.rst")
+    assert status == 1 and "unused" in (tmp_path / "ports.rst").read_text(), output
+
+
+def test_port_cells_bad_case_fails_each_port(tmp_path):
+    status, output = run("port_cells.py", "--def", PORT_CASES / "bad.def", "--lef", *LEFS, "--limit", 5,
+                         "--out", tmp_path / "ports.rst")
+    report = (tmp_path / "ports.rst").read_text()
+    assert status == 1 and verdict(output, "port cells") == "FAIL", output
+    for row in ("FAIL far", "FAIL 2 cells", "FAIL driver"):
+        assert row in report, report

@@ -102,3 +102,13 @@ def test_missing_table_fails(tables):
     code, output = run(tables, *MARGINS)
     assert code == 1, output
     assert "model_func_slow.tsv is missing" in output
+
+
+def test_pessimistic_setup_fails_when_two_sided(tables):
+    signoff = float(figure(tables / "signoff_func_fast.tsv", "cpl_port[1]", "setup"))
+    set_figure(tables / "model_func_fast.tsv", "cpl_port[1]", "setup", f"{signoff + 1.5:.1f}")
+    code, output = run(tables, *MARGINS)
+    assert code == 0, output
+    code, output = run(tables, *MARGINS, "--two-sided")
+    assert code == 1, output
+    assert "fast cpl_port[1] input setup" in output and "pessimistic against a margin of 1.0 ps" in output
