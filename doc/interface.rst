@@ -24,7 +24,9 @@ The parameters are NUM_QUEUES (96 to 128, default 128) and ELIG_RESERVE
 
 Revision 2 (release 1.1) adds the configuration lock. Each change that it makes
 is marked as revision 2, and everything else holds for release 1.0 and
-revision 2 alike.
+revision 2 alike. The 1 GHz grade (release 1.2) has the function of revision 2
+with core_clk at 1 GHz. Where its timing differs, it is marked as the 1 GHz
+grade.
 
 
 Ports
@@ -180,7 +182,7 @@ Every budget is 4 ns in shift mode.
      -
      - west
      -
-     - 800 MHz clock of the block
+     - 800 MHz clock of the block, 1 GHz in the 1 GHz grade
    * - ``core_rst_n``
      - in
      - 1
@@ -623,6 +625,51 @@ When the slave is busy at E1, the access starts at the first edge at which it
 is idle, and the later edges move with it. A write therefore takes at least
 four cfg_clk cycles from one AW handshake to the next, and a read at least
 five.
+
+Timing in the 1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the 1 GHz grade cfg_clk runs at 500 MHz, with a period of 2.0 ns, high for
+0.5 ns. ``cfg_phase`` is still 1 in exactly every second core cycle. The edge
+tables above are unchanged, so an access takes the same number of cfg_clk
+cycles in less time. A write takes at least 8 ns from one AW handshake to the
+next, and a read at least 10 ns.
+
+.. list-table:: Time after E0
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - edge and event
+     - cfg_clk cycles
+     - releases 1.0 and 1.1
+     - 1 GHz grade
+   * - M1, write performed or register sampled
+     - 1.5
+     - 3.75 ns
+     - 3.0 ns
+   * - E2, ``s_axi_bvalid`` rises
+     - 2
+     - 5.0 ns
+     - 4.0 ns
+   * - E3, ``s_axi_rvalid`` rises
+     - 3
+     - 7.5 ns
+     - 6.0 ns
+   * - E4, earliest AW handshake after a write
+     - 4
+     - 10.0 ns
+     - 8.0 ns
+   * - E5, earliest AR handshake after a read
+     - 5
+     - 12.5 ns
+     - 10.0 ns
+
+The chip's AXI4-Lite master must run on a clock with the same edges, made from
+the same ``core_clk`` and ``cfg_phase``, and meet the 1,250 ps budget of the
+AXI4-Lite ports in each 2.0 ns cfg_clk cycle. That leaves 750 ps of the cycle
+to the block, 710 ps after the setup uncertainty. ``cfg_phase`` and the resets
+keep their 500 ps on core_clk, and every other budget in the port tables holds
+in picoseconds.
 
 Slave state
 ~~~~~~~~~~~

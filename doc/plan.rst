@@ -821,6 +821,251 @@ The specification's targets are locked in ``signoff/cqm.limits.toml``.
      - static drop at most 2.5% per rail, with 3 mW per macro
 
 
+The 1 GHz grade
+---------------
+
+The 1 GHz grade is ``cqm`` for dies whose load balancer runs core_clk at 1 GHz.
+It has the function of revision 2, the configuration lock, and takes the place
+of release 1.1 on the die. The outline of 170.208 by 106.380 um, the pins with
+their shapes, places and order, the reserved stripes and the supply pins are
+those of release 1.1. The grade is a new layout from synthesis, not an ECO, and
+it is released as 1.2. Releases 1.0 and 1.1 are kept as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - name
+   * - level
+     - ``cqm_1ghz``, laid out in ``build/cqm_1ghz``
+   * - sign-off configuration
+     - ``signoff/cqm_1ghz.toml``, which includes the locked
+       ``signoff/cqm_1ghz.limits.toml``
+   * - constraints
+     - ``constraints/cqm_1ghz/func.sdc`` for the functional mode and
+       ``constraints/cqm_1ghz/shift.sdc`` for scan shift, whose timing is
+       that of release 1.0
+   * - flow
+     - ``flow/grade.mk``, with the flow configuration ``flow/grade_config.mk``
+   * - RTL
+     - ``rtl/`` with revision 2's patch from ``eco/``, then the grade's own
+       patches from ``eco/1ghz/`` in name order (``make grade-sources``)
+   * - release
+     - 1.2
+
+The testbench of revision 2 is used unchanged. A patch of the grade keeps the
+behaviour at every port cycle for cycle, so the same testbench must pass on
+it.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+core_clk has a period of 1.000 ns. cfg_clk is made by the same gate as in
+release 1.0, open in every second core cycle under ``cfg_phase``, and is
+created on the gate output with ``-edges {1 2 5}``. Its period is 2.000 ns,
+high for 0.5 ns and low for 1.5 ns. Scan shift still runs at 10 ns. Setup is
+checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and an
+uncertainty of 40 ps for setup and 8 ps for hold on every clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 56
+
+   * - mode
+     - constraints
+     - clocks and settings
+   * - func
+     - ``constraints/cqm_1ghz/func.sdc``
+     - core_clk 1.000 ns, cfg_clk 2.000 ns generated on the gate output,
+       ``scan_en`` held at 0
+   * - shift
+     - ``constraints/cqm_1ghz/shift.sdc``
+     - core_clk 10 ns (100 MHz), ``scan_en`` held at 1, so every clock gate
+       passes every edge and cfg_clk equals core_clk
+
+Port budgets
+~~~~~~~~~~~~
+
+The outside budgets are those of release 1.0 in picoseconds, because the
+scheduler and the mesh stop keep their own delays. The block's share of each
+port therefore shrinks by the whole change of the period, 250 ps on core_clk
+and 500 ps on cfg_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 34 24
+
+   * - ports
+     - outside
+     - inside
+     - inside in releases 1.0 and 1.1
+   * - north (grant, eligibility, release)
+     - 500 ps
+     - 1,000 - 500 - 40 = 460 ps
+     - 710 ps
+   * - south (completion, credit)
+     - 650 ps
+     - 1,000 - 650 - 40 = 310 ps
+     - 560 ps
+   * - AXI4-Lite on cfg_clk
+     - 1,250 ps
+     - 2,000 - 1,250 - 40 = 710 ps
+     - 1,210 ps
+   * - clock phase, resets, scan
+     - 500 ps
+     - 1,000 - 500 - 40 = 460 ps
+     - 710 ps
+   * - every port in shift
+     - 4 ns
+     - 10,000 - 4,000 - 40 = 5,960 ps
+     - 5,960 ps
+
+Hold is checked with 8 ps of uncertainty and input delays of 0, as in
+release 1.0.
+
+Limits
+~~~~~~
+
+The grade's targets are locked in ``signoff/cqm_1ghz.limits.toml``. Static IR
+drop is computed with 3.75 mW a macro, the 3 mW of release 1.0 scaled from
+800 MHz to 1 GHz, because the macros' dynamic power grows with the clock. The
+other targets are those of release 1.0 (see Targets), among them skew within
+80 ps, SLVT at most 35% of instances and static drop at most 2.5% per rail.
+
+Area
+~~~~
+
+The outline is fixed, so area has little room. The core is the placement rows,
+378 rows of 3,072 sites, 165.888 by 102.060 um or 16,930.5 um\ :sup:`2`. The
+floorplan check accepts a utilization of 52% ± 2 points, so cells, padding,
+taps and macros may take at most 54%, 9,142 um\ :sup:`2`. Release 1.0 measured
+52.34% at its floorplan (signoff-7), which leaves about 280 um\ :sup:`2` for
+growth. Every RTL patch of the grade counts against it, and the utilization at
+the floorplan is checked after each synthesis. SLVT swaps keep the footprint,
+so they are tried before upsizing and restructuring.
+
+The grade's first synthesis at 1.0 ns (synth-1ghz-1) measured 52.29% at the
+floorplan, about 289 um\ :sup:`2` below the end of the band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - synth-1ghz-1
+     - count
+     - um\ :sup:`2`
+   * - standard cells
+     - 39,607
+     - 5,939.9
+   * - padding
+     -
+     - 590.6
+   * - taps
+     -
+     - 75.7
+   * - macros
+     - 8
+     - 2,247.2
+   * - total, 52.29% of the core
+     -
+     - 8,853.4
+
+Paths that need work
+~~~~~~~~~~~~~~~~~~~~
+
+The figures at 1 GHz are the 800 MHz slack less 250 ps on the same layout. They
+are estimates and were not timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 18 22
+
+   * - path
+     - at 800 MHz
+     - expected at 1 GHz, same layout
+     - inside budget at 1 GHz
+   * - ``credit_ready`` (south input) into the credit offer register
+     - +185.4 ps, worst of release 1.0 (signoff-7)
+     - about -65 ps
+     - 310 ps
+   * - ``grant_data`` queue field (north input) through the queue decode and
+       the last-place select into an eligibility flop
+     - 992.6 ps arrival at placement (place-2), longer since the last-place
+       select was added
+     - about -60 ps
+     - 432 ps from the pin
+   * - write address through the write strobe into the 192 limit clock gates
+     - +53.5 ps, worst of release 1.1 (signoff-rev2-1)
+     - about -196 ps
+     - one core cycle
+   * - macro read into the release FIFO
+     - 218 ps clock to output in the macro's typical view, 10% more with the
+       late derate
+     - not estimated, to be measured
+     - one core cycle
+
+At 1.0 ns the eligibility flop's required time is 1,000 - 40 - 27.8 = 932.2 ps
+with the setup time of place-2, which leaves 432 ps after the 500 ps outside.
+The grant pins stay in the middle of the north edge, so the queue field still
+crosses to the far eligibility flops.
+
+The means of closing these paths are tried in this order:
+
+#. Synthesis for delay with SLVT allowed beside LVT. Flops and clock buffers
+   stay LVT, SLVT goes only on paths that need it, and its share is measured
+   after each stage.
+#. Placement that follows the data flow, with the credit pools under the
+   ``credit_`` pins and the completion engine and release FIFO between the
+   macro groups and the north pins. Placement alone can't shorten the queue
+   field's wire across the north band.
+#. One buffer next to each pin. Every input drives one buffer beside its pin
+   and every output is driven from one, so the pin's capacitance is one
+   cell's. This also removes the long pin wires that made the Liberty views of
+   releases 1.0 and 1.1 optimistic on input hold (cqm integration, Views of
+   release 1.1), and the grade's views must agree with sign-off within 1 ps
+   on every arc.
+#. RTL changes that keep the port behaviour, only where a report shows a path
+   that synthesis, placement and the clock tree can't close. Each is a patch
+   of its own in ``eco/1ghz/``, applied after revision 2's. Examples are a
+   late select for ``credit_ready``, a limit index decoded into a register
+   when the write is accepted, and a queue predecode beside the grant pins
+   that feeds both halves of the north band.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+No timing exception may start at ``wr_req``, ``phase_q``, the LOCK flop or the
+write strobe. The strobe is high for one core cycle. A limit written one cycle
+late would judge a grant in the next cycle on the old limit while the slave
+still answers OKAY, and a zero-delay simulation can't show it. A multicycle
+path is allowed only from the held request registers ``wr_addr``, ``wr_data``
+and ``wr_strb``, which can't change until the write response is taken. It
+needs a formal proof or an assertion in the grade's own RTL patch or in a
+checker file of its own, because the testbench is locked.
+
+The grade's constraints hold no exception. ``constraints/cqm_1ghz/func.sdc``
+contains the two clocks and their uncertainty, ``scan_en`` held at 0, the
+derates (5% on every cell and 10% on the macro's cell delay, because the macro
+has a typical view only), the driving cell and loads, and the input and output
+delays of the port budgets above. It has no false path, multicycle path,
+maximum or minimum delay, clock group or disabled arc, and neither has
+``constraints/cqm_1ghz/shift.sdc``.
+
+Hold
+~~~~
+
+SLVT in the data paths makes hold at FF harder. The flow repairs hold at both
+corners, and its final timing must agree with sign-off's within 1 ps. The flow
+of release 1.0 estimated its worst hold path about 5 ps kinder than sign-off
+(signoff-7), and that difference is traced and removed first.
+
+Results
+~~~~~~~
+
+The results of the grade's runs are in the run records.
+
+
 Verification and sign-off
 -------------------------
 
