@@ -30,7 +30,8 @@ set libraries [dict get [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAS
 
 # The clock gates' falling arc from CLK holds a condition on ENA and SE. With either one held
 # at 1, OpenSTA then passes no edge through the gate and leaves its registers untimed, so the
-# arc is read from a copy without the condition.
+# arc is read from a copy without the condition. A library whose gates word it otherwise stops
+# the run.
 file mkdir $work/liberty
 foreach library $libraries {
   set channel [open $library rb]
@@ -40,6 +41,9 @@ foreach library $libraries {
   set text [read $channel]
   close $channel
   set condition {when : "(ENA) + (!ENA * SE)";}
+  if {[string first "cell (ICGx" $text] >= 0 && [string first $condition $text] < 0} {
+    error "final timing: $library has clock gates without the condition on their falling arc"
+  }
   if {[string first $condition $text] >= 0} {
     set library $work/liberty/[file rootname [file tail $library]].lib
     set channel [open $library.[pid] w]
