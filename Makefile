@@ -37,14 +37,22 @@ include flow/grade.mk
 include flow/checks.mk
 
 # continuous integration: function checks, the flow through placement and its checks,
-# equivalence, the early sign-off run and the floorplan targets
-.PHONY: ci ci-function ci-bench-runs ci-early ci-floorplan ci-sim ci-rev2 ci-rev2-function ci-grade
-CI_STEPS := ci-function ci-bench-runs ci-rev2-function ci-rev2 place flow-checks flow-checks-fail equiv \
-	ci-early ci-floorplan ci-sim ci-grade
+# equivalence, the early sign-off run and the floorplan targets, for release 1.0 and for the
+# 1 GHz grade. The two lines share no folder, so they run side by side, each in order.
+.PHONY: ci ci-1.0 ci-later ci-function ci-bench-runs ci-early ci-floorplan ci-sim ci-rev2 ci-rev2-function ci-grade
+CI_STEPS_1.0 := ci-function ci-bench-runs place flow-checks flow-checks-fail equiv ci-early ci-floorplan ci-sim
+CI_STEPS_LATER := ci-rev2-function ci-rev2 ci-grade
 
 # make stops at the first step that fails, so reaching the end means every step passed
-ci: $(CI_STEPS)
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-1.0 ci-later
+	@echo "ci: $(words $(CI_STEPS_1.0) $(CI_STEPS_LATER)) passed, 0 failed"
+
+ci-1.0:
+	$(MAKE) --no-print-directory -j1 $(CI_STEPS_1.0)
+
+ci-later:
+	$(MAKE) --no-print-directory -j1 $(CI_STEPS_LATER)
 
 SIGNOFF_JOBS ?=
 SIGNOFF_CORES = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))

@@ -47,7 +47,7 @@ GRADE_LAYOUT = $(MAKE) --no-print-directory LAYOUT_WORK=$(GRADE) LAYOUT_NETLIST=
 	LAYOUT_SDC=$(GRADE_SDC) LAYOUT_SHIFT_SDC=$(GRADE_SHIFT_SDC) LAYOUT_CONFIG=flow/grade_config.mk \
 	LAYOUT_STAMP=$(notdir $(GRADE))-layout LAYOUT_PLACE_INPUTS="$(GRADE_PLACE_INPUTS)" -o $(STAMP_DIR)/synth.sha -o build/cqm/synth/cqm.v
 GRADE_RESULTS := $(GRADE)/results/asap7/cqm/base
-GRADE_PLACE_INPUTS := flow/grade_resize_hook.tcl flow/port_buffers.tcl
+GRADE_PLACE_INPUTS := flow/grade_resize_hook.tcl flow/port_buffers.tcl flow/port_lock.tcl
 
 .PHONY: grade-floorplan grade-place grade-cts grade-route grade-final
 grade-floorplan grade-place grade-cts grade-route grade-final: grade-%: $(GRADE_SYNTH)

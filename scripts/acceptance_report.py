@@ -8,12 +8,27 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from lefdef import (LayoutError, SUPPLY_USES, component_box, def_units, instance_pin_shapes, io_pin_shapes,
+from lefdef import (LayoutError, SUPPLY_USES, component_box, def_units, distance_to_rect, instance_pin_shapes, io_pin_shapes,
                     is_filler, is_padded, is_scan_flop, matches, overlaps, read_def, read_library, rect_distance,
                     routing_elements, rst_table, rst_title)
 
 EXAMPLES = 8
 
+
+def within_pins(rect, pins, reach, step=5):
+    """Whether every point of a wire lies within reach of some pin of its net, where no single pin
+    is near all of it, as a short strap between two pins of neighbouring cells. Points are taken
+    every step along the wire's length, across its width at both edges."""
+    horizontal = rect[2] - rect[0] >= rect[3] - rect[1]
+    low, high = (rect[0], rect[2]) if horizontal else (rect[1], rect[3])
+    edges = (rect[1], rect[3]) if horizontal else (rect[0], rect[2])
+    along = list(range(low, high, step)) + [high]
+    for position in along:
+        for edge in edges:
+            x, y = (position, edge) if horizontal else (edge, position)
+            if min(distance_to_rect(x, y, pin[1:]) for pin in pins) > reach:
+                return False
+    return True
 
 def microns(value, scale):
     return f"{value / scale:.3f}"
@@ -237,7 +252,7 @@ def check_clock_layers(design, library, args, section):
                 continue
             if layer in args.access_layers:
                 nearest = min((rect_distance(rect, pin[1:]) for pin in pins), default=None)
-                if nearest is not None and nearest <= reach:
+                if nearest is not None and (nearest <= reach or within_pins(rect, pins, reach)):
                     allowed[layer] += 1
                     continue
                 reason = f"{nearest / scale:.3f} um from the nearest pin" if nearest is not None else "no placed pin"

@@ -384,3 +384,14 @@ def test_port_cells_bad_case_fails_each_port(tmp_path):
     assert status == 1 and verdict(output, "port cells") == "FAIL", output
     for row in ("FAIL far", "FAIL 2 cells", "FAIL driver"):
         assert row in report, report
+
+
+# a short strap between two pins of one clock net is pin access; a longer one is a trunk wire
+
+def test_strap_between_close_pins_is_pin_access():
+    sys.path.insert(0, str(SCRIPTS))
+    from acceptance_report import within_pins
+    pins = [("M1", 0, 0, 20, 200), ("M1", 620, 0, 640, 200)]
+    assert within_pins((10, 90, 630, 108), pins, 500)
+    assert not within_pins((10, 90, 1830, 108), pins + [("M1", 1820, 0, 1840, 200)], 500)
+    assert not within_pins((10, 90, 1100, 108), pins[:1], 500)
