@@ -1,5 +1,5 @@
-layout-1ghz-1 and -2: the grade's first layouts
-===============================================
+layout-1ghz-1 to -3: the grade's layouts
+=========================================
 
 Both runs took the netlist of synth-1ghz-1 through release 1.0's stages (``make grade-final``,
 four threads) in release 1.0's outline, pins, macro places, stripes and hooks, with the
@@ -41,3 +41,40 @@ farthest port cell (um)          108, placed          4.0, placed
 Placement slack moved by 0.4 ps. The 8.6 ps lost at the end is the longer wire inside each
 output buffer, which now sits at the pin instead of beside its driver. The whole sign-off
 run of layout-1ghz-2 is signoff-1ghz-1.
+
+The project's own checks on layout-1ghz-2 then found two faults that sign-off does not judge:
+
+* The port check failed on 88 ports, up to 31.6 um from their pins (``grant_data[53]``). The
+  cells had been beside their pins after placement (4.0 um at most) and were moved by the
+  timing repair after the clock tree, which moves cells to shorten late wires, and sized up
+  on the way (BUFx2 to BUFx6f on the grant inputs). Each port's cell is now locked once
+  legalized (``flow/port_lock.tcl``, after detailed placement), so that repair may size the
+  cells behind it but not move it.
+* The acceptance report failed one clock trunk shape: an M2 strap of 0.61 um from the output
+  of ``clkbuf_7_79__f_core_clk`` to the input of the leaf buffer in the next sites, 0.594 um
+  from the nearest single pin. Every point of it lies within 0.3 um of one of the two pins,
+  which the report's rule (every point within 0.5 um of a pin of the net) allows, but the
+  script measured each shape against one pin only. The script now takes the nearest pin
+  point by point where no single pin covers a shape; a test shows a strap of 1.8 um between
+  pins still failing. The same strap is the only shape that the old reading fails on
+  layout-1ghz-3.
+
+layout-1ghz-3 ran from the floorplan with both changes and the grade's own scan listings:
+
+================================ ==================== ====================
+figure                           layout-1ghz-2        layout-1ghz-3
+================================ ==================== ====================
+setup at placement, ideal (ps)   +9.6                 +9.6
+setup after the tree (ps)        +19.7                +24.4
+hold buffers after the tree      922                  1,037
+global route overflow, last      7                    28
+detailed-routing calls           2 (24, then 0 left)  1 (0 left, 20 passes,
+                                                      13.7 minutes)
+setup, final report (ps)         +15.3                +16.4
+farthest port cell (um)          4.0, placed; 31.6,   4.9, routed
+                                 routed
+================================ ==================== ====================
+
+Global routing left 28 tracks of overflow where run 2 left 7, and the cause was not traced.
+Detailed routing closed them in its first call, in 20 passes. The whole layout
+took 19.8 minutes on four threads, against 8.5 for run 2.
