@@ -13,6 +13,20 @@ cqm,setup_slack_ns,0.185352
 cqm,synth_cells,39280
 cqm,timed_endpoints,30266
 cqm,wire_length_um,319253
+cqm_1ghz,bench_completion_rate_pct,100
+cqm_1ghz,bench_grant_rate_pct,100
+cqm_1ghz,cell_area_um2,6322
+cqm_1ghz,core_area_um2,16930.5
+cqm_1ghz,die_area_um2,18106.7
+cqm_1ghz,excepted_endpoints,0
+cqm_1ghz,exceptions,2
+cqm_1ghz,hold_slack_ns,0.008675
+cqm_1ghz,period_ns,1
+cqm_1ghz,power_mw,81.4337
+cqm_1ghz,setup_slack_ns,0.015762
+cqm_1ghz,synth_cells,39116
+cqm_1ghz,timed_endpoints,30270
+cqm_1ghz,wire_length_um,304222
 cqm_rev2,bench_completion_rate_pct,100
 cqm_rev2,bench_grant_rate_pct,100
 cqm_rev2,cell_area_um2,6289.86
