@@ -519,3 +519,61 @@ views of release 1.1 were read alone without a warning in each mode at each corn
 (``make views-check-rev2``).
 
 .. include:: views_timing_1_1.rst
+
+
+The 1 GHz grade
+---------------
+
+The 1 GHz grade (release 1.2) takes release 1.1's place on the die: the outline, the pins
+with their shapes, places and order, the reserved stripes and the supply pins are those of
+release 1.1, and its LEF view is release 1.1's. core_clk runs at 1 GHz and cfg_clk at
+500 MHz, made by the block's own gate as before, so the chip drives ``cfg_phase`` and runs
+its AXI4-Lite master on the same edges (Clocks and the AXI4-Lite master). The block's
+AXI4-Lite ports leave 1,250 ps of each 2.0 ns cfg_clk cycle to the master's side, and
+every other port keeps the budget of release 1.0 in picoseconds.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+On the grade's signed-off layout (signoff-1ghz-2) the clock tree reaches the 6,880 register
+and macro clock pins from the ``core_clk`` pin in 234.3 to 289.6 ps at the slow corner and
+137.9 to 173.8 ps at the fast corner (``make grade-checks``, on the views' parasitics). The
+port registers' mean arrival is 243.5 ps slow and 145.2 ps fast, with 16.1 ps of spread,
+and the port budgets count from that mean. The chip's tree balances the registers on the
+other side of each interface against it, as for release 1.0.
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+The views are committed under ``views/1.2/`` with the same files as release 1.0, built
+from the grade's database by ``make grade-views`` (``grade-views-update`` copies them). The
+Liberty views are written with the inputs of a gate timed one by one, as for release 1.1.
+Every input drives one buffer beside its pin and every output is driven from one, so no
+wire lies between a pin and its first cell, and the arcs need no margin of their own:
+``make grade-views-timing`` compares every arc of the Liberty views with sign-off's timing
+of its port and fails on a difference of more than 1 ps either way.
+``make grade-views-timing-fail`` writes the views the old way (release 1.0's writer) and
+shows the comparison failing on them. ``make grade-views-check`` reads the views alone
+without a warning in each mode at each corner.
+
+Port timing of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below come from ``make grade-views-timing`` on the grade's layout, beside the
+sign-off run signoff-1ghz-2 on that layout (setup +15.8 ps, hold +8.7 ps), arranged as for
+release 1.1. Of the 1,876 arcs of the Liberty views, 1,874 agree with sign-off within 1 ps.
+Two differ by 1.1 ps, which the comparison fails:
+
+.. code-block:: text
+
+   views arcs: slow grant_data[52] input setup: view 156.8 ps, sign-off 155.7 ps, 1.1 ps pessimistic against a margin of 1.0 ps
+   views arcs: fast s_axi_araddr[11] input setup: view -44.2 ps, sign-off -43.1 ps, 1.1 ps optimistic against a margin of 1.0 ps
+
+The cause was not found. Sign-off takes its reference registers for the port budgets at
+each corner (``s_axi_rresp[1]`` and ``fifo_data[5][51]`` at FF), where the views'
+constraints name one for both corners, but Liberty views written from constraints with
+sign-off's registers at each corner were byte for byte the same. The chip should allow
+0.1 ps beyond the 1 ps on those two arcs. The views of the grade were read alone without a
+warning in each mode at each corner (``make grade-views-check``).
+
+.. include:: views_timing_1_2.rst

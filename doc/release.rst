@@ -198,3 +198,105 @@ Known limits
   since no cell of release 1.0 may be removed.
 * The Liberty views need the margins of the integration notes on the arcs named there.
 * The limits of release 1.0 above stand for release 1.1 as well.
+
+
+cqm release 1.2
+===============
+
+Release 1.2 is the 1 GHz grade of the block: the function of release 1.1 (revision 2, with
+the configuration lock) at core_clk 1 GHz and cfg_clk 500 MHz. It is a new layout from
+synthesis, not an ECO, in the outline of release 1.1 with the same pins in the same places
+and order, the same reserved stripes and the same supply pins, so it drops into release
+1.1's place on the die. The specification of the grade is ``doc/plan.rst`` (The 1 GHz
+grade), and the AXI4-Lite timing at 500 MHz is in ``doc/interface.rst`` (Timing in the
+1 GHz grade).
+
+The grade is signed off by signoff-1ghz-2. The release run from a clean checkout, which
+builds and signs off all three levels, has not been made yet, so release 1.2 is not built
+from a recorded commit.
+
+What changes for the chip
+-------------------------
+
+* core_clk runs at 1 GHz and cfg_clk at 500 MHz. The port budgets outside the block stay
+  those of release 1.0 in picoseconds (500 ps north, 650 ps south, 1,250 ps on AXI4-Lite).
+* Every port has one cell within 5 um of its pin (a buffer, or the register that drives an
+  output), so the pin capacitance is one cell's.
+* The LEF view equals release 1.1's. The Liberty views are new, and the scan listing
+  ``views/1.2/cqm_scan.txt`` gives the new chain order: chains 0 to 3 hold 857 flops with
+  inverted outputs, 4 to 7 hold 858.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - where
+   * - RTL
+     - ``rtl/`` with revision 2's patch from ``eco/``, no patch of the grade's own
+       (``make grade-sources``)
+   * - constraints
+     - ``constraints/cqm_1ghz/func.sdc`` and ``shift.sdc``
+   * - flow
+     - ``flow/grade.mk`` and ``flow/grade_config.mk`` on release 1.0's stages, with
+       ``flow/port_buffers.tcl`` and ``flow/port_lock.tcl``
+   * - sign-off configuration
+     - ``signoff/cqm_1ghz.toml``, which includes the locked ``signoff/cqm_1ghz.limits.toml``
+   * - committed views
+     - ``views/1.2/``, the same six files as release 1.0
+   * - run records
+     - ``runs/synth-1ghz-1.rst``, ``runs/layout-1ghz-1.rst``, ``runs/signoff-1ghz-1.rst``,
+       ``runs/signoff-1ghz-2.rst``, ``runs/final-timing-1.rst``
+
+Rebuilding
+----------
+
+From a clean checkout, with ``build/`` empty::
+
+    make signoff
+    signoff run signoff/cqm_1ghz.toml --release
+    make views
+
+``make signoff`` signs off release 1.0 and revision 2 as before, then runs ``make
+grade-signoff``: the grade's sources and synthesis, its layout, the post-route ECO, its
+views, the whole sign-off run of ``cqm_1ghz``, the flow's final timing against it, and the
+project's own scripts and simulations on its layout.
+
+Sign-off
+--------
+
+================================ ============================ ==============================
+target                           specification                release 1.2, signoff-1ghz-2
+================================ ============================ ==============================
+core_clk setup, SS 0.63 V 100 C  1.0 ns, 40 ps uncertainty,   +15.8 ps
+                                 5% OCV
+hold, FF, both modes             8 ps uncertainty             +8.7 ps func, +8.7 ps shift
+scan shift setup                 100 MHz                      +5.53 ns
+core_clk skew                    at most 80 ps                55.2 ps slow, 35.9 ps fast
+grant and completion rate        100% each                    100% / 100%
+outline and pins                 those of release 1.1         frozen table passed
+SLVT share                       at most 35% of instances     0.51%
+static IR drop                   at most 2.5% per rail        1.10%, 3.75 mW a macro
+power at the workload, TT        reported, no bound           81.4 mW
+reserved M6/M7 tracks            no shape                     0 shapes
+clock above leaves on M5/M6      apart from pin access        0 shapes off M5/M6
+one cell beside each pin         within 5 um                  471 of 471, 4.9 um at most
+line / branch coverage           90% each                     99.6% / 99.6%
+mutants caught                   85% all, 70% control         100% / 100%
+flow's final timing              within 1 ps of sign-off      equal
+Liberty arcs against sign-off    within 1 ps                  1,874 of 1,876; two at 1.1 ps
+================================ ============================ ==============================
+
+Known limits
+------------
+
+* Setup slack at the slow corner is +15.8 ps, on the south inputs, and hold +8.7 ps at FF.
+* Two arcs of the Liberty views differ from sign-off by 1.1 ps, over the 1 ps of the
+  grade's target; the integration notes name them (The 1 GHz grade).
+* The DRC deck judged the 40 windows of its default draw on the grade's layout; the
+  further draws are not complete.
+* The macros keep a typical-only Liberty view, an empty layout cell and an estimated power,
+  as in the earlier releases.

@@ -36,6 +36,23 @@ so-rev2-1 SIGNOFF PASS      +53.5    0.0      +4.6      0        2     0   6,290
 rel-1.1   SIGNOFF PASS      +53.5    0.0      +4.6      0        2     0   6,290    `release-1.1.rst`_
 ========= ================= ======== ======== ========= ======== ===== === ======== ================
 
+The 1 GHz grade is timed against 1,000 ps on core_clk, with the same uncertainty, derates
+and corners. Hold is at FF in both modes.
+
+============= ================= ======== ========== ========= ======== ===== === ======== ======================
+Run           Stage reached     WNS (ps) TNS (ps)   Hold (ps) Overflow Calls DRC Area um2 Record
+============= ================= ======== ========== ========= ======== ===== === ======== ======================
+synth-1ghz-1  synthesis         -123.2   -7,978.7   n/a       n/a      n/a   n/a 7,617    `synth-1ghz-1.rst`_
+place-1ghz-1  placement         +9.2     0.0        n/a       n/a      n/a   n/a n/a      `layout-1ghz-1.rst`_
+layout-1ghz-1 GDS, flow report  +23.9    0.0        n/a       n/a      n/a   0   n/a      `layout-1ghz-1.rst`_
+layout-1ghz-2 GDS, flow report  +15.3    0.0        +9.5      7        2     0   6,317    `layout-1ghz-1.rst`_
+so-1ghz-1     sign-off, 2 left  +18.8    0.0        +9.4      7        2     0   6,317    `signoff-1ghz-1.rst`_
+layout-1ghz-3 GDS, flow report  +16.4    0.0        n/a       28       1     0   6,322    `layout-1ghz-1.rst`_
+so-1ghz-2     SIGNOFF PASS      +15.8    0.0        +8.7      28       1     0   6,322    `signoff-1ghz-2.rst`_
+============= ================= ======== ========== ========= ======== ===== === ======== ======================
+
+The flow's final timing against sign-off is in `final-timing-1.rst`_.
+
 .. _synth-1.rst: synth-1.rst
 .. _place-1.rst: place-1.rst
 .. _place-2.rst: place-2.rst
@@ -56,3 +73,8 @@ rel-1.1   SIGNOFF PASS      +53.5    0.0      +4.6      0        2     0   6,290
 .. _eco-rev2-1.rst: eco-rev2-1.rst
 .. _signoff-rev2-1.rst: signoff-rev2-1.rst
 .. _release-1.1.rst: release-1.1.rst
+.. _synth-1ghz-1.rst: synth-1ghz-1.rst
+.. _layout-1ghz-1.rst: layout-1ghz-1.rst
+.. _signoff-1ghz-1.rst: signoff-1ghz-1.rst
+.. _signoff-1ghz-2.rst: signoff-1ghz-2.rst
+.. _final-timing-1.rst: final-timing-1.rst
