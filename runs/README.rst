@@ -47,7 +47,7 @@ place-1ghz-1  placement         +9.2     0.0        n/a       n/a      n/a   n/a
 layout-1ghz-1 GDS, flow report  +23.9    0.0        n/a       n/a      n/a   0   n/a      `layout-1ghz-1.rst`_
 layout-1ghz-2 GDS, flow report  +15.3    0.0        +9.5      7        2     0   6,317    `layout-1ghz-1.rst`_
 so-1ghz-1     sign-off, 2 left  +18.8    0.0        +9.4      7        2     0   6,317    `signoff-1ghz-1.rst`_
-layout-1ghz-3 GDS, flow report  +16.4    0.0        n/a       28       1     0   6,322    `layout-1ghz-1.rst`_
+layout-1ghz-3 GDS, final timing +15.8    0.0        +8.7      28       1     0   6,322    `layout-1ghz-1.rst`_
 so-1ghz-2     SIGNOFF PASS      +15.8    0.0        +8.7      28       1     0   6,322    `signoff-1ghz-2.rst`_
 ============= ================= ======== ========== ========= ======== ===== === ======== ======================
 

@@ -44,15 +44,21 @@ shift  fast   setup 5680.5 (ECO stage)  5693.138 5693.138
 shift  fast   hold  6.6 (ECO stage)     5.013    5.013
 ====== ====== ===== =================== ======== ========
 
-On the grade's layout (layout-1ghz-2, against signoff-1ghz-1), every figure agreed to
-0.001 ps:
+On the grade's layouts every figure agreed to 0.001 ps: layout-1ghz-2 against
+signoff-1ghz-1 (setup +18.766 ps, hold +9.432 ps), and layout-1ghz-3 against the recorded
+run signoff-1ghz-2:
 
 .. code-block:: text
 
    mode   corner check     flow_ps signoff_ps  diff_ps
-   func   slow   setup      18.766     18.766   -0.000
-   func   fast   hold        9.432      9.432   +0.000
-   shift  fast   hold        9.432      9.432   +0.000
+   func   slow   setup      15.762     15.762   -0.000
+   func   slow   hold       23.385     23.385   +0.000
+   func   fast   setup     147.214    147.214   +0.000
+   func   fast   hold        8.675      8.675   +0.000
+   shift  slow   setup    5533.343   5533.343   -0.000
+   shift  slow   hold       23.385     23.385   +0.000
+   shift  fast   setup    5724.105   5724.105   +0.000
+   shift  fast   hold        8.675      8.675   +0.000
    8 agree within 1.0 ps, 0 do not
 
 Not changed: the post-route ECO stage (``flow/eco.tcl``) still times as the stock report
