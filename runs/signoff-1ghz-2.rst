@@ -19,6 +19,13 @@ committed ones byte for byte before the run.
    figures: bench_grant_rate_pct=100 bench_completion_rate_pct=100 synth_cells=39116 die_area_um2=18107 core_area_um2=16931 cell_area_um2=6322 wire_length_um=3.0422e+05 power_mw=81.434 period_ns=1 setup_slack_ns=0.015762 hold_slack_ns=0.008675 timed_endpoints=30270 exceptions=2 excepted_endpoints=0
    SIGNOFF PASS cqm_1ghz: 31 passed; not applicable: antenna, levels, record
 
+.. image:: signoff-1ghz-2.png
+   :width: 640
+
+The routed layout, drawn from its DEF by the final stage with the supply hidden: the eight
+macros along the south edge as in release 1.0, the reserved M6 and M7 stripes across the
+die, and the pins of release 1.1.
+
 The plan's paths at the slow corner, all met without an exception or an RTL change:
 
 ========================================================= ============ =====================
