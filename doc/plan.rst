@@ -1060,10 +1060,75 @@ corners, and its final timing must agree with sign-off's within 1 ps. The flow
 of release 1.0 estimated its worst hold path about 5 ps kinder than sign-off
 (signoff-7), and that difference is traced and removed first.
 
+Layout
+~~~~~~
+
+The grade runs release 1.0's layout stages and hooks in ``build/cqm_1ghz``, with the same
+floorplan, macro places, stripes, padding, clock tree settings and routing layers. Three
+settings differ (``flow/grade_config.mk``, ``flow/grade.mk``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - setting
+     - reason
+   * - SLVT logic in synthesis
+     - the first lever of the plan; the flops and the clock gates keep their LVT and RVT
+       libraries
+   * - each port's cell moved beside its pin before repair, and locked once legalized
+     - one cell's capacitance at each pin, and no pin-to-buffer wire in the timing views;
+       timing repair after the clock tree had moved 88 of them up to 32 um away
+   * - scan listings written to the grade's reports
+     - the stitch script wrote them to release 1.0's reports by default
+
+Placement that follows the data flow, the second lever, was not needed: with release
+1.0's macro places the worst path met by +9.6 ps at placement and +15.8 ps at sign-off, so
+the macro places were kept. No RTL patch was needed either.
+
 Results
 ~~~~~~~
 
-The results of the grade's runs are in the run records.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - figure
+     - value
+     - run
+   * - cells, SLVT share after synthesis
+     - 39,116, 3.7%
+     - synth-1ghz-1
+   * - utilization at the floorplan
+     - 52.29%
+     - synth-1ghz-1
+   * - setup at placement, ideal clocks
+     - +9.6 ps
+     - layout-1ghz-3
+   * - setup, func SS, at sign-off
+     - +15.8 ps (``credit_ready``)
+     - signoff-1ghz-2
+   * - ``grant_data`` into an eligibility flop
+     - +35.6 ps
+     - signoff-1ghz-2
+   * - write strobe into a limit clock gate
+     - +139.8 ps
+     - signoff-1ghz-2
+   * - macro read into the completion pipeline
+     - +73.9 ps
+     - signoff-1ghz-2
+   * - hold, FF, both modes
+     - +8.7 ps
+     - signoff-1ghz-2
+   * - SLVT share of the routed layout
+     - 0.51%
+     - signoff-1ghz-2, own script
+   * - farthest cell from its pin
+     - 4.9 um
+     - signoff-1ghz-2, own script
+
+The records are in ``runs/`` (synth-1ghz-1, layout-1ghz-1 to -3, signoff-1ghz-1 and -2,
+final-timing-1).
 
 
 Verification and sign-off
