@@ -166,10 +166,10 @@ grade-signoff: grade-final
 	$(MAKE) --no-print-directory grade-final-timing-compare grade-final-timing-compare-fail
 	$(MAKE) --no-print-directory grade-checks grade-sim
 
-# Draws of the DRC deck on the grade's layout. Which windows a seed draws was seen to be the
-# same on layouts of this die, and is known by cutting alone (flow/drc_search.mk); these seeds,
-# chosen greedily from the searched ones, reach every window that any searched seed draws.
-GRADE_DRC_SEEDS ?= 22 24 53 25 31 71 50 46 58 27 42 33 34 35 67 32 38 40 63 65
+# Draws of the DRC deck on the grade's layout, each run in full in a folder of its own. Which
+# windows a seed draws is known only once its run has cut them, and differs by one to four of
+# forty windows between release 1.0's layout and the grade's.
+GRADE_DRC_SEEDS ?= 22 24 25 27 31 33 42 53 58
 GRADE_DRC_RUNS = $(wildcard build/signoff/cqm_1ghz/drc build/signoff/grade-drc-seed-*/drc)
 
 .PHONY: grade-drc-seeds grade-drc-windows
