@@ -35,6 +35,7 @@ include flow/rev2.mk
 include flow/views_rev2.mk
 include flow/grade.mk
 include flow/checks.mk
+include flow/drc_search.mk
 
 # continuous integration: function checks, the flow through placement and its checks,
 # equivalence, the early sign-off run and the floorplan targets, for release 1.0 and for the

@@ -179,3 +179,25 @@ grade-drc-seeds:
 		signoff run signoff/cqm_1ghz.toml --only drc --seed $$seed -j 4 --out build/signoff/grade-drc-seed-$$seed || status=1; \
 	done; \
 	exit $$status
+
+# The search: each seed's run on a copy of the layout is stopped once its windows are cut, and
+# the draws are listed (scripts/drc_seed_search.py). The tally holds the full runs to their
+# probes, chooses seeds for the windows not yet judged and lists what the others hold.
+GRADE_DRC_WORK ?= build/drc-search-1ghz
+GRADE_DRC_GRID = --die 170.208 106.380 --grid 18 11
+GRADE_DRC_ALL := $(foreach row,0 1 2 3 4 5 6 7 8 9 10,$(foreach column,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17,$(column),$(row)))
+GRADE_DRC_SEARCH_SEEDS ?= default 22-68
+
+.PHONY: grade-drc-search grade-drc-tally
+grade-drc-search:
+	mkdir -p $(GRADE_DRC_WORK)/layout
+	cp $(GRADE)/final/cqm.def $(GRADE)/final/cqm.gds $(GRADE_DRC_WORK)/layout/
+	$(PYTHON) scripts/drc_seed_search.py search $(GRADE_DRC_GRID) --config signoff/cqm_1ghz.toml \
+		--layout $(abspath $(GRADE_DRC_WORK))/layout --seeds $(GRADE_DRC_SEARCH_SEEDS) \
+		--work $(GRADE_DRC_WORK)/probes --listing $(GRADE_DRC_WORK)/draws.txt --parallel 2 --threads 2
+
+grade-drc-tally:
+	$(PYTHON) scripts/drc_seed_search.py judged $(GRADE_DRC_GRID) --listing $(GRADE_DRC_WORK)/draws.txt \
+		--targets $(GRADE_DRC_ALL) --out $(GRADE_DRC_WORK)/judged.txt $(GRADE_DRC_RUNS:build/signoff/cqm_1ghz/drc=)
+	$(PYTHON) scripts/drc_seed_search.py choose --listing $(GRADE_DRC_WORK)/draws.txt --targets $(GRADE_DRC_ALL) \
+		--grid 18 11 --out $(GRADE_DRC_WORK)/choice.txt
