@@ -375,3 +375,77 @@ run was made on revision 2 as built by the ECO stage.
      - Review of each change against the plan's figures (150 cells, no cell
        moved).
      - The configuration holds 150 cells and no cell moved.
+
+The 1 GHz grade
+---------------
+
+The plan's section on the 1 GHz grade was reviewed from the requirements, the plan and the
+released project (constraints, RTL, revision 2's patch and the run records), with ordinary
+operation at the new clock, limits, resets, mode changes and budgets. Four findings were
+shown, and the plan was changed for all four. Each row's run was made on the grade's own
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 26 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - G1
+     - A multicycle path of two core cycles on a register write would be false.
+       The write strobe is high for one core cycle, so a limit whose clock gate
+       misses its enable is written a cycle late while the slave answers OKAY,
+       and a grant in the next cycle is judged on the old limit. A zero-delay
+       simulation can't show it.
+     - high
+     - No exception starts at ``wr_req``, ``phase_q``, LOCK or the write strobe. A
+       multicycle path is allowed only from the held request registers, with a
+       proof or an assertion of its own.
+     - The grade's sign-off timing with its exception list, and the path from the
+       write address through the strobe to the limit clock gates.
+     - The grade's constraints hold no exception, and sign-off counted no excepted
+       endpoint. ``wr_addr[3]`` through the strobe to the clock gate of
+       ``g_queue[23]``'s limit met with +127.5 ps at SS (signoff-1ghz-1).
+   * - G2
+     - The fixed outline leaves about 280 um\ :sup:`2` for growth. A synthesis for
+       delay that grows cells and padding by 5% measures 54.3% at the floorplan,
+       outside the band, and nothing else can give.
+     - medium
+     - The area budget is stated, SLVT swaps come before upsizing and restructuring,
+       every RTL patch counts against the budget, and the utilization at the
+       floorplan is checked after synthesis.
+     - The floorplan check and the utilization script on the grade's floorplan.
+     - 52.29% at the floorplan, 8 um\ :sup:`2` below release 1.0; synthesis took
+       SLVT for 3.7% of the cells and grew the area by 6 um\ :sup:`2`, and no RTL
+       patch was needed (synth-1ghz-1).
+   * - G3
+     - The plan's "counter update" path is a north input path from ``grant_data``
+       through the queue decode and the last-place select into an eligibility
+       flop, about -60 ps at 1.0 ns on the 800 MHz layout, and placing the update
+       beside its flops doesn't shorten the wire from the middle of the north edge.
+     - low
+     - The path table names it as a north input path with 432 ps inside, closed by
+       SLVT on the decode and select, and a queue predecode beside the pins if
+       needed.
+     - The grade's placement and sign-off timing, with the path in the run records.
+     - +9.2 ps at placement with ideal clocks (place-1ghz-1) and +30.0 ps at
+       sign-off (``grant_data[54]`` into ``g_queue[72]``, signoff-1ghz-1), without
+       a predecode.
+   * - G4
+     - Random draws of the DRC deck can't reach every one of the 198 windows: the
+       last 39 of release 1.0 would take about 210 more whole runs, and a window
+       that the draw never picks can't be reached.
+     - low
+     - Seeds are searched by their cuts, each stopped once it has cut, a set that
+       reaches every window that any searched seed draws is run in full, and the
+       windows that none draws are listed with what they hold.
+     - The DRC draws of the grade and of release 1.0, with the windows tallied.
+     - Not finished. On the grade, 48 seeds were probed by their cuts, and the default
+       draw and 12 seeds were run in full, all PASS, judging 162 of 198 windows; 20
+       windows wait for 11 chosen seeds, and 16, mostly over the macros, were drawn by
+       no probe (drc-1ghz-1). Draws differ between layouts by one to four windows, so
+       release 1.0's own search is still running.

@@ -82,4 +82,4 @@ utilization of the final layout is 54.54% for information; the band is judged at
 floorplan.
 
 Not run in this record: the DRC deck judged the 40 windows of its default draw; the further
-draws are in the grade's DRC record.
+draws are in drc-1ghz-1.

@@ -1,0 +1,57 @@
+drc-1ghz-1: DRC draws on the grade's layout
+===========================================
+
+The deck judges 40 of the die's 198 windows in a run, drawn by the run's seed. Which
+windows a seed draws is known only once its run has cut them, so seeds were searched by
+their cuts: each probe ran ``signoff run signoff/cqm_1ghz.toml --only drc --seed N`` on a
+copy of layout-1ghz-3, was stopped once its 40 window GDS files were complete, and its
+windows were placed in the grid of 18 by 11 from their wires (``make grade-drc-search``,
+``scripts/drc_seed_search.py``). A probe that cuts fewer windows, or a window that can't be
+placed, fails the search rather than being listed. The 48 probes (the default draw and
+seeds 22 to 68, two at a time on two threads each) took 70 minutes.
+
+Draws differ between layouts of this die: the first seven seeds run in full on the grade,
+chosen from probes of release 1.0's layout, each drew one to four windows other than their
+probes there, so the grade is judged by its own probes.
+
+Run in full so far (``make grade-drc-seeds``, four threads each, 17 to 20 minutes a run),
+beside the default draw of signoff-1ghz-2:
+
+.. code-block:: text
+
+   seeds 22 24 25 27 31 33 42 46 50 53 58 71: PASS  drc  3 of 3 items passed
+   windows judged, with the default draw: 162 of 198
+
+Every full run drew the windows that its probe drew, where the seed was probed (seed 71
+was not). Still to be run: 20 windows that some searched seed draws (3,0 8,0 13,0 15,0
+12,1 16,1 2,2 4,2 5,2 6,2 11,2 14,2 0,3 1,3 6,3 11,3 12,3 11,4 17,6 17,9), reached by the
+eleven seeds 48 35 34 44 54 64 37 38 65 67 68.
+
+Sixteen windows were drawn by none of the 48 probes. What the layout holds in each
+(``scripts/drc_seed_search.py holds`` on the grade's DEF):
+
+====== ================= =================== ======================================
+window x (um)            y (um)              holds
+====== ================= =================== ======================================
+0,0    0.00 to 9.46      0.00 to 9.67        macro bank[0] only
+5,0    47.28 to 56.74    0.00 to 9.67        macro bank[3], 4 logic cells
+9,0    85.10 to 94.56    0.00 to 9.67        20 logic cells, 9 south pins
+17,0   160.75 to 170.21  0.00 to 9.67        macro bank[7] only
+0,1    0.00 to 9.46      9.67 to 19.34       macro bank[0] only
+5,1    47.28 to 56.74    9.67 to 19.34       macro bank[3], 5 logic cells
+13,1   122.93 to 132.38  9.67 to 19.34       macro bank[5], 12 logic cells
+14,1   132.38 to 141.84  9.67 to 19.34       macros bank[5] and bank[6] only
+0,2    0.00 to 9.46      19.34 to 29.01      macro bank[0] only
+1,2    9.46 to 18.91     19.34 to 29.01      macro bank[0], 39 logic cells
+3,2    28.37 to 37.82    19.34 to 29.01      macros bank[1] and bank[2] only
+12,2   113.47 to 122.93  19.34 to 29.01      macro bank[4], fill only
+17,2   160.75 to 170.21  19.34 to 29.01      macro bank[7] only
+3,3    28.37 to 37.82    29.01 to 38.68      macros bank[1] and bank[2], 3 logic cells
+17,3   160.75 to 170.21  29.01 to 38.68      macro bank[7] only
+17,7   160.75 to 170.21  67.70 to 77.37      34 logic cells at the east edge
+====== ================= =================== ======================================
+
+Fourteen of them lie over the macros, whose cell in the GDS is empty, so they hold little
+but the macros' pins, the supply and the wires that cross them; 9,0 and 17,7 hold logic
+and 9,0 south pins. None of them was judged by the deck, and the router's own check found
+no violation on the whole layout.
