@@ -445,7 +445,7 @@ layout.
        windows that none draws are listed with what they hold.
      - The DRC draws of the grade and of release 1.0, with the windows tallied.
      - Not finished. On the grade, 48 seeds were probed by their cuts, and the default
-       draw and 12 seeds were run in full, all PASS, judging 162 of 198 windows; 20
-       windows wait for 11 chosen seeds, and 16, mostly over the macros, were drawn by
+       draw and 14 seeds were run in full, all PASS, judging 169 of 198 windows; 13
+       windows wait for 9 chosen seeds, and 16, mostly over the macros, were drawn by
        no probe (drc-1ghz-1). Draws differ between layouts by one to four windows, so
        release 1.0's own search is still running.
