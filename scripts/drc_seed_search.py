@@ -418,8 +418,6 @@ def judged(args):
         if not match:
             raise SystemExit(f"drc seed search: no seed in the name of {run}")
         seed = int(match.group(1))
-        if seed in earlier:
-            continue
         paths = sorted(Path(folder).glob("window*.gds"))
         try:
             placed, others = locate(paths, args)
