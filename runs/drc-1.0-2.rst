@@ -1,0 +1,50 @@
+drc-1.0-2: DRC windows of release 1.0, searched by seed
+=======================================================
+
+Release 1.0's record (release-1, DRC draws) gave 159 of the 198 windows judged by the
+default draw and seeds 4 to 21, and 39 not judged. ``scripts/drc_windows.py`` places a
+window from the middle of its layer 1, which puts a window that a macro mostly covers into
+the next cell; placed from their wires instead (``scripts/drc_seed_search.py``), those
+draws judged 162 windows, and 36 were not judged. Three windows of the old list had been
+judged after all: 17,0 by seed 6, 3,2 by seed 9, and 11,2 by seeds 7, 9 and 19. Release
+1.1's tally of the windows of its change used the same placement and misplaces two windows
+of seed 9, so that tally stands to be checked again.
+
+The seeds were searched by their cuts on a copy of the signed-off layout (``make drc-layout
+drc-search``): each probe was stopped once its 40 windows were complete, and 66 probes
+(the default draw and seeds 4 to 68, two at a time, 125 to 181 s each) failed none. Seed 9
+drew the same windows on release 1.0's layout and release 1.1's, and the default draw and
+seeds 10, 11, 12, 15 and 16 drew on 1.0 what they had drawn on 1.1; on the 1 GHz grade's
+layout draws differ by one to four windows (drc-1ghz-1). Of the 36 windows, 21 are drawn by
+some searched seed, and ``make drc-choose`` found 13 seeds the fewest that reach them.
+
+Eight of them were run in full (``make drc-full``, four threads, 17 to 19 minutes each), and
+each drew exactly the windows of its probe:
+
+====== ============ ================
+seed   drc          windows judged
+====== ============ ================
+37     PASS 3 of 3  8,0 16,1 15,2
+46     PASS 3 of 3  12,0 2,3 5,3
+50     PASS 3 of 3  11,0 2,1 0,4
+58     PASS 3 of 3  4,0 11,0 17,8
+67     PASS 3 of 3  2,2 5,2
+24     PASS 3 of 3  17,1
+27     PASS 3 of 3  11,0 1,1
+30     PASS 3 of 3  12,0 16,2
+====== ============ ================
+
+That makes 178 of the 198 windows judged on release 1.0. Not judged:
+
+* drawn by seeds not yet run in full: 3,0 (seed 64) and 3,1 (seed 33), two macros only;
+  0,3 (seed 38), a macro, 3 logic cells and the pins ``scan_out[6]`` and ``scan_out[7]``;
+  1,3 (seed 32), a macro and 34 logic cells; 17,6 (seed 63), 49 logic cells;
+* drawn by no searched seed: 0,0 0,1 0,2 17,2 and 14,0 14,1 14,2, macros and die margin
+  only; 1,0 12,2 17,3, a macro with fill and taps; 13,1, 1,2 and 3,3, a macro with 19, 43
+  and 31 logic cells; 9,0, 5 logic cells and 9 south pins; 10,10, 9 logic cells and 18
+  north pins.
+
+The search fails rather than lists a probe that cuts other than 40 windows, ends early or
+times out, and a window that can't be placed; it was shown failing on a folder of 39
+windows, a window without wires and a layout folder without its DEF. Seeds 69 to 200 were
+not searched.
