@@ -445,8 +445,8 @@ layout.
        windows that none draws are listed with what they hold.
      - The DRC draws of the grade and of release 1.0, with the windows tallied.
      - Not finished. On the grade, 48 seeds were probed by their cuts, and the default
-       draw and 14 seeds were run in full, all PASS, judging 169 of 198 windows; 13
-       windows wait for 9 chosen seeds, and 16, mostly over the macros, were drawn by
+       draw and 16 seeds were run in full, all PASS, judging 173 of 198 windows; 9
+       windows wait for 7 chosen seeds, and 16, mostly over the macros, were drawn by
        no probe (drc-1ghz-1). Draws differ from release 1.0's by one to four windows
        a seed. On release 1.0, 66 seeds were probed and 8 of the 13 chosen run in full,
        all PASS: 178 of 198 windows judged, 5 wait for 5 seeds and 15 were drawn by no

@@ -296,8 +296,8 @@ Known limits
 * Setup slack at the slow corner is +15.8 ps, on the south inputs, and hold +8.7 ps at FF.
 * Two arcs of the Liberty views differ from sign-off by 1.1 ps, over the 1 ps of the
   grade's target; the integration notes name them (The 1 GHz grade).
-* The DRC deck has judged 169 of the 198 windows of the grade's layout in 15 draws, all
-  passing; the draws that reach 13 more are still to run, and 16 windows, mostly over the
+* The DRC deck has judged 173 of the 198 windows of the grade's layout in 17 draws, all
+  passing; the draws that reach 9 more are still to run, and 16 windows, mostly over the
   macros, were drawn by no searched seed (``runs/drc-1ghz-1.rst``).
 * The macros keep a typical-only Liberty view, an empty layout cell and an estimated power,
   as in the earlier releases.

@@ -169,7 +169,7 @@ grade-signoff: grade-final
 # Draws of the DRC deck on the grade's layout, each run in full in a folder of its own. Which
 # windows a seed draws is known only once its run has cut them, and differs by one to four of
 # forty windows between release 1.0's layout and the grade's.
-GRADE_DRC_SEEDS ?= 22 24 25 27 31 33 35 42 46 48 50 53 58 71
+GRADE_DRC_SEEDS ?= 22 24 25 27 31 33 34 35 42 44 46 48 50 53 58 71
 GRADE_DRC_RUNS = $(wildcard build/signoff/cqm_1ghz/drc build/signoff/grade-drc-seed-*/drc)
 
 .PHONY: grade-drc-seeds grade-drc-windows

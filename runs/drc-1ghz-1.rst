@@ -19,13 +19,12 @@ beside the default draw of signoff-1ghz-2:
 
 .. code-block:: text
 
-   seeds 22 24 25 27 31 33 35 42 46 48 50 53 58 71: PASS  drc  3 of 3 items passed
-   windows judged, with the default draw: 169 of 198
+   seeds 22 24 25 27 31 33 34 35 42 44 46 48 50 53 58 71: PASS  drc  3 of 3 items passed
+   windows judged, with the default draw: 173 of 198
 
 Every full run drew the windows that its probe drew, where the seed was probed (seed 71
-was not). Still to be run: 13 windows that some searched seed draws (3,0 13,0 15,0 16,1
-2,2 4,2 5,2 11,2 0,3 1,3 6,3 11,3 17,9), reached by the nine seeds 34 44 54 64 37 38 65
-67 68.
+was not). Still to be run: 9 windows that some searched seed draws (3,0 15,0 16,1 4,2
+5,2 0,3 1,3 6,3 17,9), reached by the seven seeds 54 64 37 38 65 67 68.
 
 Sixteen windows were drawn by none of the 48 probes. What the layout holds in each
 (``scripts/drc_seed_search.py holds`` on the grade's DEF):
