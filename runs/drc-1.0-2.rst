@@ -7,8 +7,9 @@ window from the middle of its layer 1, which puts a window that a macro mostly c
 the next cell; placed from their wires instead (``scripts/drc_seed_search.py``), those
 draws judged 162 windows, and 36 were not judged. Three windows of the old list had been
 judged after all: 17,0 by seed 6, 3,2 by seed 9, and 11,2 by seeds 7, 9 and 19. Release
-1.1's tally of the windows of its change used the same placement and misplaces two windows
-of seed 9, so that tally stands to be checked again.
+1.1's tally of the windows of its change used the same placement and misplaced two windows
+of seed 9; ``scripts/drc_windows.py`` now places windows by their wires, and that tally,
+run again, is still 52 of 52 (release-1.1, DRC draws over the change).
 
 The seeds were searched by their cuts on a copy of the signed-off layout (``make drc-layout
 drc-search``): each probe was stopped once its 40 windows were complete, and 66 probes

@@ -95,6 +95,13 @@ cutting, and the six that, with the whole run's draw, reach the other 35 were ru
    windows that hold an added cell or a rerouted wire: 52, reached: 52, not reached: 0
 
 These draws ran on the layout of signoff-rev2-1, which the release rebuilt byte for byte.
+
+This tally first placed each window by the middle of its layer 1 shapes, which puts a
+window that a macro mostly covers into the next cell. ``scripts/drc_windows.py`` now
+places a window by its wires (M2 to M7 and their vias), and ``make rev2-drc-windows`` was
+run again on the same seven draws, kept from the runs above: it moved two windows of seed
+9 (window36 from 10,2 to 11,2 and window39 from 4,2 to 3,2), neither of which holds a
+change, and gave the same table, 52 reached of 52.
 Column c spans x = 9.456 c to 9.456 (c + 1) um and row r spans y = 9.671 r to
 9.671 (r + 1) um. A window counts a net when a shape of its wiring lies in it.
 

@@ -15,13 +15,12 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import klayout.db as db  # noqa: E402
-from drc_windows import window_cell  # noqa: E402
+from drc_windows import PlaceError, layer_one_cell, window_place  # noqa: E402
 from lefdef import component_box, core_box, def_units, io_pin_shapes, is_physical, read_def, read_library  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 GDS_END = b"\x00\x04\x04\x00"
 RUNNING = set()
-WIRE_LAYERS = {20, 21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70}
 DEFAULT = -1
 
 
@@ -33,48 +32,15 @@ class ProbeError(Exception):
     pass
 
 
-def window_place(path, columns, rows, width, height, slack=1.0):
-    """The grid cell of a window, from its wires (M2 to M7 and their vias). The deck keeps every
-    wire that meets the window whole, so the window spans at least from the wires' leftmost right
-    end to their rightmost left end, and likewise in y. drc_windows.window_cell takes the middle
-    of layer 1, which puts a window that a macro mostly covers in the next cell, because layer 1
-    is then drawn on one side of it only."""
-    layout = db.Layout()
-    layout.read(path)
-    top = layout.top_cell()
-    left = bottom = float("inf")
-    right = upper = float("-inf")
-    for index in layout.layer_indexes():
-        if layout.get_info(index).layer not in WIRE_LAYERS:
-            continue
-        shapes = top.begin_shapes_rec(index)
-        while not shapes.at_end():
-            box = shapes.shape().bbox().transformed(shapes.trans())
-            shapes.next()
-            left, right = min(left, box.right), max(right, box.left)
-            bottom, upper = min(bottom, box.top), max(upper, box.bottom)
-    if left == float("inf"):
-        raise ProbeError(f"{path} has no wire, so its place is unknown")
-    step_x, step_y = width / columns, height / rows
-    left, right, bottom, upper = (value * layout.dbu for value in (left, right, bottom, upper))
-    found_columns = [column for column in range(columns)
-                     if column * step_x - slack <= left and right <= (column + 1) * step_x + slack]
-    found_rows = [row for row in range(rows) if row * step_y - slack <= bottom and upper <= (row + 1) * step_y + slack]
-    if len(found_columns) != 1 or len(found_rows) != 1:
-        raise ProbeError(f"{path}: wires from x {left:.3f} to {right:.3f} and y {bottom:.3f} to {upper:.3f} um "
-                         f"fit no single window of the grid")
-    return found_columns[0], found_rows[0]
-
-
 def locate(paths, args):
     """Place each window, and name those that layer 1 alone would put elsewhere."""
     cells, others = [], []
     for path in paths:
-        cell = window_place(str(path), args.grid[0], args.grid[1], args.die[0], args.die[1])
         try:
-            other = window_cell(str(path), args.grid[0], args.grid[1], args.die[0], args.die[1])
-        except SystemExit:
-            other = None
+            cell = window_place(str(path), args.grid[0], args.grid[1], args.die[0], args.die[1])
+        except PlaceError as error:
+            raise ProbeError(str(error)) from error
+        other = layer_one_cell(str(path), args.grid[0], args.grid[1], args.die[0], args.die[1])
         if other != cell:
             others.append(f"{Path(path).name} at {cell[0]},{cell[1]}, layer 1 "
                           f"{'has none' if other is None else f'at {other[0]},{other[1]}'}")

@@ -395,3 +395,68 @@ def test_strap_between_close_pins_is_pin_access():
     assert within_pins((10, 90, 630, 108), pins, 500)
     assert not within_pins((10, 90, 1830, 108), pins + [("M1", 1820, 0, 1840, 200)], 500)
     assert not within_pins((10, 90, 1100, 108), pins[:1], 500)
+
+
+# DRC windows: a window is placed by its wires, and a changed window that no draw reached fails
+
+DIE = ("--die", "170.208", "106.380", "--grid", "18", "11")
+
+
+def window_gds(path, boxes):
+    """A window file as the deck cuts it: boxes as (layer, x1, y1, x2, y2) in um."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("window")
+    for layer, x1, y1, x2, y2 in boxes:
+        top.shapes(layout.layer(layer, 0)).insert(db.DBox(x1, y1, x2, y2))
+    layout.write(str(path))
+
+
+def drc_folder(tmp_path, name, windows):
+    folder = tmp_path / name / "drc"
+    folder.mkdir(parents=True)
+    for number, boxes in enumerate(windows):
+        window_gds(folder / f"window{number}.gds", boxes)
+    return folder
+
+
+# column 2 row 1 spans x 18.912 to 28.368 um and y 9.671 to 19.342 um; its layer 1 shapes lie
+# to one side, as beside a macro, so that their middle falls in column 3
+BESIDE_MACRO = [(20, 18.0, 10.0, 20.0, 10.1), (30, 27.0, 18.0, 29.0, 18.1), (1, 26.0, 10.0, 36.0, 19.0)]
+
+
+def changes_file(tmp_path, *cells):
+    path = tmp_path / "changes.txt"
+    lines = ["kind name x1 y1 x2 y2"] + [f"cell {name} {x1} {y1} {x2} {y2}" for name, x1, y1, x2, y2 in cells]
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def test_drc_windows_places_by_wires(tmp_path):
+    folder = drc_folder(tmp_path, "run", [BESIDE_MACRO])
+    changes = changes_file(tmp_path, ("u1", 20.0, 12.0, 20.5, 12.3))
+    status, output = run("drc_windows.py", folder, *DIE, "--changes", changes, "--out", tmp_path / "tally.txt")
+    assert status == 0, output
+    assert "at 2,1 by its wires, 3,1 by layer 1" in output
+    assert "reached: 1, not reached: 0" in output
+
+
+def test_drc_windows_unreached_change_fails(tmp_path):
+    folder = drc_folder(tmp_path, "run", [BESIDE_MACRO])
+    changes = changes_file(tmp_path, ("u1", 30.0, 12.0, 30.5, 12.3))
+    status, output = run("drc_windows.py", folder, *DIE, "--changes", changes, "--out", tmp_path / "tally.txt")
+    assert status == 1, output
+    assert "reached: 0, not reached: 1" in output
+
+
+def test_drc_windows_without_wires_fails(tmp_path):
+    folder = drc_folder(tmp_path, "run", [[(1, 20.0, 10.0, 21.0, 11.0)]])
+    status, output = run("drc_windows.py", folder, *DIE, "--out", tmp_path / "tally.txt")
+    assert status != 0 and "has no wire" in output, output
+
+
+def test_drc_windows_two_in_one_cell_fails(tmp_path):
+    folder = drc_folder(tmp_path, "run", [BESIDE_MACRO, BESIDE_MACRO])
+    status, output = run("drc_windows.py", folder, *DIE, "--out", tmp_path / "tally.txt")
+    assert status != 0 and "two windows in one cell" in output, output
