@@ -561,19 +561,12 @@ Port timing of the grade
 
 The tables below come from ``make grade-views-timing`` on the grade's layout, beside the
 sign-off run signoff-1ghz-2 on that layout (setup +15.8 ps, hold +8.7 ps), arranged as for
-release 1.1. Of the 1,876 arcs of the Liberty views, 1,874 agree with sign-off within 1 ps.
-Two differ by 1.1 ps, which the comparison fails:
-
-.. code-block:: text
-
-   views arcs: slow grant_data[52] input setup: view 156.8 ps, sign-off 155.7 ps, 1.1 ps pessimistic against a margin of 1.0 ps
-   views arcs: fast s_axi_araddr[11] input setup: view -44.2 ps, sign-off -43.1 ps, 1.1 ps optimistic against a margin of 1.0 ps
-
-The cause was not found. Sign-off takes its reference registers for the port budgets at
-each corner (``s_axi_rresp[1]`` and ``fifo_data[5][51]`` at FF), where the views'
-constraints name one for both corners, but Liberty views written from constraints with
-sign-off's registers at each corner were byte for byte the same. The chip should allow
-0.1 ps beyond the 1 ps on those two arcs. The views of the grade were read alone without a
-warning in each mode at each corner (``make grade-views-check``).
+release 1.1. All 1,876 arcs of the Liberty views agree with sign-off within 1 ps; the
+largest difference is 0.8 ps, pessimistic, on ``grant_data[52]`` setup at SS. The port
+figures are measured from each port's worst path in both sessions, with the path's ends
+read to full precision; the JSON report alone gives four digits, a picosecond at the 1.4 ns
+arrivals of the AXI4-Lite inputs, and had shown two arcs at 1.1 ps that were that rounding.
+The views of the grade were read alone without a warning in each mode at each corner
+(``make grade-views-check``).
 
 .. include:: views_timing_1_2.rst

@@ -287,15 +287,13 @@ one cell beside each pin         within 5 um                  471 of 471, 4.9 um
 line / branch coverage           90% each                     99.6% / 99.6%
 mutants caught                   85% all, 70% control         100% / 100%
 flow's final timing              within 1 ps of sign-off      equal
-Liberty arcs against sign-off    within 1 ps                  1,874 of 1,876; two at 1.1 ps
+Liberty arcs against sign-off    within 1 ps                  1,876 of 1,876, 0.8 ps at most
 ================================ ============================ ==============================
 
 Known limits
 ------------
 
 * Setup slack at the slow corner is +15.8 ps, on the south inputs, and hold +8.7 ps at FF.
-* Two arcs of the Liberty views differ from sign-off by 1.1 ps, over the 1 ps of the
-  grade's target; the integration notes name them (The 1 GHz grade).
 * The DRC deck has judged 173 of the 198 windows of the grade's layout in 17 draws, all
   passing; the draws that reach 9 more are still to run, and 16 windows, mostly over the
   macros, were drawn by no searched seed (``runs/drc-1ghz-1.rst``).

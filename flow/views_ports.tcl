@@ -78,6 +78,31 @@ proc checks {args} {
   return [dict get [json::json2dict $text] checks]
 }
 
+# The JSON report gives times to four digits, which is a picosecond at the arrivals of the
+# inputs (1.4 ns past the edge on cfg_clk). The data path's ends are read again, to full
+# precision, from the same search's paths, in seconds, and each must end where the report's does.
+proc data_ends {args} {
+  set ends {}
+  foreach path [find_timing_paths {*}$args] {
+    set points [get_property $path points]
+    lappend ends [list [get_full_name [get_property $path endpoint]] \
+      [sta::time_ui_sta [get_property [lindex $points 0] arrival]] \
+      [sta::time_ui_sta [get_property [lindex $points end] arrival]]]
+  }
+  return $ends
+}
+
+proc matched_end {ends index check} {
+  if {$index >= [llength $ends]} {
+    error "no precise path for the report's path $index to [dict get $check endpoint]"
+  }
+  lassign [lindex $ends $index] endpoint first last
+  if {$endpoint ne [dict get $check endpoint]} {
+    error "the precise path $index ends at $endpoint, the report's at [dict get $check endpoint]"
+  }
+  return [list $first $last]
+}
+
 proc picoseconds {seconds} {
   return [expr {$seconds * 1e12}]
 }
@@ -107,11 +132,15 @@ foreach port [get_ports *] {
   if {$direction eq "input"} {
     foreach side {max min} {
       set values {}
+      set ends [data_ends -from $port -path_delay $side]
+      set index -1
       foreach check [checks -from $port -path_delay $side] {
+        incr index
         if {[dict get $check type] ne "check"} {
           continue
         }
-        set data [expr {[dict get [lindex [dict get $check source_path] end] arrival] - [dict get [lindex [dict get $check source_path] 0] arrival]}]
+        lassign [matched_end $ends $index $check] first last
+        set data [expr {$last - $first}]
         set latency [dict get [lindex [dict get $check target_clock_path] end] arrival]
         set margin [dict get $check margin]
         if {$side eq "max"} {
@@ -127,13 +156,17 @@ foreach port [get_ports *] {
     lappend figures - -
     foreach side {max min} {
       set values {}
+      set ends [data_ends -to $port -path_delay $side]
+      set index -1
       foreach check [checks -to $port -path_delay $side] {
+        incr index
         if {![dict exists $check source_clock_path]} {
           continue
         }
+        lassign [matched_end $ends $index $check] first last
         set clock [lindex [get_clocks [dict get $check source_clock]] 0]
         set launch [lindex [$clock waveform] [expr {[dict get $check source_clock_edge] eq "fall"}]]
-        lappend values [picoseconds [expr {[dict get [lindex [dict get $check source_path] end] arrival] - $launch}]]
+        lappend values [picoseconds [expr {$last - $launch}]]
       }
       lappend figures [worst $values $side]
     }

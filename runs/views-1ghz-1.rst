@@ -41,3 +41,40 @@ comparison failed on them:
 All 58 faults there are pessimistic: 33 input hold, 19 input setup and 6 clock-to-output
 arcs. The committed views carry neither that nor the pin-to-buffer wires that made the 1.1
 views optimistic on input hold by up to 4.7 ps.
+
+Measured again to full precision
+--------------------------------
+
+Both 1.1 ps arcs came from the measurement. ``flow/views_ports.tcl`` read each path's
+times from the timer's JSON report, which prints four digits: at the AXI4-Lite inputs,
+whose arrivals lie 1.4 ns past the edge on cfg_clk, that is a picosecond. For
+``s_axi_araddr[11]`` at FF, sign-off's session and the views' session report the same path
+to ``u_axi_slave.rd_addr[11]`` with the same data delay (82.03 ps), the same setup time
+(8.08 ps) and the same clock latency (134.24 ps); only the input delay differs, by 0.73 ps,
+because sign-off counts it from its own reference register at each corner, and the rounded
+arrivals (1.405 against 1.406 ns) made the data delay 83 ps in one session and 82 ps in
+the other. The script now takes both ends of each data path from the same search's path
+points, to full precision, and fails if a point's path does not end where the report's
+does.
+
+With that, on the same layout, views and sign-off run (``make grade-views-timing`` with
+``GRADE_SIGNOFF`` at the folder of signoff-1ghz-2):
+
+.. code-block:: text
+
+   views arcs: 1876 arcs compared, 125 optimistic, 0 faults
+
+Every arc agrees within 1 ps; the largest difference is 0.8 ps, pessimistic, on
+``grant_data[52]`` setup at SS (view 156.8 ps, sign-off 156.0 ps). The session that reads
+the netlist, parasitics and constraint views now gives sign-off's figure on both ports.
+``make grade-views-timing-fail`` still fails on the views written the old way:
+
+.. code-block:: text
+
+   views arcs: 1876 arcs compared, 111 optimistic, 59 faults
+   views arcs: slow cpl_port[0] input hold: view 143.6 ps, sign-off 132.4 ps, 11.2 ps pessimistic against a margin of 1.0 ps
+
+All 59 are pessimistic (33 input hold, 20 input setup, 6 clock-to-output), the largest
+15.0 ps on ``grant_data[62]`` hold at SS. The committed tables in the integration notes
+(``doc/views_timing_1_2.rst``) are those of this run.
+
