@@ -80,8 +80,8 @@ congestion reports (``congestion.rpt`` of the grade's layout stage), the 28 are 
 horizontal runs of gcell edges, each one track over an adjusted capacity of six: 15 edges
 at y = 9.7 um from x = 54.7 to 63.3 um, 4 at y = 12.0 um from x = 106.0 to 108.3 um and 9
 at y = 20.0 um from x = 128.3 to 133.4 um. Each run lies over a macro (at x = 55.4, 106.4
-and 128.8 um, from y = 2.2 to 35.8 um), where M2 and M4 are blocked and M6 is the only
-horizontal layer, reduced by the global router's adjustment; the router reports that all
+and 128.8 um, from y = 2.2 to 35.8 um), where the macro's obstructions block M2 and M4 and M6
+is the only horizontal layer left, six tracks a gcell edge after the adjustment; the router reports that all
 28 edges still have free tracks, and after timing repair 5 remained. So the overflow is
 against the adjusted capacity over the macros, not a shortage of tracks.
 Detailed routing closed them in its first call, in 20 passes. The whole layout
