@@ -169,7 +169,7 @@ grade-signoff: grade-final
 # Draws of the DRC deck on the grade's layout, each run in full in a folder of its own. Which
 # windows a seed draws is known only once its run has cut them, and differs by one to four of
 # forty windows between release 1.0's layout and the grade's.
-GRADE_DRC_SEEDS ?= 22 24 25 27 31 33 34 35 42 44 46 48 50 53 58 71
+GRADE_DRC_SEEDS ?= 22 24 25 27 31 33 34 35 37 38 42 44 46 48 50 53 54 58 64 65 67 68 71
 GRADE_DRC_RUNS = $(wildcard build/signoff/cqm_1ghz/drc build/signoff/grade-drc-seed-*/drc)
 
 .PHONY: grade-drc-seeds grade-drc-windows
@@ -182,7 +182,8 @@ grade-drc-seeds:
 
 # The search: each seed's run on a copy of the layout is stopped once its windows are cut, and
 # the draws are listed (scripts/drc_seed_search.py). The tally holds the full runs to their
-# probes, chooses seeds for the windows not yet judged and lists what the others hold.
+# probes, the whole sign-off run's own draw among them as the default seed, chooses seeds for
+# the windows not yet judged and lists what the others hold.
 GRADE_DRC_WORK ?= build/drc-search-1ghz
 GRADE_DRC_GRID = --die 170.208 106.380 --grid 18 11
 GRADE_DRC_ALL := $(foreach row,0 1 2 3 4 5 6 7 8 9 10,$(foreach column,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17,$(column),$(row)))
@@ -198,6 +199,7 @@ grade-drc-search:
 
 grade-drc-tally:
 	$(PYTHON) scripts/drc_seed_search.py judged $(GRADE_DRC_GRID) --listing $(GRADE_DRC_WORK)/draws.txt \
-		--targets $(GRADE_DRC_ALL) --out $(GRADE_DRC_WORK)/judged.txt $(GRADE_DRC_RUNS:build/signoff/cqm_1ghz/drc=)
+		--targets $(GRADE_DRC_ALL) --out $(GRADE_DRC_WORK)/judged.txt $(GRADE_DRC_RUNS:build/signoff/cqm_1ghz/drc=) \
+		$(if $(wildcard $(GRADE_SIGNOFF)/drc/window*.gds),default=$(GRADE_SIGNOFF)/drc)
 	$(PYTHON) scripts/drc_seed_search.py choose --listing $(GRADE_DRC_WORK)/draws.txt --targets $(GRADE_DRC_ALL) \
 		--grid 18 11 --out $(GRADE_DRC_WORK)/choice.txt

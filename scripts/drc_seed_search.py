@@ -378,28 +378,35 @@ def judged(args):
     reached = {}
     problems = []
     lines = []
-    for folder in args.runs:
+    for given in args.runs:
+        # SEED=FOLDER names the seed of a run whose folder does not, such as a whole
+        # sign-off run's default draw
+        named = re.fullmatch(r"(default|\d+)=(.+)", given)
+        folder = named.group(2) if named else given
         run = Path(folder).resolve().parent
-        match = re.search(r"seed-(\d+)$", run.name)
-        if not match:
-            raise SystemExit(f"drc seed search: no seed in the name of {run}")
-        seed = int(match.group(1))
+        if named:
+            seed = DEFAULT if named.group(1) == "default" else int(named.group(1))
+        else:
+            match = re.search(r"seed-(\d+)$", run.name)
+            if not match:
+                raise SystemExit(f"drc seed search: no seed in the name of {run}")
+            seed = int(match.group(1))
         paths = sorted(Path(folder).glob("window*.gds"))
         try:
             placed, others = locate(paths, args)
         except ProbeError as error:
             placed, others = [], []
-            problems.append(f"seed {seed}: {error}")
+            problems.append(f"seed {seed_name(seed)}: {error}")
         cells = set(placed)
         if len(paths) != args.windows or len(cells) != len(paths):
-            problems.append(f"seed {seed}: {len(paths)} windows in {len(cells)} cells")
+            problems.append(f"seed {seed_name(seed)}: {len(paths)} windows in {len(cells)} cells")
         if seed not in draws:
             against_probe = "not probed"
         elif draws[seed] == cells:
             against_probe = "same as probe"
         else:
             against_probe = "differs from probe"
-            problems.append(f"seed {seed}: windows differ from its probe")
+            problems.append(f"seed {seed_name(seed)}: windows differ from its probe")
         try:
             check = json.load(open(run / "report.json"))["checks"]["drc"]
             status = check["status"]
@@ -407,10 +414,10 @@ def judged(args):
         except (OSError, ValueError, KeyError) as error:
             status, items = "no verdict", f"report unreadable: {error}"
         if status != "pass":
-            problems.append(f"seed {seed}: drc {status}")
+            problems.append(f"seed {seed_name(seed)}: drc {status}")
         for cell in cells & targets:
             reached.setdefault(cell, []).append(seed)
-        lines.append(f"seed {seed}: drc {status} ({items}); {against_probe}; targets judged: "
+        lines.append(f"seed {seed_name(seed)}: drc {status} ({items}); {against_probe}; targets judged: "
                      f"{format_cells(cells & targets) or 'none'}")
         lines.extend(f"  {other}" for other in others)
 
@@ -527,7 +534,8 @@ def main():
 
     sub = commands.add_parser("judged", help="targets judged by full runs, each held to its probe")
     grid_options(sub)
-    sub.add_argument("runs", nargs="+", help="drc folders of full runs, in folders named after their seed")
+    sub.add_argument("runs", nargs="+", help="drc folders of full runs, in folders named after their seed, "
+                     "or SEED=FOLDER where the folder is not (SEED a number or default)")
     sub.add_argument("--listing", required=True)
     sub.add_argument("--targets", nargs="+", help="windows as column,row")
     sub.add_argument("--judged", nargs="+", help="seeds judged in full before; the windows they did not draw are the targets")

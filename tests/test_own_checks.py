@@ -460,3 +460,51 @@ def test_drc_windows_two_in_one_cell_fails(tmp_path):
     folder = drc_folder(tmp_path, "run", [BESIDE_MACRO, BESIDE_MACRO])
     status, output = run("drc_windows.py", folder, *DIE, "--out", tmp_path / "tally.txt")
     assert status != 0 and "two windows in one cell" in output, output
+
+
+# DRC seed tally: each full run is held to its probe's windows, the default draw by name
+
+# column 3 row 1, as BESIDE_MACRO shifted by one window
+OTHER_WINDOW = [(20, 27.5, 10.0, 29.5, 10.1), (30, 36.5, 18.0, 38.5, 18.1)]
+
+
+def seed_run(tmp_path, name, windows, status="pass"):
+    folder = drc_folder(tmp_path, name, windows)
+    (folder.parent / "report.json").write_text(
+        '{"checks": {"drc": {"status": "%s", "items": [{"name": "deck", "status": "%s"}]}}}' % (status, status))
+    return folder
+
+
+def tally(tmp_path, *runs):
+    listing = tmp_path / "draws.txt"
+    listing.write_text("seed default: 2,1\nseed 5: 3,1\n")
+    return run("drc_seed_search.py", "judged", *DIE, "--windows", 1, "--listing", listing,
+               "--targets", "2,1", "3,1", "4,1", "--out", tmp_path / "judged.txt", *runs)
+
+
+def test_drc_tally_default_draw_by_name(tmp_path):
+    default = seed_run(tmp_path, "whole", [BESIDE_MACRO])
+    five = seed_run(tmp_path, "drc-seed-5", [OTHER_WINDOW])
+    status, output = tally(tmp_path, f"default={default}", five)
+    assert status == 0, output
+    assert "seed default: drc pass" in output and "same as probe" in output
+    assert "targets judged by these runs: 2 of 3" in output
+    assert "drawn by no searched seed: 4,1" in output
+
+
+def test_drc_tally_unnamed_run_fails(tmp_path):
+    default = seed_run(tmp_path, "whole", [BESIDE_MACRO])
+    status, output = tally(tmp_path, default)
+    assert status != 0 and "no seed in the name" in output, output
+
+
+def test_drc_tally_run_unlike_its_probe_fails(tmp_path):
+    five = seed_run(tmp_path, "drc-seed-5", [BESIDE_MACRO])
+    status, output = tally(tmp_path, five)
+    assert status == 1 and "seed 5: windows differ from its probe" in output, output
+
+
+def test_drc_tally_failed_run_fails(tmp_path):
+    default = seed_run(tmp_path, "whole", [BESIDE_MACRO], status="fail")
+    status, output = tally(tmp_path, f"default={default}")
+    assert status == 1 and "seed default: drc fail" in output, output
