@@ -265,7 +265,9 @@ Known limits of the views:
 Port timing of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views-timing`` measures each interface in three ways on the signoff-7 layout: a
+``make views-timing`` measures each interface in three ways on the signoff-7 layout (the
+tables below are from its run beside the release 1.2 run's sign-off of that layout, with
+each data path's ends read to full precision): a
 session that loads what sign-off loads (its libraries, database, parasitics and the
 committed constraints), the views alone with the kit's Liberty (netlist, SPEF and the
 written SDC), and the Liberty view of the block in a wrapper whose ports carry the same
@@ -286,8 +288,8 @@ and the insertion delays agree exactly. The marked differences are of two kinds:
   limit of the kit's Liberty, not of the views. On the signoff-5 layout, timed with
   sign-off's copy of the Liberty, the views agreed with sign-off within 1.1 ps in shift
   mode too.
-* The Liberty view on three checks: north input setup is 3.6 ps pessimistic at the slow
-  corner, south input hold 7.7 and 6.4 ps pessimistic, and AXI4-Lite input hold 4.0 and
+* The Liberty view on three checks: north input setup is 3.5 ps pessimistic at the slow
+  corner, south input hold 7.6 and 6.4 ps pessimistic, and AXI4-Lite input hold 4.0 and
   3.2 ps optimistic. The clock-to-output arcs agree within 0.5 ps. Both causes are traced
   under Views of release 1.1. Timing the chip with the 1.0 Liberty view should keep 5 ps
   of extra hold margin on the AXI4-Lite inputs, 3 ps on the other inputs and 1 ps on every
@@ -444,6 +446,13 @@ The margins were measured with BUFx4_ASAP7_75t_L driving every input, the drivin
 the block's constraints. A chip that drives the inputs otherwise, or cannot spare the
 margins, should time those paths with the netlist and SPEF views, which agree with
 sign-off. ``make views-timing-rev2`` holds every arc to its margin.
+
+The figures in this section were measured before the port timing script read each data
+path's ends to full precision; the timer's JSON report gives four digits, up to a
+picosecond at the latest input arrivals. Measured again so on release 1.1's layout (the
+tables under Port timing of release 1.1), the most optimistic arcs are unchanged (4.7,
+2.7 and 0.4 ps), the ranges by interface move by at most 0.6 ps, and every arc is within
+its margin.
 
 The 1.0 layout with the views written as for release 1.1 gave these ranges of the view
 against sign-off, by interface. The interfaces not listed agree within 1 ps in both.

@@ -294,8 +294,8 @@ Known limits
 ------------
 
 * Setup slack at the slow corner is +15.8 ps, on the south inputs, and hold +8.7 ps at FF.
-* The DRC deck has judged 173 of the 198 windows of the grade's layout in 17 draws, all
-  passing; the draws that reach 9 more are still to run, and 16 windows, mostly over the
-  macros, were drawn by no searched seed (``runs/drc-1ghz-1.rst``).
+* The DRC deck has judged 182 of the 198 windows of the grade's layout in 24 draws, all
+  passing, every window that a searched seed draws; 16 windows, mostly over the macros,
+  were drawn by no searched seed and were never judged (``runs/drc-1ghz-1.rst``).
 * The macros keep a typical-only Liberty view, an empty layout cell and an estimated power,
   as in the earlier releases.

@@ -19,8 +19,8 @@ seeds 10, 11, 12, 15 and 16 drew on 1.0 what they had drawn on 1.1; on the 1 GHz
 layout draws differ by one to four windows (drc-1ghz-1). Of the 36 windows, 21 are drawn by
 some searched seed, and ``make drc-choose`` found 13 seeds the fewest that reach them.
 
-Eight of them were run in full (``make drc-full``, four threads, 17 to 19 minutes each), and
-each drew exactly the windows of its probe:
+All 13 were run in full, the first eight by ``make drc-full`` (four threads, 17 to 19
+minutes each), and each drew exactly the windows of its probe:
 
 ====== ============ ================
 seed   drc          windows judged
@@ -33,17 +33,32 @@ seed   drc          windows judged
 24     PASS 3 of 3  17,1
 27     PASS 3 of 3  11,0 1,1
 30     PASS 3 of 3  12,0 16,2
+32     PASS 3 of 3  1,3
+33     PASS 3 of 3  3,1
+38     PASS 3 of 3  0,3
+63     PASS 3 of 3  17,6
+64     PASS 3 of 3  3,0
 ====== ============ ================
 
-That makes 178 of the 198 windows judged on release 1.0. Not judged:
+The last five (``signoff run signoff/cqm.toml --only drc --seed N -j 3`` on the same copy of
+the layout, as ``make drc-full`` runs them but on three threads, 19 to 23 minutes each)
+judged the windows that only they draw: 3,0 and 3,1, two macros only; 0,3, a macro, 3 logic
+cells and the pins ``scan_out[6]`` and ``scan_out[7]``; 1,3, a macro and 34 logic cells;
+17,6, 49 logic cells. ``make -f flow/drc_search.mk drc-tally`` then held every full run to
+its probe (all 13 the same) and gave:
 
-* drawn by seeds not yet run in full: 3,0 (seed 64) and 3,1 (seed 33), two macros only;
-  0,3 (seed 38), a macro, 3 logic cells and the pins ``scan_out[6]`` and ``scan_out[7]``;
-  1,3 (seed 32), a macro and 34 logic cells; 17,6 (seed 63), 49 logic cells;
-* drawn by no searched seed: 0,0 0,1 0,2 17,2 and 14,0 14,1 14,2, macros and die margin
-  only; 1,0 12,2 17,3, a macro with fill and taps; 13,1, 1,2 and 3,3, a macro with 19, 43
-  and 31 logic cells; 9,0, 5 logic cells and 9 south pins; 10,10, 9 logic cells and 18
-  north pins.
+.. code-block:: text
+
+   targets judged by these runs: 21 of 36
+   with the 162 windows that the earlier draws judged: 183 of 198
+   drawn by a searched seed, not run in full: none
+   drawn by no searched seed: 0,0 1,0 9,0 14,0 0,1 13,1 14,1 0,2 1,2 12,2 14,2 17,2 3,3 17,3 10,10
+
+That makes 183 of the 198 windows judged on release 1.0, every draw passing. Not judged,
+because no searched seed draws them (``make drc-holds``):
+0,0 0,1 0,2 17,2 and 14,0 14,1 14,2, macros and die margin only; 1,0 12,2 17,3, a macro
+with fill and taps; 13,1, 1,2 and 3,3, a macro with 19, 43 and 31 logic cells; 9,0, 5 logic
+cells and 9 south pins; 10,10, 9 logic cells and 18 north pins.
 
 The search fails rather than lists a probe that cuts other than 40 windows, ends early or
 times out, and a window that can't be placed; it was shown failing on a folder of 39

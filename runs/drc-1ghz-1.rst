@@ -14,17 +14,28 @@ Draws differ between layouts of this die: the first seven seeds run in full on t
 chosen from probes of release 1.0's layout, each drew one to four windows other than their
 probes there, so the grade is judged by its own probes.
 
-Run in full so far (``make grade-drc-seeds``, four threads each, 17 to 20 minutes a run),
-beside the default draw of signoff-1ghz-2:
+Run in full (``make grade-drc-seeds``, four threads each, 13 to 20 minutes a run), beside
+the default draw of signoff-1ghz-2, 23 seeds in all:
 
 .. code-block:: text
 
-   seeds 22 24 25 27 31 33 34 35 42 44 46 48 50 53 58 71: PASS  drc  3 of 3 items passed
-   windows judged, with the default draw: 173 of 198
+   seeds 22 24 25 27 31 33 34 35 37 38 42 44 46 48 50 53 54 58 64 65 67 68 71:
+      PASS  drc  3 of 3 items passed
 
-Every full run drew the windows that its probe drew, where the seed was probed (seed 71
-was not). Still to be run: 9 windows that some searched seed draws (3,0 15,0 16,1 4,2
-5,2 0,3 1,3 6,3 17,9), reached by the seven seeds 54 64 37 38 65 67 68.
+The last seven (37 38 54 64 65 67 68) reached the 9 windows that were still waiting (3,0
+15,0 16,1 4,2 5,2 0,3 1,3 6,3 17,9). The tally (``make grade-drc-tally`` with
+``GRADE_SIGNOFF`` at the folder of signoff-1ghz-2, ``scripts/drc_seed_search.py judged``)
+held every full run, and the whole sign-off run's own draw as the default seed, to its probe:
+all 24 drew the windows of their probes, where the seed was probed (seed 71 was not), and
+all passed:
+
+.. code-block:: text
+
+   targets judged by these runs: 182 of 198
+   drawn by a searched seed, not run in full: none
+   drawn by no searched seed: 0,0 5,0 9,0 17,0 0,1 5,1 13,1 14,1 0,2 1,2 3,2 12,2 17,2 3,3 17,3 17,7
+
+So 182 of the grade's 198 windows are judged, every window that a searched seed draws.
 
 Sixteen windows were drawn by none of the 48 probes. What the layout holds in each
 (``scripts/drc_seed_search.py holds`` on the grade's DEF):
