@@ -211,9 +211,10 @@ and order, the same reserved stripes and the same supply pins, so it drops into 
 grade), and the AXI4-Lite timing at 500 MHz is in ``doc/interface.rst`` (Timing in the
 1 GHz grade).
 
-The grade is signed off by signoff-1ghz-2. The release run from a clean checkout, which
-builds and signs off all three levels, has not been made yet, so release 1.2 is not built
-from a recorded commit.
+The grade is signed off by signoff-1ghz-2. The release was built from commit 4cf5dac by
+the release run from a clean checkout (``runs/release-1.2.rst``), which built and signed
+off all three levels and the grade again with the release bars; every figure of the
+grade's report equalled signoff-1ghz-2's.
 
 What changes for the chip
 -------------------------
@@ -249,12 +250,13 @@ Contents
      - ``views/1.2/``, the same six files as release 1.0
    * - run records
      - ``runs/synth-1ghz-1.rst``, ``runs/layout-1ghz-1.rst``, ``runs/signoff-1ghz-1.rst``,
-       ``runs/signoff-1ghz-2.rst``, ``runs/final-timing-1.rst``
+       ``runs/signoff-1ghz-2.rst``, ``runs/final-timing-1.rst``, ``runs/views-1ghz-1.rst``,
+       ``runs/drc-1ghz-1.rst``, ``runs/release-1.2.rst``
 
 Rebuilding
 ----------
 
-From a clean checkout, with ``build/`` empty::
+From a clean checkout of that commit, with ``build/`` empty::
 
     make signoff
     signoff run signoff/cqm_1ghz.toml --release
@@ -269,7 +271,7 @@ Sign-off
 --------
 
 ================================ ============================ ==============================
-target                           specification                release 1.2, signoff-1ghz-2
+target                           specification                release 1.2, release-1.2
 ================================ ============================ ==============================
 core_clk setup, SS 0.63 V 100 C  1.0 ns, 40 ps uncertainty,   +15.8 ps
                                  5% OCV

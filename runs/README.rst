@@ -51,6 +51,7 @@ layout-1ghz-3 GDS, final timing +15.8    0.0        +8.7      28       1     0  
 so-1ghz-2     SIGNOFF PASS      +15.8    0.0        +8.7      28       1     0   6,322    `signoff-1ghz-2.rst`_
 views-1ghz-1  views, 2 arcs off n/a      n/a        n/a       n/a      n/a   n/a n/a      `views-1ghz-1.rst`_
 views-1ghz-2  views, 0 arcs off n/a      n/a        n/a       n/a      n/a   n/a n/a      `views-1ghz-1.rst`_
+rel-1.2       SIGNOFF PASS      +15.8    0.0        +8.7      28       1     0   6,322    `release-1.2.rst`_
 drc-1.0-2     DRC, 183 windows  n/a      n/a        n/a       n/a      n/a   n/a n/a      `drc-1.0-2.rst`_
 drc-1ghz-1    DRC, 182 windows  n/a      n/a        n/a       n/a      n/a   0   n/a      `drc-1ghz-1.rst`_
 ============= ================= ======== ========== ========= ======== ===== === ======== ======================
@@ -84,4 +85,5 @@ The flow's final timing against sign-off is in `final-timing-1.rst`_.
 .. _final-timing-1.rst: final-timing-1.rst
 .. _views-1ghz-1.rst: views-1ghz-1.rst
 .. _drc-1ghz-1.rst: drc-1ghz-1.rst
+.. _release-1.2.rst: release-1.2.rst
 .. _drc-1.0-2.rst: drc-1.0-2.rst
