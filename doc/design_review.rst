@@ -444,11 +444,11 @@ layout.
        reaches every window that any searched seed draws is run in full, and the
        windows that none draws are listed with what they hold.
      - The DRC draws of the grade and of release 1.0, with the windows tallied.
-     - Done for the searched seeds. On the grade, 48 seeds were probed by their cuts,
-       and the default draw and 23 seeds were run in full, each drawing its probe's
-       windows and all PASS: 182 of 198 windows judged, every one that a searched seed
-       draws; 16, mostly over the macros, were drawn by no probe and stay unjudged
-       (drc-1ghz-1). Draws differ from release 1.0's by one to four windows a seed. On
-       release 1.0, 66 seeds were probed and the 13 chosen run in full, all PASS: 183 of
-       198 windows judged, and 15 drawn by no probe stay unjudged (drc-1.0-2). Seeds
-       beyond 68 were not searched.
+     - Done for the searched seeds. On the grade, 91 seeds were probed by their cuts
+       (default, 22 to 111), and the default draw and 30 seeds were run in full, each
+       drawing its probe's windows and all PASS: 190 of 198 windows judged, every one
+       that a searched seed draws; 8 over the macros were drawn by no probe and stay
+       unjudged (drc-1ghz-1). Draws differ from release 1.0's by one to four windows a
+       seed. On release 1.0, 109 seeds were probed (default, 4 to 111) and 20 chosen run
+       in full, all PASS: 191 of 198 windows judged, and 7 drawn by no probe stay
+       unjudged (drc-1.0-2). Seeds beyond 111 were not searched.

@@ -296,8 +296,8 @@ Known limits
 ------------
 
 * Setup slack at the slow corner is +15.8 ps, on the south inputs, and hold +8.7 ps at FF.
-* The DRC deck has judged 182 of the 198 windows of the grade's layout in 24 draws, all
-  passing, every window that a searched seed draws; 16 windows, mostly over the macros,
+* The DRC deck has judged 190 of the 198 windows of the grade's layout in 31 draws, all
+  passing, every window that a searched seed (up to 111) draws; 8 windows over the macros
   were drawn by no searched seed and were never judged (``runs/drc-1ghz-1.rst``).
 * The macros keep a typical-only Liberty view, an empty layout cell and an estimated power,
   as in the earlier releases.

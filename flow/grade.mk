@@ -169,7 +169,7 @@ grade-signoff: grade-final
 # Draws of the DRC deck on the grade's layout, each run in full in a folder of its own. Which
 # windows a seed draws is known only once its run has cut them, and differs by one to four of
 # forty windows between release 1.0's layout and the grade's.
-GRADE_DRC_SEEDS ?= 22 24 25 27 31 33 34 35 37 38 42 44 46 48 50 53 54 58 64 65 67 68 71
+GRADE_DRC_SEEDS ?= 22 24 25 27 31 33 34 35 37 38 42 44 46 48 50 53 54 58 64 65 67 68 71 75 76 79 97 102 107 109
 GRADE_DRC_RUNS = $(wildcard build/signoff/cqm_1ghz/drc build/signoff/grade-drc-seed-*/drc)
 
 .PHONY: grade-drc-seeds grade-drc-windows
@@ -187,7 +187,7 @@ grade-drc-seeds:
 GRADE_DRC_WORK ?= build/drc-search-1ghz
 GRADE_DRC_GRID = --die 170.208 106.380 --grid 18 11
 GRADE_DRC_ALL := $(foreach row,0 1 2 3 4 5 6 7 8 9 10,$(foreach column,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17,$(column),$(row)))
-GRADE_DRC_SEARCH_SEEDS ?= default 22-68
+GRADE_DRC_SEARCH_SEEDS ?= default 22-111
 
 .PHONY: grade-drc-search grade-drc-tally
 grade-drc-search:

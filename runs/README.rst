@@ -52,8 +52,8 @@ so-1ghz-2     SIGNOFF PASS      +15.8    0.0        +8.7      28       1     0  
 views-1ghz-1  views, 2 arcs off n/a      n/a        n/a       n/a      n/a   n/a n/a      `views-1ghz-1.rst`_
 views-1ghz-2  views, 0 arcs off n/a      n/a        n/a       n/a      n/a   n/a n/a      `views-1ghz-1.rst`_
 rel-1.2       SIGNOFF PASS      +15.8    0.0        +8.7      28       1     0   6,322    `release-1.2.rst`_
-drc-1.0-2     DRC, 183 windows  n/a      n/a        n/a       n/a      n/a   n/a n/a      `drc-1.0-2.rst`_
-drc-1ghz-1    DRC, 182 windows  n/a      n/a        n/a       n/a      n/a   0   n/a      `drc-1ghz-1.rst`_
+drc-1.0-2     DRC, 191 windows  n/a      n/a        n/a       n/a      n/a   n/a n/a      `drc-1.0-2.rst`_
+drc-1ghz-1    DRC, 190 windows  n/a      n/a        n/a       n/a      n/a   0   n/a      `drc-1ghz-1.rst`_
 ============= ================= ======== ========== ========= ======== ===== === ======== ======================
 
 The flow's final timing against sign-off is in `final-timing-1.rst`_.

@@ -54,13 +54,34 @@ its probe (all 13 the same) and gave:
    drawn by a searched seed, not run in full: none
    drawn by no searched seed: 0,0 1,0 9,0 14,0 0,1 13,1 14,1 0,2 1,2 12,2 14,2 17,2 3,3 17,3 10,10
 
-That makes 183 of the 198 windows judged on release 1.0, every draw passing. Not judged,
-because no searched seed draws them (``make drc-holds``):
-0,0 0,1 0,2 17,2 and 14,0 14,1 14,2, macros and die margin only; 1,0 12,2 17,3, a macro
-with fill and taps; 13,1, 1,2 and 3,3, a macro with 19, 43 and 31 logic cells; 9,0, 5 logic
-cells and 9 south pins; 10,10, 9 logic cells and 18 north pins.
+That made 183 of the 198 windows judged on release 1.0, every draw passing.
+
+Seeds 69 to 111
+---------------
+
+The 15 windows left were searched further: seeds 69 to 111 were probed on the same copy
+(``make -f flow/drc_search.mk drc-search DRC_SEARCH_SEEDS=69-200 DRC_SEARCH_BUDGET=3000``,
+43 probes, 100 to 150 s each; the budget stopped it before seed 112), and eight of the 15
+were drawn by one of them. The seeds that reach them were run in full as they were found
+(``signoff run signoff/cqm.toml --only drc --seed N -j 4`` on the copy, 12 to 17 minutes
+for the DRC group, beside other runs): 71 (14,0), 76 (12,2 and 13,1), 82 (1,0), 94 (3,3),
+97 (14,1), 98 (1,2) and 107 (9,0). Each drew the windows of its probe and passed, and the
+tally on all 20 full runs beside the earlier draws gave:
+
+.. code-block:: text
+
+   seeds 71 76 82 94 97 98 107:  PASS  drc  3 of 3 items passed
+   targets judged by these runs: 29 of 36
+   with the 162 windows that the earlier draws judged: 191 of 198
+   drawn by a searched seed, not run in full: none
+   drawn by no searched seed: 0,0 0,1 0,2 14,2 17,2 17,3 10,10
+
+So 191 of release 1.0's 198 windows are judged, every draw passing. The seven that no
+searched seed draws (the default draw and seeds 4 to 111) hold, from ``make drc-holds``:
+0,0 0,1 0,2 17,2 and 14,2, macros and die margin only; 17,3, a macro with fill and taps;
+10,10, 9 logic cells and 18 north pins. None of them was judged by the deck. Seeds beyond
+111 were not searched.
 
 The search fails rather than lists a probe that cuts other than 40 windows, ends early or
 times out, and a window that can't be placed; it was shown failing on a folder of 39
-windows, a window without wires and a layout folder without its DEF. Seeds 69 to 200 were
-not searched.
+windows, a window without wires and a layout folder without its DEF.

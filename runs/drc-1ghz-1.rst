@@ -35,33 +35,44 @@ all passed:
    drawn by a searched seed, not run in full: none
    drawn by no searched seed: 0,0 5,0 9,0 17,0 0,1 5,1 13,1 14,1 0,2 1,2 3,2 12,2 17,2 3,3 17,3 17,7
 
-So 182 of the grade's 198 windows are judged, every window that a searched seed draws.
+So 182 of the grade's 198 windows were judged, every window that a searched seed draws.
 
-Sixteen windows were drawn by none of the 48 probes. What the layout holds in each
-(``scripts/drc_seed_search.py holds`` on the grade's DEF):
+Seeds 69 to 111
+---------------
+
+The 16 windows left were searched further: seeds 69 to 111 were probed the same way (43
+probes, two at a time on two threads, 110 to 150 s each; the search was given 50 minutes
+and stopped before seed 112), and eight of the 16 were drawn by one of them. The seeds
+that reach them were run in full as they were found (four threads, 12 to 17 minutes for
+the DRC group, beside other runs): 75 (5,1), 76 (12,2), 79 (5,0), 97 (13,1 and 14,1),
+102 (3,2), 107 (9,0) and 109 (17,7). Each drew the windows of its probe and passed. The tally on all 31
+draws:
+
+.. code-block:: text
+
+   seeds 75 76 79 97 102 107 109:  PASS  drc  3 of 3 items passed
+   targets judged by these runs: 190 of 198
+   drawn by a searched seed, not run in full: none
+   drawn by no searched seed: 0,0 17,0 0,1 0,2 1,2 17,2 3,3 17,3
+
+Eight windows were drawn by none of the 91 probes (the default draw and seeds 22 to 111).
+What the layout holds in each (``scripts/drc_seed_search.py holds`` on the grade's DEF):
 
 ====== ================= =================== ======================================
 window x (um)            y (um)              holds
 ====== ================= =================== ======================================
 0,0    0.00 to 9.46      0.00 to 9.67        macro bank[0] only
-5,0    47.28 to 56.74    0.00 to 9.67        macro bank[3], 4 logic cells
-9,0    85.10 to 94.56    0.00 to 9.67        20 logic cells, 9 south pins
 17,0   160.75 to 170.21  0.00 to 9.67        macro bank[7] only
 0,1    0.00 to 9.46      9.67 to 19.34       macro bank[0] only
-5,1    47.28 to 56.74    9.67 to 19.34       macro bank[3], 5 logic cells
-13,1   122.93 to 132.38  9.67 to 19.34       macro bank[5], 12 logic cells
-14,1   132.38 to 141.84  9.67 to 19.34       macros bank[5] and bank[6] only
 0,2    0.00 to 9.46      19.34 to 29.01      macro bank[0] only
 1,2    9.46 to 18.91     19.34 to 29.01      macro bank[0], 39 logic cells
-3,2    28.37 to 37.82    19.34 to 29.01      macros bank[1] and bank[2] only
-12,2   113.47 to 122.93  19.34 to 29.01      macro bank[4], fill only
 17,2   160.75 to 170.21  19.34 to 29.01      macro bank[7] only
 3,3    28.37 to 37.82    29.01 to 38.68      macros bank[1] and bank[2], 3 logic cells
 17,3   160.75 to 170.21  29.01 to 38.68      macro bank[7] only
-17,7   160.75 to 170.21  67.70 to 77.37      34 logic cells at the east edge
 ====== ================= =================== ======================================
 
-Fourteen of them lie over the macros, whose cell in the GDS is empty, so they hold little
-but the macros' pins, the supply and the wires that cross them; 9,0 and 17,7 hold logic
-and 9,0 south pins. None of them was judged by the deck, and the router's own check found
-no violation on the whole layout.
+All eight lie over the macros at the die's west and east edges and between banks 1 and 2,
+whose cell in the GDS is empty, so they hold little but the macros' pins, the supply and
+the wires that cross them; 1,2 and 3,3 hold some logic. None of them was judged by the
+deck, and the router's own check found no violation on the whole layout. Seeds beyond 111
+were not searched.
