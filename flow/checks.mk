@@ -35,12 +35,15 @@ check_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap
 
 .PHONY: acceptance skew vt-share utilization
 
+# empty keeps the point-by-point pin access reading of releases 1.0 to 1.2
+ACCEPTANCE_ARGS ?=
+
 acceptance:
 	@test -n "$(ACCEPTANCE_DEF)" || { echo "acceptance: no DEF in $(LAYOUT_RESULTS)"; exit 1; }
 	@mkdir -p $(CHECK_REPORTS)
 	$(PYTHON) scripts/acceptance_report.py --def $(ACCEPTANCE_DEF) --lef $(CHECK_LEFS) \
 		--period-tracks $(RESERVED_PERIOD_TRACKS) --reserved-tracks $(RESERVED_TRACKS) \
-		--out $(CHECK_REPORTS)/acceptance.rst
+		$(ACCEPTANCE_ARGS) --out $(CHECK_REPORTS)/acceptance.rst
 
 # two corners side by side, one thread each
 skew:

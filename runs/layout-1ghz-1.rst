@@ -56,8 +56,9 @@ The project's own checks on layout-1ghz-2 then found two faults that sign-off do
   which the report's rule (every point within 0.5 um of a pin of the net) allows, but the
   script measured each shape against one pin only. The script now takes the nearest pin
   point by point where no single pin covers a shape; a test shows a strap of 1.8 um between
-  pins still failing. The same strap is the only shape that the old reading fails on
-  layout-1ghz-3.
+  pins still failing. On layout-1ghz-3, the layout of release 1.2, the only shape that the
+  old reading fails is a strap of the same kind and length, on ``clknet_7_80__f_core_clk``
+  from ``clkbuf_7_80__f_core_clk`` to ``clkbuf_leaf_143_core_clk`` in the next sites.
 
 layout-1ghz-3 ran from the floorplan with both changes and the grade's own scan listings:
 

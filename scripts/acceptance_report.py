@@ -14,6 +14,15 @@ from lefdef import (LayoutError, SUPPLY_USES, component_box, def_units, distance
 
 EXAMPLES = 8
 
+# how a trunk shape off the trunk layers is read as pin access
+ACCESS_READINGS = {
+    "point-by-point": "every point of them lies within {distance} um of some pin of the same net, which lets "
+                      "a short strap between two pins count",
+    "single-pin": "they lie wholly within {distance} um of one single pin of the same net, as the vias and "
+                  "landing pads over a pin do, and a strap between two pins fails even where every point "
+                  "of it is near one of them",
+}
+
 
 def within_pins(rect, pins, reach, step=5):
     """Whether every point of a wire lies within reach of some pin of its net, where no single pin
@@ -233,6 +242,7 @@ def check_clock_layers(design, library, args, section):
     length = Counter()
     allowed = Counter()
     bad = Counter()
+    straps = 0
     examples = []
     unrouted = []
     for name in trunks:
@@ -252,10 +262,19 @@ def check_clock_layers(design, library, args, section):
                 continue
             if layer in args.access_layers:
                 nearest = min((rect_distance(rect, pin[1:]) for pin in pins), default=None)
-                if nearest is not None and (nearest <= reach or within_pins(rect, pins, reach)):
+                if nearest is not None and nearest <= reach:
                     allowed[layer] += 1
                     continue
-                reason = f"{nearest / scale:.3f} um from the nearest pin" if nearest is not None else "no placed pin"
+                if nearest is None:
+                    reason = "no placed pin"
+                elif within_pins(rect, pins, reach):
+                    straps += 1
+                    if args.trunk_access == "point-by-point":
+                        allowed[layer] += 1
+                        continue
+                    reason = f"{nearest / scale:.3f} um from the nearest single pin, a strap between pins"
+                else:
+                    reason = f"{nearest / scale:.3f} um from the nearest pin"
             else:
                 reason = "layer outside the trunk layers"
             bad[layer] += 1
@@ -267,6 +286,7 @@ def check_clock_layers(design, library, args, section):
     trunk_layers = " and ".join(args.trunk_layers)
     access_layers = ", ".join(args.access_layers)
     gates = ", ".join(args.clock_gate_cells)
+    rule = ACCESS_READINGS[args.trunk_access].format(distance=f"{args.access_distance:.3f}")
     section.notes.append(
         "A clock net is a leaf when at least one of its inputs belongs to a flop, latch, macro or other cell "
         "that passes no clock on, and every other clock net is a trunk, including one that feeds only clock gates.")
@@ -274,8 +294,8 @@ def check_clock_layers(design, library, args, section):
         f"Clock nets are traced from {', '.join(args.clock_port)} through every cell that passes the clock on: "
         f"buffers, inverters and other logic from any input, and clock gates ({gates}) from their clock pin. "
         f"Any other cell with a clock pin in the LEF is taken for a flop or latch. Trunk shapes must lie on "
-        f"{trunk_layers}. Shapes on {access_layers} count as pin access when every point of them lies within "
-        f"{args.access_distance:.3f} um of a pin of the same net.")
+        f"{trunk_layers}. The pin access reading is {args.trunk_access}: shapes on {access_layers} count as pin "
+        f"access when {rule}.")
     if design.routed_nets == 0:
         section.fail("the DEF holds no routed net, so it is not a routed database")
     if not trunks:
@@ -288,10 +308,15 @@ def check_clock_layers(design, library, args, section):
     layers = sorted(set(length) | set(allowed) | set(bad), key=library.layer_order.index)
     section.header = ["layer", "trunk wire um", "pin access shapes", "shapes off the trunk layers"]
     section.rows = [[layer, f"{length[layer] / scale:.1f}", str(allowed[layer]), str(bad[layer])] for layer in layers]
+    access = (f"{args.trunk_access} reading, {sum(allowed.values())} pin access shapes "
+              f"within {args.access_distance:.3f} um")
+    if args.trunk_access == "point-by-point":
+        access += f", {straps} of them between pins"
+    else:
+        access += f" of one pin, {straps} shapes between pins failed"
     section.figure = (f"{len(kinds)} clock nets, {len(trunks)} trunk ({gate_trunks} feeding only clock gates) "
                       f"and {leaves} leaf, "
-                      f"{sum(bad.values())} trunk shapes off {trunk_layers} beyond pin access "
-                      f"({sum(allowed.values())} pin access shapes within {args.access_distance:.3f} um)")
+                      f"{sum(bad.values())} trunk shapes off {trunk_layers} beyond pin access ({access})")
 
 
 # padding
@@ -481,6 +506,8 @@ def main():
     parser.add_argument("--trunk-layers", nargs="+", default=["M5", "M6"])
     parser.add_argument("--access-layers", nargs="+", default=["M1", "M2", "M3", "M4"])
     parser.add_argument("--access-distance", type=float, default=0.5, help="um from a pin of the net")
+    parser.add_argument("--trunk-access", choices=sorted(ACCESS_READINGS), default="point-by-point",
+                        help="whether a trunk shape may be near several pins point by point or must be near one")
     parser.add_argument("--pad-pins", type=int, default=5)
     parser.add_argument("--pad-sites", type=int, default=1)
     args = parser.parse_args()

@@ -39,11 +39,11 @@ def routed():
     return (CASES / "cqm_routed.def").read_text()
 
 
-def acceptance(tmp_path, text):
+def acceptance(tmp_path, text, *options):
     layout = tmp_path / "cqm.def"
     layout.write_text(text)
     report = tmp_path / "acceptance.rst"
-    code, output = run("acceptance_report.py", "--def", layout, "--lef", *LEFS, "--out", report)
+    code, output = run("acceptance_report.py", "--def", layout, "--lef", *LEFS, "--out", report, *options)
     return code, output, report
 
 
@@ -152,6 +152,29 @@ def test_five_pin_cell_next_to_tap(tmp_path, routed):
     code, output, _ = acceptance(tmp_path, bad)
     assert code != 0
     assert "u_and: east gap 0.000 um to u_inv" in output
+
+
+def spares(text):
+    # ff_1 and u_and renamed as a spare group's flop and AO22
+    text = re.sub(r"\bff_1\b", "spare_g00_flop_0", text)
+    return re.sub(r"\bu_and\b", "spare_g00_ao22_0", text)
+
+
+def test_spare_cells_are_padded_by_master(tmp_path, routed):
+    code, output, _ = acceptance(tmp_path, spares(routed))
+    assert code == 0, output
+    assert "4 padded instances (3 scan flops, 1 others" in output
+
+
+def test_spare_cells_abutting_fail_padding(tmp_path, routed):
+    bad = edit(spares(routed), "- spare_g00_flop_0 SDFHx1_ASAP7_75t_L + PLACED ( 3564 7290 ) FS",
+               "- spare_g00_flop_0 SDFHx1_ASAP7_75t_L + PLACED ( 3510 7290 ) FS")
+    bad = edit(bad, "- u_inv INVx1_ASAP7_75t_L + PLACED ( 5508 7290 ) FS", "- u_inv INVx1_ASAP7_75t_L + PLACED ( 5454 7290 ) FS")
+    code, output, _ = acceptance(tmp_path, bad)
+    assert code != 0
+    assert verdict(output, "padding") == "FAIL"
+    assert "spare_g00_flop_0: west gap 0.000 um to ff_0" in output
+    assert "spare_g00_ao22_0: east gap 0.000 um to u_inv" in output
 
 
 def test_filler_is_no_neighbour(tmp_path, routed):
@@ -395,6 +418,72 @@ def test_strap_between_close_pins_is_pin_access():
     assert within_pins((10, 90, 630, 108), pins, 500)
     assert not within_pins((10, 90, 1830, 108), pins + [("M1", 1820, 0, 1840, 200)], 500)
     assert not within_pins((10, 90, 1100, 108), pins[:1], 500)
+
+
+# clknet_3 joins the output of clkbuf_3 to the input of clkbuf_1 in the next sites with an M2 strap
+
+STRAP = """    - clknet_3 ( clkbuf_3 Y ) ( clkbuf_1 A ) + USE CLOCK
+      + ROUTED M2 ( 7533 7152 ) ( 8127 * )
+      NEW M1 ( 8127 7152 ) VIA12
+      NEW M1 ( 7533 7152 ) VIA12 ;
+"""
+
+OVER_PINS = """    - clknet_3 ( clkbuf_3 Y ) ( clkbuf_1 A ) + USE CLOCK
+      + ROUTED M1 ( 7533 7152 ) VIA12
+      NEW M2 ( 7533 7152 ) VIA23
+      NEW M3 ( 7533 7152 ) VIA34
+      NEW M4 ( 7533 7152 ) VIA45
+      NEW M5 ( 7533 7152 ) ( 7533 9500 ) VIA56
+      NEW M6 ( 7533 9500 ) ( 8127 9500 ) VIA56
+      NEW M5 ( 8127 9500 ) ( 8127 7152 ) VIA45
+      NEW M4 ( 8127 7152 ) VIA34
+      NEW M3 ( 8127 7152 ) VIA23
+      NEW M2 ( 8127 7152 ) VIA12 ;
+"""
+
+
+@pytest.fixture
+def strapped():
+    text = (CASES / "cqm_strap.def").read_text()
+    assert STRAP in text
+    return text
+
+
+def test_strap_between_pins_passes_point_by_point(tmp_path, strapped):
+    code, output, report = acceptance(tmp_path, strapped)
+    assert code == 0, output
+    assert verdict(output, "clock trunk layers") == "PASS"
+    assert "6 clock nets, 4 trunk" in output
+    assert "(point-by-point reading, 44 pin access shapes within 0.500 um, 1 of them between pins)" in output
+    assert "The pin access reading is point-by-point" in report.read_text()
+
+
+def test_strap_between_pins_fails_single_pin(tmp_path, strapped):
+    code, output, report = acceptance(tmp_path, strapped, "--trunk-access", "single-pin")
+    assert code != 0
+    assert verdict(output, "clock trunk layers") == "FAIL"
+    assert "1 trunk shapes off M5 and M6 beyond pin access (single-pin reading" in output
+    assert ("clknet_3: wire on M2 at (7.524, 7.143) to (8.136, 7.161), 0.594 um from the nearest single pin, "
+            "a strap between pins") in output
+    assert verdict(output, "reserved tracks") == "PASS"
+    assert verdict(output, "padding") == "PASS"
+    text = report.read_text()
+    assert "The pin access reading is single-pin" in text
+    assert "**FAIL**" in text
+
+
+def test_pads_over_one_pin_pass_single_pin(tmp_path, strapped):
+    code, output, _ = acceptance(tmp_path, edit(strapped, STRAP, OVER_PINS), "--trunk-access", "single-pin")
+    assert code == 0, output
+    assert verdict(output, "clock trunk layers") == "PASS"
+    assert "0 trunk shapes off M5 and M6 beyond pin access (single-pin reading" in output
+    assert "0 shapes between pins failed" in output
+
+
+def test_unknown_trunk_access_reading_fails(tmp_path, strapped):
+    code, output, _ = acceptance(tmp_path, strapped, "--trunk-access", "nearest")
+    assert code != 0
+    assert "invalid choice" in output
 
 
 # DRC windows: a window is placed by its wires, and a changed window that no draw reached fails
