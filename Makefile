@@ -34,15 +34,17 @@ include flow/sim.mk
 include flow/rev2.mk
 include flow/views_rev2.mk
 include flow/grade.mk
+include flow/spares.mk
 include flow/checks.mk
 include flow/drc_search.mk
 
 # continuous integration: function checks, the flow through placement and its checks,
-# equivalence, the early sign-off run and the floorplan targets, for release 1.0 and for the
-# 1 GHz grade. The two lines share no folder, so they run side by side, each in order.
-.PHONY: ci ci-1.0 ci-later ci-function ci-bench-runs ci-early ci-floorplan ci-sim ci-rev2 ci-rev2-function ci-grade
+# equivalence, the early sign-off run and the floorplan targets, for release 1.0, for the
+# 1 GHz grade and for its spare-cell base. The two lines share no folder, so they run side by
+# side, each in order; the spare-cell base follows the grade, whose netlist it takes.
+.PHONY: ci ci-1.0 ci-later ci-function ci-bench-runs ci-early ci-floorplan ci-sim ci-rev2 ci-rev2-function ci-grade ci-spares
 CI_STEPS_1.0 := ci-function ci-bench-runs place flow-checks flow-checks-fail equiv ci-early ci-floorplan ci-sim
-CI_STEPS_LATER := ci-rev2-function ci-rev2 ci-grade
+CI_STEPS_LATER := ci-rev2-function ci-rev2 ci-grade ci-spares
 
 # make stops at the first step that fails, so reaching the end means every step passed
 ci:
@@ -91,11 +93,30 @@ ci-grade:
 	$(MAKE) --no-print-directory grade-equiv
 	$(MAKE) --no-print-directory grade-early
 
-# sign-off of release 1.0: the layout to GDS, its ECO and views, the sign-off command on it, and the
-# project's own scripts for what the command does not measure; then revision 2 on its database,
-# and the 1 GHz grade from its own synthesis
-.PHONY: signoff
-signoff: final
+# the spare-cell base through placement: the same checks, the utilization after the spares, and
+# the spare check on the placed DEF, which must also fail on a layout without spares
+ci-spares:
+	$(MAKE) --no-print-directory spares-place
+	$(MAKE) --no-print-directory spares-flow-checks spares-floorplan-checks spares-port-cells
+	$(MAKE) --no-print-directory spare-check spare-check-fail SPARE_CHECK_DEF=$(SPARES_RESULTS)/3_place.def \
+		SPARE_CHECK_OUT=$(SPARES)/reports/spare_check_placed.rst
+	$(MAKE) --no-print-directory spares-equiv
+	$(MAKE) --no-print-directory spares-early
+
+# Sign-off of every level. Release 1.0 runs its layout to GDS, its ECO and views, the sign-off
+# command on it and the project's own scripts for what the command does not measure, then
+# revision 2 on its database. The 1 GHz grade runs from its own synthesis, then its spare-cell
+# base from the grade's netlist. The two lines share no folder, so they run side by side once
+# the patched sources that both read are made; the second line takes those as they stand.
+.PHONY: signoff signoff-1.0-line signoff-grade-line
+SIGNOFF_SOURCES_HELD = -o $(STAMP_DIR)/rev2-sources.sha -o $(REV2_SRC)/applied.txt \
+	-o $(STAMP_DIR)/grade-sources.sha -o $(GRADE_SRC)/applied.txt
+
+signoff:
+	$(MAKE) --no-print-directory rev2-sources grade-sources
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse signoff-1.0-line signoff-grade-line
+
+signoff-1.0-line: final
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views
 	signoff run signoff/cqm.toml $(SIGNOFF_CORES)
@@ -104,7 +125,10 @@ signoff: final
 		CHECK_SPEF=build/cqm/views/cqm_slow.spef CHECK_FAST_SPEF=build/cqm/views/cqm_fast.spef
 	$(MAKE) --no-print-directory scan-sim reset-sim SIM_STAGE=6_final
 	$(MAKE) --no-print-directory rev2-signoff
-	$(MAKE) --no-print-directory grade-signoff
+
+signoff-grade-line:
+	$(MAKE) --no-print-directory $(SIGNOFF_SOURCES_HELD) grade-signoff
+	$(MAKE) --no-print-directory $(SIGNOFF_SOURCES_HELD) spares-signoff
 
 # further draws of the DRC deck's windows, each run in a folder of its own, and the windows
 # that all draws reached; the deck cuts the die into 198 windows, 18 by 11
