@@ -174,3 +174,13 @@ spares-drc-tally:
 		$(if $(wildcard $(SPARES_SIGNOFF)/drc/window*.gds),default=$(SPARES_SIGNOFF)/drc)
 	$(PYTHON) scripts/drc_seed_search.py choose --listing $(SPARES_DRC_WORK)/draws.txt --targets $(GRADE_DRC_ALL) \
 		--grid 18 11 --out $(SPARES_DRC_WORK)/choice.txt
+
+# the routed layout with the spare groups highlighted
+.PHONY: spares-picture spares-picture-run
+spares-picture:
+	+$(SPARES_LAYOUT) spares-picture-run
+
+spares-picture-run:
+	$(FLOW) OPENROAD_EXE=$(shell command -v $(OPENROAD)) run RUN_SCRIPT=$(abspath flow/spare_picture.tcl) \
+		RUN_LOG_NAME_STEM=6_spare_picture PICTURE_DEF=$(abspath $(LAYOUT_WORK))/final/cqm.def \
+		SPARE_LISTING=$(abspath $(LAYOUT_REPORTS))/spare_groups.txt PICTURE_PNG=$(abspath $(LAYOUT_REPORTS))/6_spares.png
