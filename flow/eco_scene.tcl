@@ -24,6 +24,15 @@ foreach {check delay margin} [list setup max $::env(ECO_SETUP_MARGIN) hold min $
   }
 }
 
+# The worst setup slack of each port group in the functional mode, where the stage keeps an
+# added margin on the port paths (ECO_PORT_MARGIN, release 1.3).
+if {[info exists ::env(ECO_PORT_MARGIN)] && $::env(ECO_PORT_MARGIN) ne "" && $mode eq "func"} {
+  source [file join [file dirname [info script]] port_groups.tcl]
+  foreach {name slack path} [port_group_slacks $::port_groups] {
+    lappend lines [list port $name $slack]
+  }
+}
+
 # slew and capacitance limits
 with_output_to_variable limits {
   report_check_types -max_slew -max_capacitance -violators

@@ -3,6 +3,12 @@ source $flow_dir/eco_report.tcl
 set work $::env(ECO_TIMING_WORK)
 set scenes {func_slow func_fast shift_slow shift_fast}
 set margins [dict create setup $::env(ECO_SETUP_MARGIN) hold $::env(ECO_HOLD_MARGIN)]
+# Release 1.3 keeps an added setup margin on the port paths, where threshold-voltage swaps in
+# place give it (flow/port_groups.tcl); empty where a level keeps none.
+set port_margin [expr {[info exists ::env(ECO_PORT_MARGIN)] ? $::env(ECO_PORT_MARGIN) : ""}]
+if {$port_margin ne ""} {
+  source $flow_dir/port_groups.tcl
+}
 set listed_ends 20
 
 # figures of one timing stage, as the scene sessions wrote them
@@ -16,7 +22,7 @@ proc eco_read_scenes {folder} {
     set channel [open $path r]
     set text [read $channel]
     close $channel
-    set entry [dict create ends {} limits {}]
+    set entry [dict create ends {} limits {} ports {}]
     foreach line [split [string trim $text] \n] {
       set key [lindex $line 0]
       if {$key in {setup hold slew cap} && [dict exists $entry $key]} {
@@ -35,6 +41,9 @@ proc eco_read_scenes {folder} {
       } elseif {$key eq "limit" && [llength $line] == 4 && [lindex $line 1] in {slew cap}
                 && [string is double -strict [lindex $line 2]]} {
         dict lappend entry limits [lrange $line 1 end]
+      } elseif {$key eq "port" && [llength $line] == 3 && ([string is double -strict [lindex $line 2]]
+                || [lindex $line 2] eq "n/a") && ![dict exists $entry ports [lindex $line 1]]} {
+        dict set entry ports [lindex $line 1] [lindex $line 2]
       } else {
         error "eco: unparsed line in $path: $line"
       }
@@ -42,6 +51,13 @@ proc eco_read_scenes {folder} {
     foreach key {setup hold slew cap} {
       if {![dict exists $entry $key]} {
         error "eco: no $key figure in $path"
+      }
+    }
+    if {$::port_margin ne "" && [string match func_* $scene]} {
+      foreach {name pattern side} $::port_groups {
+        if {![dict exists $entry ports $name]} {
+          error "eco: no figure of port group $name in $path"
+        }
       }
     }
     dict set figures $scene $entry
@@ -78,6 +94,65 @@ proc eco_table {report stage figures {earlier {}}} {
       }
     }
   }
+}
+
+# the worst setup slack of each port group at the slow corner against the port margin
+proc eco_port_table {report stage figures {earlier {}}} {
+  if {$::port_margin eq ""} {
+    return
+  }
+  eco_puts $report "\nport groups $stage, func_slow setup against $::port_margin ps"
+  foreach {name pattern side} $::port_groups {
+    set slack [dict get $figures func_slow ports $name]
+    set state [expr {$slack ne "n/a" && $slack >= $::port_margin ? "met" : "short"}]
+    if {$earlier eq ""} {
+      eco_puts $report [format "  %-10s %10s  %s" $name $slack $state]
+    } else {
+      eco_puts $report [format "  %-10s %10s %10s  %s" $name [dict get $earlier func_slow ports $name] $slack $state]
+    }
+  }
+}
+
+# port groups whose worst setup slack at the slow corner is under the port margin
+proc eco_ports_under {figures} {
+  set under {}
+  if {$::port_margin eq ""} {
+    return $under
+  }
+  foreach {name pattern side} $::port_groups {
+    set slack [dict get $figures func_slow ports $name]
+    if {$slack ne "n/a" && $slack < $::port_margin} {
+      lappend under $name $slack
+    }
+  }
+  return $under
+}
+
+# Whether two masters differ only in layers that the router doesn't see, such as the threshold
+# voltage's implant: the same size, and the same pin and obstruction shapes on the routing and
+# cut layers. A cell swapped so keeps its wires.
+proc eco_routing_boxes {boxes} {
+  set result {}
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend result [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $result]
+}
+
+proc eco_master_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$master getMTerms]] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+    lappend shapes [$mterm getName] [eco_routing_boxes $boxes]
+  }
+  lappend shapes obstructions [eco_routing_boxes [$master getObstructions]]
+  return $shapes
 }
 
 # the worst ends under each margin and the worst limit violations of each scene
@@ -141,6 +216,7 @@ if {$::env(ECO_STEP) eq "verdict"} {
   set after [eco_read_scenes $work/after]
   set report [open $::env(ECO_REPORT) a]
   eco_table $report "after (final timing of the repaired database)" $after $before
+  eco_port_table $report after $after $before
   eco_list_ends $report after $after
   set failing [eco_failing_count $after]
   if {$failing > 0} {
@@ -164,7 +240,9 @@ eco_puts $report "modes: func ($::env(LAYOUT_SDC)), shift ($::env(LAYOUT_SHIFT_S
 eco_puts $report "extra constraints: [expr {[llength $fragments] ? $fragments : {none}}]"
 eco_puts $report "threads: $::env(NUM_CORES) in the repair, one a scene in final timing"
 eco_puts $report "repair margins: setup [dict get $margins setup] ps, hold [dict get $margins hold] ps"
+eco_puts $report "port margin: [expr {$port_margin eq "" ? "none" : "$port_margin ps on the port groups' setup paths"}]"
 eco_table $report "before (final timing, one mode at one corner a session)" $before
+eco_port_table $report before $before
 eco_list_ends $report before $before
 
 set kinds {}
@@ -179,6 +257,9 @@ foreach scene $scenes {
       lappend kinds $kind
     }
   }
+}
+if {[llength [eco_ports_under $before]] > 0} {
+  lappend kinds port
 }
 set kinds [lsort -unique $kinds]
 if {[llength $kinds] == 0} {
@@ -287,6 +368,44 @@ global_route -start_incremental
 if {"slew" in $kinds || "cap" in $kinds} {
   repair_design -verbose
 }
+
+# The port paths under their margin: threshold-voltage swaps alone, with the functional
+# constraints' maximum port delays raised by the margin, as after the clock tree. Where the
+# session reads a group's slack kinder than final timing, the repair aims further by that much.
+if {"port" in $kinds} {
+  set port_offset 0.0
+  set final_ports [eco_ports_under $before]
+  foreach {name slack path} [port_group_slacks $::port_groups slow] {
+    if {[dict exists $final_ports $name] && $slack ne "n/a"} {
+      set change [expr {$slack - [dict get $final_ports $name]}]
+      if {$change > $port_offset} {
+        set port_offset $change
+      }
+    }
+  }
+  eco_puts $report [format "port repair: groups under the margin %s, threshold-voltage swaps aiming %.3f ps\
+    beyond the margin" [dict keys $final_ports] $port_offset]
+  set widened_sdc $::env(RESULTS_DIR)/7_eco_port_func.sdc
+  write_widened_sdc $::env(LAYOUT_SDC) $widened_sdc $port_margin
+  set_mode func
+  source $widened_sdc
+  foreach fragment $fragments {
+    source $fragment
+  }
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+  repair_timing -setup -sequence vt_swap -setup_margin $port_offset -verbose {*}$::eco_setup_args
+
+  # the constraints as they stand
+  set_mode func
+  source $::env(LAYOUT_SDC)
+  foreach fragment $fragments {
+    source $fragment
+  }
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+  lappend kinds hold
+}
 if {"setup" in $kinds} {
   repair_timing -setup -setup_margin $setup_margin -verbose {*}$::eco_setup_args
 }
@@ -298,8 +417,10 @@ if {"hold" in $kinds} {
 # locked, so that legalization places the new and resized cells alone.
 set added {}
 set resized {}
+set swapped {}
 set moved_back 0
 set locked {}
+set master_shapes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} {
@@ -307,9 +428,18 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $cells_before $name] master x y
-  if {[[$inst getMaster] getName] ne $master} {
-    lappend resized $name
-    continue
+  set new_master [[$inst getMaster] getName]
+  if {$new_master ne $master} {
+    foreach cell [list $master $new_master] {
+      if {![dict exists $master_shapes $cell]} {
+        dict set master_shapes $cell [eco_master_shapes [[ord::get_db] findMaster $cell]]
+      }
+    }
+    if {[dict get $master_shapes $master] ne [dict get $master_shapes $new_master]} {
+      lappend resized $name
+      continue
+    }
+    lappend swapped $name
   }
   if {[$inst getLocation] ne [list $x $y]} {
     $inst setLocation $x $y
@@ -327,8 +457,9 @@ foreach name [dict keys $cells_before] {
   }
 }
 eco_puts $report "\nrepairs: [llength $added] cells added, [llength $resized] resized,\
-  $removed removed, $moved_back moved back"
-if {[llength $added] + [llength $resized] + $removed == 0} {
+  [llength $swapped] swapped in place (the same size, pins and obstructions), $removed removed,\
+  $moved_back moved back"
+if {[llength $added] + [llength $resized] + [llength $swapped] + $removed == 0} {
   eco_puts $report "the repair changed no cell: the database is unchanged and no layout file is written"
   eco_puts $report "eco: unchanged"
   close $report
@@ -399,6 +530,10 @@ foreach name $added {
 }
 foreach name $resized {
   dict incr changes "resized [lindex [dict get $cells_before $name] 0] to\
+    [[[$block findInst $name] getMaster] getName]"
+}
+foreach name $swapped {
+  dict incr changes "swapped in place [lindex [dict get $cells_before $name] 0] to\
     [[[$block findInst $name] getMaster] getName]"
 }
 foreach change [lsort [dict keys $changes]] {

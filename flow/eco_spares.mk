@@ -5,8 +5,12 @@
 # one corner each, and the repair session reads their parasitics.
 ECO_TIMING_WORK = $(LAYOUT_WORK)/eco_timing
 ECO_SCENES := func_slow func_fast shift_slow shift_fast
+# The port paths keep the margin that the repair after the tree gave them (PORT_SETUP_MARGIN in
+# flow/spares_config.mk), where threshold-voltage swaps in place give it on the routed layout.
+ECO_PORT_MARGIN ?= 40
 ECO_STEP_ARGS = ECO_TIMING_WORK=$(abspath $(ECO_TIMING_WORK)) ECO_REPORT=$(abspath $(ECO_REPORT)) \
-	ECO_SDC='$(abspath $(ECO_SDC))' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	ECO_SDC='$(abspath $(ECO_SDC))' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_PORT_MARGIN=$(ECO_PORT_MARGIN)
 ECO_TIMING_FLOW = $(FLOW) FLOW_VARIANT=eco OPENROAD_EXE=$(shell command -v $(OPENROAD)) $(ECO_STEP_ARGS)
 
 # $(call eco_timing,STAGE,DATABASE): final timing of DATABASE in ECO_TIMING_WORK/STAGE
@@ -56,7 +60,7 @@ eco-timed:
 	@tail -1 $(ECO_REPORT)
 
 # The verdict must fail on figures after the repair with a failing hold end, with a scene
-# missing and with a line it can't read. It runs in a flow variant of its own, so that no
+# missing, with a line it can't read and with a port group's figure missing. It runs in a flow variant of its own, so that no
 # database is renamed.
 ECO_BAD = $(ECO_TIMING_WORK)/bad
 
@@ -67,14 +71,16 @@ spares-eco-fail:
 eco-timed-fail:
 	@test -f $(ECO_TIMING_WORK)/after/func_fast.txt || { echo "eco: no figures after a repair in $(ECO_TIMING_WORK)"; exit 1; }
 	rm -rf $(ECO_BAD)
-	for case in failing short unparsed; do \
+	for case in failing short unparsed noport; do \
 		mkdir -p $(ECO_BAD)/$$case && cp -r $(ECO_TIMING_WORK)/before $(ECO_TIMING_WORK)/after $(ECO_BAD)/$$case/ || exit 1; \
 	done
 	sed -i 's/^hold .*/hold -0.500 -0.500 1/; $$a end hold -0.500 bad/from bad/to' $(ECO_BAD)/failing/after/func_fast.txt
 	rm $(ECO_BAD)/short/after/shift_fast.txt
 	echo "hold of the scene" >> $(ECO_BAD)/unparsed/after/func_slow.txt
+	sed -i '/^port south_in /d' $(ECO_BAD)/noport/after/func_slow.txt
 	@status=0; \
-	for case in "failing:eco: failed, 1 checks fail" "short:eco: no figures of shift_fast" "unparsed:eco: unparsed line"; do \
+	for case in "failing:eco: failed, 1 checks fail" "short:eco: no figures of shift_fast" "unparsed:eco: unparsed line" \
+		"noport:eco: no figure of port group south_in"; do \
 		name=$${case%%:*}; expected=$${case#*:}; \
 		if $(ECO_TIMING_FLOW) FLOW_VARIANT=eco_fail run RUN_SCRIPT=$(abspath flow/eco_signoff.tcl) \
 			RUN_LOG_NAME_STEM=7_eco_verdict_$$name ECO_STEP=verdict \

@@ -8,57 +8,12 @@ set margin $::env(PORT_SETUP_MARGIN)
 set report_path $::env(PORT_MARGIN_REPORT)
 set estimate [expr {[info exists ::env(PORT_MARGIN_ESTIMATE)] ? $::env(PORT_MARGIN_ESTIMATE) : "-placement"}]
 
+source [file join [file dirname [info script]] port_groups.tcl]
+
 # the widened copy of the functional constraints
-set stream [open $::env(LAYOUT_SDC) r]
-set text [read $stream]
-close $stream
-set widened {}
-set changed 0
-foreach line [split $text \n] {
-  if {[regexp {^set_(input|output)_delay .* -max ([0-9.]+) } $line -> kind value]} {
-    set line [regsub { -max [0-9.]+ } $line " -max [expr {$value + $margin}] "]
-    incr changed
-  }
-  lappend widened $line
-}
-if {$changed == 0} {
-  error "port margin: no maximum port delay in $::env(LAYOUT_SDC)"
-}
 set widened_sdc $::env(OBJECTS_DIR)/port_margin_func.sdc
-set stream [open $widened_sdc w]
-puts $stream [join $widened \n]
-close $stream
-
-set port_groups {
-  north_in  {grant_* release_*} from
-  north_out {grant_* elig_* release_*} to
-  south_in  {cpl_* credit_*} from
-  south_out {cpl_* credit_*} to
-  axi_in    {s_axi_*} from
-  axi_out   {s_axi_*} to
-  west_in   {core_rst_n cfg_rst_n cfg_phase} from
-}
-
-proc port_group_slacks {groups} {
-  set result {}
-  foreach {name pattern side} $groups {
-    set direction [expr {$side eq "from" ? "input" : "output"}]
-    set ports [get_ports -quiet -filter "direction == $direction" $pattern]
-    if {[llength $ports] == 0} {
-      error "port margin: no $direction port matches $pattern"
-    }
-    set paths [find_timing_paths -$side $ports -path_delay max -sort_by_slack -group_path_count 1 \
-      -endpoint_path_count 1]
-    if {[llength $paths] == 0} {
-      lappend result $name "n/a" ""
-      continue
-    }
-    set path [lindex $paths 0]
-    lappend result $name [format %.1f [get_property $path slack]] \
-      "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
-  }
-  return $result
-}
+write_widened_sdc $::env(LAYOUT_SDC) $widened_sdc $margin
+set port_groups $::port_groups
 
 set_cmd_units -time ps
 estimate_parasitics {*}$estimate

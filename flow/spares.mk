@@ -7,7 +7,7 @@ SPARES := build/cqm_1ghz_spares
 SPARES_RESULTS := $(SPARES)/results/asap7/cqm/base
 SPARES_STAMP := $(notdir $(SPARES))-layout
 SPARES_PLACE_INPUTS := $(GRADE_PLACE_INPUTS) flow/spare_cells.tcl flow/spares_global_place_hook.tcl
-SPARES_CTS_INPUTS := flow/spares_post_cts_hook.tcl flow/trunk_padding.tcl flow/port_margin.tcl
+SPARES_CTS_INPUTS := flow/spares_post_cts_hook.tcl flow/trunk_padding.tcl flow/port_margin.tcl flow/port_groups.tcl
 SPARES_ROUTE_INPUTS := flow/spares_route_hook.tcl flow/macro_route_capacity.tcl flow/trunk_padding.tcl \
 	flow/spares_post_global_route_hook.tcl flow/spares_post_detail_route_hook.tcl
 
