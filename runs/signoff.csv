@@ -27,6 +27,20 @@ cqm_1ghz,setup_slack_ns,0.015762
 cqm_1ghz,synth_cells,39116
 cqm_1ghz,timed_endpoints,30270
 cqm_1ghz,wire_length_um,304222
+cqm_1ghz_spares,bench_completion_rate_pct,100
+cqm_1ghz_spares,bench_grant_rate_pct,100
+cqm_1ghz_spares,cell_area_um2,6417.62
+cqm_1ghz_spares,core_area_um2,16930.5
+cqm_1ghz_spares,die_area_um2,18106.7
+cqm_1ghz_spares,excepted_endpoints,0
+cqm_1ghz_spares,exceptions,2
+cqm_1ghz_spares,hold_slack_ns,0.008315
+cqm_1ghz_spares,period_ns,1
+cqm_1ghz_spares,power_mw,81.5469
+cqm_1ghz_spares,setup_slack_ns,0.040738
+cqm_1ghz_spares,synth_cells,39116
+cqm_1ghz_spares,timed_endpoints,30498
+cqm_1ghz_spares,wire_length_um,307769
 cqm_rev2,bench_completion_rate_pct,100
 cqm_rev2,bench_grant_rate_pct,100
 cqm_rev2,cell_area_um2,6289.86
