@@ -452,3 +452,131 @@ layout.
        seed. On release 1.0, 109 seeds were probed (default, 4 to 111) and 20 chosen run
        in full, all PASS: 191 of 198 windows judged, and 7 drawn by no probe stay
        unjudged (drc-1.0-2). Seeds beyond 111 were not searched.
+
+Release 1.3
+-----------
+
+Four faults were found in the plan's section on spare cells for metal-only changes, and
+the plan was changed for all four. Each row's result was measured on release 1.3's own
+layout, and names the run that measured it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 26 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - S1
+     - The plan's flow order left the spare flops off scan. The scan swap runs at the
+       floorplan and is the only step that connects SE to ``scan_en``. A spare SDFHx1
+       made after global placement with every input tied low has SE at 0, so in shift
+       it loads D = 0 and breaks its chain. A DFFHQNx1 spare stays off every chain and
+       loses its padding.
+     - high
+     - The spare flops are made as SDFHx1 after the last global placement and before
+       the stitch, with SE on ``scan_en`` as the swap connects it, D on the tie cell and
+       SI left for the stitch. Only D and the logic inputs are tied.
+     - Scan shift simulation through every chain and the floorplan check's chain balance
+       on the layout of release 1.3, and the spare check's test that every SE pin is on
+       ``scan_en``.
+     - 6,974 scan flops with the 114 spares in 8 chains of 871 and 872, and the floorplan
+       check passed on the placed DEF. 7,423 of 7,423 SE pins are on ``scan_en`` on the
+       routed DEF (layout-spares-6). The scan shift simulation on the signed-off layout
+       passed through all 8 chains in 904 shift cycles (``make spares-sim``,
+       signoff-spares-2).
+   * - S2
+     - A 20 um grid that skips the macros misses the 20 um reach. A cell at the foot of
+       the channel between the first two east macros lies 39.9 um from a group.
+     - high
+     - A grid of 9 by 6 points at about 18.4 by 17.0 um, less the points on macros, and
+       two groups in each channel at a quarter and three quarters of the macro height.
+     - The reach of the spare check on the placed DEF in continuous integration and on
+       the routed DEF.
+     - 18.04 um on both (``output743``, from ``spare_g41``, layout-spares-6). Since
+       layout-spares-4 the grid points in the channels, which stood at the heights of
+       the channel groups, are left to them, so 42 of the 57 groups are grid groups.
+   * - S3
+     - Smallest-drive LVT spares can't take a gate on the tightest paths. An AND2x2
+       costs 30 to 39 ps at SS with OCV, and in release 1.2 ``credit_ready`` met by
+       +15.8 ps, ``cpl_valid`` by +15.9 ps and the grant decode by +35.6 ps
+       (signoff-1ghz-2).
+     - medium
+     - The port-register paths are repaired after the clock tree by SLVT swaps with
+       40 ps of added setup margin. SLVT groups stand within 5 um of the south port
+       registers and the grant decode. The plan lists every path that still can't take
+       a metal-only gate, with its slack.
+     - Release 1.3's sign-off timing, with the port paths' slack against the margin, and
+       the plan's list.
+     - After the tree all seven port groups had 40 ps or more, the least 46.2 ps on the
+       north inputs, and the SLVT groups lie 0.72, 1.30 and 0.80 um from their cells
+       (layout-spares-6). Routed, the south inputs fell to +19.3 ps and the north inputs
+       to +31.3 ps at sign-off (signoff-spares-1), so the post-route ECO stage keeps the
+       margin too: 92 swaps in place brought every group to 40.7 ps or more, and no timed
+       end is under 40 ps (eco-spares-2, signoff-spares-2). The plan lists the ends under
+       50 ps by their start. The worst ``credit_ready`` path after the tree ends 5.69 um
+       from ``spare_g52``.
+   * - S4
+     - The plan's area was low, and its check couldn't see the spares, because the
+       floorplan DEF holds none.
+     - low
+     - The area figures are corrected, and the band is judged on the placed DEF after the
+       spares, counting them and their padding.
+     - The utilization script on the placed DEF.
+     - 53.97%, PASS (layout-spares-6). The 65 groups of layout-spares-1 to -3 read
+       54.07%, above the band. Leaving the grid points in the channels to the channel
+       groups took the spares from 0.80 to 0.70 points.
+
+Layout weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three weaknesses of release 1.2's layout, seen in its records, are removed at their cause
+in release 1.3. They were not findings of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 32 22
+
+   * - weakness
+     - cause
+     - fix
+     - shown by
+   * - clock trunk strap
+     - A trunk buffer abutted a leaf buffer of its net, and the router joined their pins
+       with a 0.61 um M2 strap (``clknet_7_80__f_core_clk``), off the clock's M5 and M6.
+       The acceptance report passed it, because every point of the strap lies within
+       0.5 um of one of the two pins.
+     - Trunk cells are padded by four sites on each side in every session that
+       legalizes after the tree. The acceptance report reads trunk shapes strictly, so
+       every shape off M5 and M6 must lie over a single pin of its net, and trunk nets
+       that fail that reading after routing are routed afresh.
+     - Release 1.2's DEF fails the strict reading on the strap and passes the point by
+       point one. layout-spares-5 failed it on an M4 jog of 0.67 um, and
+       layout-spares-6 passed after routing that net afresh.
+   * - global-route overflow
+     - Over a macro M6 is the only horizontal layer, and the flow's adjustment of 0.25
+       left it six tracks a gcell edge. The grade's last global route overflowed by one
+       track on 28 edges over three macros (layout-1ghz-3), which detailed routing had
+       to close.
+     - M6 keeps its whole capacity from the die's south edge to 1 um above the macros,
+       M2 and M4 keep theirs in the south margin, and detailed routing starts only with
+       no overflow.
+     - Whole M6 over the macros alone overflowed by 226 tracks (layout-spares-1). The
+       band routed with no overflow (layout-spares-2), two M2 and M4 edges under bank 4
+       stayed full until the south margin was opened (layout-spares-4), and
+       layout-spares-6 had no overflow after the last repair.
+   * - hold timing of the post-route ECO
+     - The ECO stage timed all scenes in one session, on the router's extraction and
+       with the constraints read before the parasitics. It read hold at FF 1.7 ps kinder
+       than sign-off (release 1.0, final-timing-1), so its hold margin of 2 ps was worth
+       only 0.3 ps at sign-off.
+     - The ECO's decision and its figures before and after come from final timing's
+       sessions, one mode at one corner each, and the repair session reads their
+       parasitics.
+     - On release 1.2's database the stage read every sign-off figure to 0.000 ps
+       (eco-spares-1). On release 1.3 its final timing after the repair equals
+       signoff-spares-2 in all eight figures to 0.000 ps (``make
+       spares-final-timing-compare``).

@@ -579,3 +579,78 @@ The views of the grade were read alone without a warning in each mode at each co
 (``make grade-views-check``).
 
 .. include:: views_timing_1_2.rst
+
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1 GHz grade laid out again with spare cells for metal-only changes, and
+it takes release 1.2's place on the die. The outline, the pins with their shapes, places
+and order, the reserved stripes and the supply pins are those of release 1.2, and sign-off
+holds the ports, pins, pin order and outline to release 1.2's routed DEF. Clocks, port
+budgets and the chip's side of every interface are those of the grade (The 1 GHz grade).
+
+The layout is new, from the grade's netlist, so a chip that takes release 1.3 takes all of
+its views together. The netlist and the GDS carry 57 spare groups, 912 cells named
+``spare_gNN_*``, spread over the standard-cell area. The 741 logic spares have every input
+on their group's tie-low net and every output unconnected, so a chip-level netlist check
+will find those open outputs. The 114 spare flops take 0 from their tie cell in every
+functional cycle, 110 of them on core_clk and 4 on cfg_clk.
+
+Views of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+The views are committed under ``views/1.3/`` with the same files as release 1.0, built
+from release 1.3's database by ``make spares-views`` (``spares-views-update`` copies
+them) and written as the grade's. ``make spares-views-check`` reads them alone in each
+mode at each corner, and ``make spares-views-timing`` compares every arc of the Liberty
+views with sign-off's timing of its port and fails on a difference of more than 1 ps either
+way. The LEF has release 1.2's pins. The netlist, the parasitics and the Liberty views
+differ from release 1.2's, because placement, the clock tree and timing repair were run
+again, so release 1.2's timing views don't describe this layout. The port paths were
+repaired after the clock tree and again after routing with 40 ps of setup margin beyond
+the budgets, which leaves room for a gate added later in the metal alone (cqm specification, Spare cells for
+metal-only changes).
+
+
+
+Scan of release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+The spare flops are stitched into the eight chains with every other scan flop, so the
+chains are longer than release 1.2's. The scan chain view lists them in shift order with
+the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chains
+     - flops each
+     - ``scan_out``
+     - note
+   * - 0 and 1
+     - 871
+     - inverted
+     - an odd number of inverting hops
+   * - 2 to 7
+     - 872
+     - true
+     - an even number of inverting hops
+
+These are the chains of layout-spares-6, 6,974 flops with the 114 spares. The chains are
+stitched by location after the last global placement, so another layout can give other
+lengths, and the scan chain view of ``views/1.3/`` is the reference.
+
+Port timing of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below come from ``make spares-views-timing`` on the layout of release 1.3,
+beside the sign-off run signoff-spares-2 on that layout (setup +40.7 ps, hold +8.3 ps),
+arranged as for the grade. All 1,876 arcs of the Liberty views agree with sign-off within
+1 ps; the largest difference is 0.5 ps, pessimistic, on AXI4-Lite clock-to-output arcs at
+SS (``s_axi_wready``, ``s_axi_awready``, ``s_axi_bresp[0]``, ``s_axi_rdata[17]``). The
+clock tree is new, so the insertion delays differ from release 1.2's: sign-off gives a
+mean core_clk arrival of 232.2 ps at SS and 136.0 ps at FF.
+
+.. include:: views_timing_1_3.rst

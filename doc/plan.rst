@@ -1131,6 +1131,495 @@ The records are in ``runs/`` (synth-1ghz-1, layout-1ghz-1 to -3, signoff-1ghz-1 
 final-timing-1).
 
 
+Spare cells for metal-only changes
+----------------------------------
+
+Release 1.3 is the 1 GHz grade laid out again with groups of spare cells, so that a later
+fix can be made in the metal and via layers alone. The netlist, the constraints, the
+outline and the pins with their shapes, places and order are those of release 1.2, which
+it replaces on the die, and the function, clocks, port budgets and limits are the grade's.
+It is a new layout from the grade's synthesized netlist, not an ECO of release 1.2.
+Releases 1.0 to 1.2 are kept as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - name
+   * - level
+     - ``cqm_1ghz_spares``, laid out in ``build/cqm_1ghz_spares``
+   * - sign-off configuration
+     - ``signoff/cqm_1ghz_spares.toml``, which includes the locked
+       ``signoff/cqm_1ghz_spares.limits.toml`` with the grade's targets, and holds the
+       ports, pins, pin order and outline to release 1.2's routed DEF
+   * - netlist and constraints
+     - the grade's synthesized netlist and ``constraints/cqm_1ghz/``, unchanged
+   * - flow
+     - ``flow/spares.mk``, with the flow configuration ``flow/spares_config.mk``
+   * - spare groups
+     - ``flow/spare_cells.tcl``, after the last global placement and before the scan
+       chains are stitched
+   * - release
+     - 1.3
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds the cells of the commonest small fixes, each of the smallest drive that the
+dont-use list allows, which leaves out the fractional drives such as INVxp33. The logic
+cells are LVT, or SLVT in the groups beside the port paths (see Port paths), and the flops
+are LVT in every group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 20 20
+
+   * - cell
+     - count
+     - sites each
+     - sites with padding
+   * - INVx1
+     - 2
+     - 3
+     - 6
+   * - BUFx2
+     - 1
+     - 5
+     - 5
+   * - NAND2x1
+     - 2
+     - 6
+     - 12
+   * - NOR2x1
+     - 2
+     - 6
+     - 12
+   * - AND2x2
+     - 1
+     - 6
+     - 6
+   * - OR2x2
+     - 1
+     - 6
+     - 6
+   * - AOI21x1
+     - 1
+     - 8
+     - 8
+   * - OAI21x1
+     - 1
+     - 8
+     - 8
+   * - AO22x1
+     - 1
+     - 9
+     - 11
+   * - XOR2x1
+     - 1
+     - 12
+     - 12
+   * - TIELOx1
+     - 1
+     - 3
+     - 3
+   * - SDFHx1
+     - 2
+     - 25
+     - 54
+   * - group
+     - 16
+     -
+     - 143
+
+The tie cell ``spare_gNN_tie`` drives the group's net ``spare_gNN_tie_lo``, which holds
+every logic input of the group low, and every logic output is left open. The other cells
+are named ``spare_gNN_<kind>_<k>``, with the kinds inv, buf, nand2, nor2, and2, or2,
+aoi21, oai21, ao22, xor2 and flop. The logic cells, the tie cells and the tie nets are
+dont_touch, so that no repair removes or sizes them. The flops are left free, because the
+clock tree builder stops on a dont_touch flop.
+
+The spare flops are scan flops and must shift like every other. The scan swap at the
+floorplan is the only step that connects SE to ``scan_en``, and a spare made later with
+SE tied low would load D in shift and break its chain. The flops are therefore made as
+SDFHx1 after the last global placement and before the chains are stitched, with D on the
+tie net, SE on ``scan_en`` and SI left open, and the stitch puts them on the eight chains
+with every other scan flop. Only D and the logic inputs are tied. The clock pins are on
+the free-running core_clk tree, with no clock gate on the way, except in the two groups
+beside the AXI4-Lite slave, whose flops are on cfg_clk.
+
+A fix that needs state takes a spare flop and rewires only its D. A register with an
+enable takes the group's AO22 with one of its inverters as the hold mux. The design resets
+synchronously, so a reset is an AND2 or a NOR2 of the group on D.
+
+Places
+~~~~~~
+
+Groups are placed over standard cells only, in two rows each, the logic cells and the tie
+cell in the lower row and the flops in the upper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - kind
+     - groups
+     - place
+   * - grid
+     - 42
+     - a grid of 9 columns by 6 rows over the core, at a pitch of 165.888 / 9 = 18.43 um
+       by 102.060 / 6 = 17.01 um, less the 4 points on macros (columns 1 and 7 of the
+       two lower rows) and the 8 points in the channels (columns 0, 2, 6 and 8 of the two
+       lower rows). A group that would overlap a macro is moved beside it.
+   * - channel
+     - 8
+     - two in each of the four channels between the macro pairs (x = 10.52 to 24.56,
+       41.28 to 55.38, 114.71 to 128.82 and 145.54 to 159.58 um), at a quarter and three
+       quarters of the macro height
+   * - dense
+     - 2
+     - the 9 um bin with the most named cells of the counter bank, register access
+       (``u_csr``) and the completion engine, unless another group lies within 6 um
+   * - slvt
+     - 3
+     - SLVT logic at the end register of the worst paths from ``credit_ready`` and
+       ``cpl_valid``, and at the middle cell of the worst path from the grant pins, as
+       found at global placement
+   * - cfg
+     - 2
+     - 3 um above and below the mean of the AXI4-Lite slave's named cells, with the flops
+       on cfg_clk
+
+Every placed standard cell must lie within 20 um of a group, in Manhattan distance from
+the cell's centre to the mean of the group's cell centres. A cell inside a grid box is at
+most half a pitch from its point each way, 9.22 + 8.51 = 17.72 um, and the rest of the
+20 um is left for groups that legalization or a macro edge moves. A grid that skips the
+macros leaves a cell at the foot of a 14 um channel up to 39.9 um from a group, hence the
+channel groups. Their places are 8.4 um, a quarter of the 33.6 um macro height, from the
+channel's ends and middle, so a channel cell lies at most 7.0 + 8.4 = 15.4 um from one.
+The grid points in the two lower rows that fall in a channel stand at the heights of the
+channel groups, so they are left to them.
+
+Register access has no dense group of its own, because its densest bin, at (88.1, 41.9)
+um, lies 5.8 um from a group. The spare check measures the reach on the placed DEF in
+continuous integration and on the routed DEF at sign-off. It also gives, for each clock
+domain, the largest distance from a register to a spare flop of that domain, for which no
+limit is set. The figures are under Results.
+
+.. include:: spare_groups.rst
+
+Area
+~~~~
+
+A site is 0.054 by 0.27 um, or 0.01458 um\ :sup:`2`. The padding rule (see Padding)
+applies to the spares as to every cell, so the AO22, with five signal pins, and each flop
+take one site of padding on each side. A group's logic and tie cells take 89 sites,
+1.30 um\ :sup:`2`, and its two flops 54 sites, 0.79 um\ :sup:`2`, so a group takes 143
+sites or 2.08 um\ :sup:`2`. The 57 groups take 118.8 um\ :sup:`2`, 0.70 points of the
+16,930.5 um\ :sup:`2` core.
+
+The floorplan DEF holds no spare, so the band of 52% ± 2 points is judged on the placed
+DEF, which counts the spares and their padding. The other DEFs are read for information.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - DEF of layout-spares-6
+     - utilization
+     - use
+   * - floorplan, before the spares
+     - 52.29%
+     - information
+   * - global placement, after the spares and the stitch
+     - 53.94%
+     - information
+   * - placed
+     - 53.97%
+     - judged, PASS
+   * - routed
+     - 55.13%
+     - information
+
+Global placement adds the port buffers and the timing-driven repair, 0.95 points, so the
+DEF after the spares reads 52.29 + 0.95 + 0.70 = 53.94%, and placement's later repair adds
+0.03 points. The placed DEF of release 1.2 (layout-1ghz-3) read 53.27% with 912 cells
+fewer, which are the spares. The 65 groups of layout-spares-1 to -3, which still made the
+grid points in the channels, took 0.80 points and read 54.07% on the placed DEF, above the
+band. The routed DEF adds the clock tree and the hold buffers and lies above the band. It
+is not judged, because the band is that of the floorplan check.
+
+Port paths
+~~~~~~~~~~
+
+A gate added in the metal alone, such as a spare AND2x2 with its detour wire, costs 30 to
+39 ps at SS with OCV. In release 1.2, ``credit_ready`` met by +15.8 ps, ``cpl_valid`` by
++15.9 ps and the grant decode by +35.6 ps (signoff-1ghz-2), so none of them could take
+one. The flavour of a cell is a base layer, so an SLVT swap can't make that room in a
+metal-only change. After the clock tree, the paths of the port registers are therefore
+repaired by threshold-voltage swaps alone with 40 ps of setup margin beyond the port
+budgets. The repair runs with the maximum delay of every port widened by 40 ps, and the
+constraints are then read again as they stand.
+
+On layout-spares-6 after the clock tree, with parasitics estimated from placement, the
+worst setup slack of each port group was (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - ports
+     - before
+     - after
+     - worst path after the repair
+   * - north inputs
+     - 19.3
+     - 46.2
+     - ``grant_valid`` to the eligibility flop of ``g_queue[48]``
+   * - north outputs
+     - 27.7
+     - 64.6
+     - ``u_completion.read_pointer[1]`` to ``release_data[63]``
+   * - south inputs
+     - 15.8
+     - 47.7
+     - ``credit_ready`` to ``u_credit_pools.credit_count[10]``
+   * - south outputs
+     - 29.6
+     - 53.0
+     - ``u_credit_pools.credit_count[6]`` to ``credit_count[6]``
+   * - AXI4-Lite inputs
+     - 416.9
+     - 406.9
+     - ``s_axi_wvalid`` to ``u_axi_slave.wr_data[8]``
+   * - AXI4-Lite outputs
+     - 426.6
+     - 426.6
+     - ``cfg_reset`` to ``s_axi_awready``
+   * - clock phase and resets
+     - 196.3
+     - 196.5
+     - ``cfg_phase`` to the enable of the cfg_clk gate
+
+All seven groups met 40 ps after the tree. The repair reports only the worst path of each
+group. The routed wires took most of it back: sign-off on layout-spares-6 as routed gave
+the south inputs +19.3 ps and the north inputs +31.3 ps (signoff-spares-1), and the worst
+``credit_ready`` path still held six LVT cells. The post-route ECO stage therefore keeps the
+same margin (``ECO_PORT_MARGIN``, ``flow/eco_spares.mk``). Final timing's functional
+sessions give each port group's worst setup slack, and a group under 40 ps is repaired by
+threshold-voltage swaps alone against the widened budgets. A swapped cell has the same
+size and the same pin and obstruction shapes, so it keeps its place and its wires
+(eco-spares-2: 92 cells, no wire removed).
+
+Sign-off setup slack of each port group at SS, on the layout after that stage
+(signoff-spares-2; ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - ports
+     - routed
+     - after the ECO
+     - worst path at sign-off
+   * - north inputs
+     - 31.3
+     - 40.7
+     - ``grant_valid`` to the eligibility flop of ``g_queue[65]``
+   * - north outputs
+     - 61.0
+     - 70.2
+     - ``u_completion.release_valid_q`` to ``release_data[10]``
+   * - south inputs
+     - 19.3
+     - 40.9
+     - ``credit_ready`` to ``u_credit_pools.credit[1][5]``
+   * - south outputs
+     - 66.1
+     - 75.1
+     - ``u_credit_pools.credit_count[8]`` to ``credit_count[8]``
+   * - AXI4-Lite inputs
+     - 406.7
+     - 406.7
+     - ``s_axi_wvalid`` to ``u_axi_slave.wr_data[19]``
+   * - AXI4-Lite outputs
+     - 441.1
+     - 441.1
+     - ``cfg_reset`` to ``s_axi_awready``
+   * - clock phase and resets
+     - 211.5
+     - 211.5
+     - ``cfg_phase`` to the enable of the cfg_clk gate
+
+The routed column is final timing's reading before the ECO stage, which equals
+signoff-spares-1's on the south inputs (+19.3 ps). The second column is sign-off's, and
+final timing after the stage read the same.
+
+Paths that can't take a metal-only gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path with less than 40 ps of setup slack at SS can't take a gate added in the metal
+alone. At sign-off on release 1.3 no path has less: the worst of the 30,498 timed ends has
++40.7 ps. The gate's own 30 to 39 ps leave little for its detour wire on the tightest ends,
+so these are listed as the ones where a metal-only gate needs an SLVT spare close by or a
+short detour. Of the ends under 50 ps, taken from the table of every end's slack that
+signoff-spares-2 wrote for the functional mode at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - starting at
+     - ends under 45 ps
+     - ends under 50 ps
+     - least slack (ps) and end
+   * - ``credit_ready``
+     - 18
+     - 28
+     - +40.9, ``u_credit_pools.credit[1][5]``
+   * - ``grant_valid``
+     - 5
+     - 15
+     - +40.7, eligibility flop of ``g_queue[65]``
+   * - ``grant_data[51]`` to ``[60]``
+     - 3
+     - 19
+     - +40.9, ``u_grant_ingress.err_inelig_port``
+   * - registers of the credit pools
+     - 0
+     - 5
+     - +46.2, ``u_credit_pools.credit[0][5]``
+
+Every other end has 50 ps or more, and the outputs 70.2 ps or more. Shift mode has over
+5.5 ns.
+
+The SLVT groups were placed at the worst paths of global placement, and their centres lie
+0.72, 1.30 and 0.80 um from the cells named in their notes on the routed DEF. The clock
+tree and the repair then moved the worst paths. The worst ``credit_ready`` path after the
+tree ends at ``u_credit_pools.credit_count[10]``, 5.69 um from ``spare_g52``.
+
+Layout
+~~~~~~
+
+Release 1.3 runs the grade's layout stages and hooks in ``build/cqm_1ghz_spares``. These
+settings differ (``flow/spares_config.mk``, ``flow/spares.mk``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - setting
+     - reason
+   * - spare groups made after the last global placement and before the chains are
+       stitched
+     - the groups take their places among cells already spread, and the stitch puts the
+       spare flops on the chains as any scan flop
+   * - cells of every clock trunk net padded by four sites on each side, set again in
+       every session that legalizes after the clock tree
+     - in release 1.2 a trunk buffer abutted a leaf buffer of its net, and the router
+       joined their pins with a 0.61 um M2 strap (``clknet_7_80__f_core_clk``), off the
+       clock's M5 and M6 layers. The acceptance report now reads trunk shapes strictly,
+       so every shape of a trunk net off M5 and M6 must lie over a single pin of that net.
+   * - port paths repaired after the clock tree with 40 ps of added setup margin, by
+       threshold-voltage swaps alone
+     - room for a metal-only gate (see Port paths)
+   * - M6 at its whole global-routing capacity from the die's south edge to 1 um above
+       the macros (36.76 um), M2 and M4 at theirs in the south margin below the core,
+       and the flow's adjustment of 0.25 elsewhere
+     - over the macros, whose obstructions block M2 and M4, M6 is the only horizontal
+       layer, and at the flow's adjustment it kept six tracks a gcell edge. The grade's
+       last global route overflowed by one track on 28 edges over three macros
+       (layout-1ghz-3). The read data of banks 5 to 7 cross under bank 4 to their
+       multiplexer west of it, partly in the south margin, where no cell stands and the
+       south pins are on M5.
+   * - detailed routing starts only with no global-route overflow after the last repair
+     - an overflow left to detailed routing ends as violations that its calls don't clear
+   * - nets named by violations that stay through the router's four calls routed
+       afresh, at most twice
+     - the router's further calls go on from its own wires, so violations at the macro
+       pin columns stayed through all four
+   * - trunk nets that the strict reading fails on the routed block routed afresh, at
+       most twice
+     - the padding does not stop every jog off M5 and M6 where a trunk pin sits in a
+       reserved M6 stripe
+   * - post-route ECO timed as final timing times (``flow/eco_spares.mk``)
+     - the ECO stage of releases 1.0 to 1.2 timed all scenes in one session, on the
+       router's extraction and with the constraints read before the parasitics, and read
+       hold at FF 1.7 ps kinder than sign-off on release 1.0 (final-timing-1). The
+       decision and the figures before and after now come from final timing's sessions,
+       one mode at one corner each, and the repair session reads their parasitics.
+   * - post-route ECO keeps the port paths' 40 ps margin by threshold-voltage swaps in
+       place (``ECO_PORT_MARGIN``)
+     - the routed wires took back most of the margin given after the tree
+       (signoff-spares-1); a swapped cell of the same size and pin shapes keeps its wires
+
+The routing settings came from six layouts. M6 whole over the macros alone overflowed by
+226 tracks, 225 of them at the edges where crossing nets enter or leave a macro
+(layout-spares-1), the band from the south edge removed them, and 9 violations that
+outlasted the router's calls were cleared by routing their 7 nets afresh (layout-spares-2
+and -3). Two full M2 and M4 edges in the south margin (layout-spares-4) brought those
+layers' whole capacity there, and an M4 jog of 0.67 um on ``clknet_leaf_33_core_clk``
+beside clock gates in a reserved M6 stripe (layout-spares-5) brought the trunk reroute.
+
+Results
+~~~~~~~
+
+The utilization is given under Area, and the port groups' setup after the tree and the
+places of the SLVT groups under Port paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - figure
+     - value
+     - run
+   * - spare groups and cells
+     - 57 groups, 912 cells (741 logic, 57 tie, 114 flops, 4 of them on cfg_clk)
+     - layout-spares-6
+   * - farthest cell from a group, of 43,751 cells
+     - 18.04 um (``output743``, from ``spare_g41``), the same on the placed DEF
+     - layout-spares-6, routed DEF
+   * - farthest register from a spare flop of its domain
+     - core_clk 16.79 um (6,757 registers, 110 spare flops), cfg_clk 51.81 um (107
+       registers, 4 spare flops, ``u_cfg_reset_sync.first_stage_n``)
+     - layout-spares-6, routed DEF
+   * - wiring of the spares
+     - 855 spares and 57 tie cells, 0 faults, 7,423 of 7,423 SE pins on ``scan_en``
+     - layout-spares-6, routed DEF
+   * - scan chains
+     - 6,974 flops with the 114 spares, 871 in chains 0 and 1 and 872 in chains 2 to 7
+     - layout-spares-6
+   * - trunk cells padded
+     - 1,032 cells of 506 trunk nets after the tree, 1,040 at global routing
+     - layout-spares-6
+   * - global route overflow after the last repair
+     - none
+     - layout-spares-6
+   * - detailed routing
+     - 30 violations after the first call and 26 after the fourth, 7 nets routed afresh,
+       0 left
+     - layout-spares-6
+   * - acceptance report, strict trunk reading, routed DEF
+     - PASS on reserved tracks, trunk layers and padding (20,332 padded instances, 6,974
+       scan flops), after 1 trunk net was routed afresh
+     - layout-spares-6
+   * - setup and hold at sign-off
+     - +40.7 ps at SS, +8.3 ps at FF in both modes; +19.3 ps at SS before the ECO stage's
+       port margin
+     - signoff-spares-2, signoff-spares-1
+   * - setup of the port paths against the 40 ps margin
+     - every group 40.7 ps or more after 92 threshold-voltage swaps in place, and no
+       timed end under 40 ps (see Port paths)
+     - eco-spares-2, signoff-spares-2
+   * - scan shift through every chain, four-state reset
+     - PASS, 8 chains, 904 shift cycles; PASS, 12 outputs known in all 400 cycles
+     - signoff-spares-2, ``make spares-sim``
+   * - the ECO stage's figures against sign-off
+     - final timing equals sign-off in all eight figures to 0.000 ps
+     - signoff-spares-2, ``make spares-final-timing-compare``
+
+
 Verification and sign-off
 -------------------------
 

@@ -58,6 +58,28 @@ drc-1ghz-1    DRC, 190 windows  n/a      n/a        n/a       n/a      n/a   0  
 
 The flow's final timing against sign-off is in `final-timing-1.rst`_.
 
+Release 1.3, the spare-cell base of the grade, is timed as the grade is. Overflow is that of
+the last global route, after the last repair; Calls counts the router's own calls, and the
+nets routed afresh after them are in the record.
+
+=============== ================= ======== ========== ========= ======== ===== === ======== =======================
+Run             Stage reached     WNS (ps) TNS (ps)   Hold (ps) Overflow Calls DRC Area um2 Record
+=============== ================= ======== ========== ========= ======== ===== === ======== =======================
+layout-spares-1 detailed route,   n/a      n/a        n/a       226      n/a   n/a n/a      `layout-spares-1.rst`_
+                stopped
+layout-spares-2 detailed route,   n/a      n/a        n/a       0        4     9   n/a      `layout-spares-1.rst`_
+                9 left
+layout-spares-3 GDS               n/a      n/a        n/a       0        4     0   n/a      `layout-spares-1.rst`_
+layout-spares-4 global route,     n/a      n/a        n/a       2 edges  n/a   n/a n/a      `layout-spares-1.rst`_
+                stopped                                         full
+layout-spares-5 GDS, trunk jog    +19.2    0.0        +8.3      0        4     0   n/a      `layout-spares-1.rst`_
+layout-spares-6 GDS               +19.3    0.0        +8.3      0        4     0   6,418    `layout-spares-1.rst`_
+eco-spares-1    ECO, unchanged    +19.3    0.0        +8.3      n/a      n/a   n/a n/a      `eco-spares-1.rst`_
+so-spares-1     SIGNOFF PASS      +19.3    0.0        +8.3      0        4     0   6,418    `signoff-spares-1.rst`_
+eco-spares-2    ECO, 92 Vt swaps  +40.7    0.0        +8.3      n/a      n/a   0   6,418    `eco-spares-1.rst`_
+so-spares-2     SIGNOFF PASS      +40.7    0.0        +8.3      0        4     0   6,418    `signoff-spares-1.rst`_
+=============== ================= ======== ========== ========= ======== ===== === ======== =======================
+
 .. _synth-1.rst: synth-1.rst
 .. _place-1.rst: place-1.rst
 .. _place-2.rst: place-2.rst
@@ -87,3 +109,6 @@ The flow's final timing against sign-off is in `final-timing-1.rst`_.
 .. _drc-1ghz-1.rst: drc-1ghz-1.rst
 .. _release-1.2.rst: release-1.2.rst
 .. _drc-1.0-2.rst: drc-1.0-2.rst
+.. _layout-spares-1.rst: layout-spares-1.rst
+.. _eco-spares-1.rst: eco-spares-1.rst
+.. _signoff-spares-1.rst: signoff-spares-1.rst
