@@ -105,30 +105,46 @@ ci-spares:
 
 # Sign-off of every level. Release 1.0 runs its layout to GDS, its ECO and views, the sign-off
 # command on it and the project's own scripts for what the command does not measure, then
-# revision 2 on its database. The 1 GHz grade runs from its own synthesis, then its spare-cell
-# base from the grade's netlist. The two lines share no folder, so they run side by side once
-# the patched sources that both read are made; the second line takes those as they stand.
-.PHONY: signoff signoff-1.0-line signoff-grade-line
+# revision 2 on its database. The 1 GHz grade runs from its own synthesis to its views, then
+# its spare-cell base from the grade's netlist and DEF. The grade's sign-off run holds its pins
+# to release 1.1's DEF, so it follows revision 2. The jobs share no folder, so two run at a
+# time once the patched sources that all read are made, and each takes those as they stand.
+# Each job's make calls run one recipe at a time (-j1): the flow's own goals must not run in
+# parallel.
+.PHONY: signoff signoff-jobs signoff-1.0-line signoff-grade-build signoff-spares-line signoff-grade-run
 SIGNOFF_SOURCES_HELD = -o $(STAMP_DIR)/rev2-sources.sha -o $(REV2_SRC)/applied.txt \
 	-o $(STAMP_DIR)/grade-sources.sha -o $(GRADE_SRC)/applied.txt
+SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1 $(SIGNOFF_SOURCES_HELD)
 
 signoff:
 	$(MAKE) --no-print-directory rev2-sources grade-sources
-	$(MAKE) --no-print-directory -j2 --output-sync=recurse signoff-1.0-line signoff-grade-line
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse signoff-jobs
 
-signoff-1.0-line: final
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory views
+signoff-jobs: signoff-1.0-line signoff-spares-line signoff-grade-run
+signoff-spares-line: signoff-grade-build
+signoff-grade-run: signoff-grade-build signoff-1.0-line
+
+signoff-1.0-line:
+	$(SIGNOFF_MAKE) final
+	$(SIGNOFF_MAKE) eco
+	$(SIGNOFF_MAKE) views
 	signoff run signoff/cqm.toml $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory acceptance vt-share utilization
-	$(MAKE) --no-print-directory skew CHECK_DEF=build/cqm/final/cqm.def \
+	$(SIGNOFF_MAKE) acceptance vt-share utilization
+	$(SIGNOFF_MAKE) skew CHECK_DEF=build/cqm/final/cqm.def \
 		CHECK_SPEF=build/cqm/views/cqm_slow.spef CHECK_FAST_SPEF=build/cqm/views/cqm_fast.spef
-	$(MAKE) --no-print-directory scan-sim reset-sim SIM_STAGE=6_final
-	$(MAKE) --no-print-directory rev2-signoff
+	$(SIGNOFF_MAKE) scan-sim reset-sim SIM_STAGE=6_final
+	$(SIGNOFF_MAKE) rev2-signoff
 
-signoff-grade-line:
-	$(MAKE) --no-print-directory $(SIGNOFF_SOURCES_HELD) grade-signoff
-	$(MAKE) --no-print-directory $(SIGNOFF_SOURCES_HELD) spares-signoff
+signoff-grade-build:
+	$(SIGNOFF_MAKE) grade-final
+	$(SIGNOFF_MAKE) grade-eco
+	$(SIGNOFF_MAKE) grade-views
+
+signoff-spares-line:
+	$(SIGNOFF_MAKE) spares-signoff
+
+signoff-grade-run:
+	$(SIGNOFF_MAKE) grade-signoff-run
 
 # further draws of the DRC deck's windows, each run in a folder of its own, and the windows
 # that all draws reached; the deck cuts the die into 198 windows, 18 by 11

@@ -159,9 +159,15 @@ grade-final-timing grade-final-timing-compare grade-final-timing-compare-fail: g
 	+$(GRADE_LAYOUT) -j4 $* FINAL_TIMING_ODB=$(GRADE_TIMING_ODB) FINAL_TIMING_SIGNOFF=$(GRADE_SIGNOFF)/report.json
 
 # the grade from synthesis to its sign-off and own checks
+.PHONY: grade-signoff grade-signoff-run
 grade-signoff: grade-final
 	$(MAKE) --no-print-directory grade-eco
 	$(MAKE) --no-print-directory grade-views
+	$(MAKE) --no-print-directory grade-signoff-run
+
+# the sign-off run on the built layout and views, final timing against it and the own checks;
+# the frozen table reads release 1.1's DEF, which revision 2's ECO stage builds
+grade-signoff-run:
 	signoff run signoff/cqm_1ghz.toml $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory grade-final-timing-compare grade-final-timing-compare-fail
 	$(MAKE) --no-print-directory grade-checks grade-sim
