@@ -147,13 +147,16 @@ spares-signoff: spares-final
 
 -include flow/spare_check.mk
 
-# Draws of the DRC deck on the layout of release 1.3, searched by seed as for the grade
-SPARES_DRC_SEEDS ?=
+# Draws of the DRC deck on the layout of release 1.3, searched by seed as for the grade. The
+# seeds run in full are those that make spares-drc-tally chose from the probes of seeds 1 to
+# 111, and the windows that none of them draws are listed with what they hold.
+SPARES_DRC_SEEDS ?= 1 47 59 6 98 107 3 49 96 19 32 65 9 30 109 4 24 35 37 38 43 52 67 71
+SPARES_DRC_NEVER_DRAWN ?= 0,0 0,1 0,2 17,2 3,3 17,3
 SPARES_DRC_RUNS = $(wildcard build/signoff/spares-drc-seed-*/drc)
 SPARES_DRC_WORK ?= build/drc-search-spares
 SPARES_DRC_SEARCH_SEEDS ?= default 1-111
 
-.PHONY: spares-drc-seeds spares-drc-search spares-drc-tally
+.PHONY: spares-drc-seeds spares-drc-search spares-drc-tally spares-drc-holds
 spares-drc-seeds:
 	status=0; \
 	for seed in $(SPARES_DRC_SEEDS); do \
@@ -167,6 +170,10 @@ spares-drc-search:
 	$(PYTHON) scripts/drc_seed_search.py search $(GRADE_DRC_GRID) --config signoff/cqm_1ghz_spares.toml \
 		--layout $(abspath $(SPARES_DRC_WORK))/layout --seeds $(SPARES_DRC_SEARCH_SEEDS) \
 		--work $(SPARES_DRC_WORK)/probes --listing $(SPARES_DRC_WORK)/draws.txt --parallel 2 --threads 2
+
+spares-drc-holds:
+	$(PYTHON) scripts/drc_seed_search.py holds $(GRADE_DRC_GRID) --def $(SPARES_DRC_WORK)/layout/cqm.def \
+		--lef $(DRC_LEFS) --cells $(SPARES_DRC_NEVER_DRAWN) --out $(SPARES_DRC_WORK)/holds.txt
 
 spares-drc-tally:
 	$(PYTHON) scripts/drc_seed_search.py judged $(GRADE_DRC_GRID) --listing $(SPARES_DRC_WORK)/draws.txt \
