@@ -301,3 +301,116 @@ Known limits
   were drawn by no searched seed and were never judged (``runs/drc-1ghz-1.rst``).
 * The macros keep a typical-only Liberty view, an empty layout cell and an estimated power,
   as in the earlier releases.
+
+
+cqm release 1.3
+===============
+
+Release 1.3 is the tape-out base of the 1 GHz grade: release 1.2's netlist, constraints,
+limits, outline and pins, laid out again with 57 groups of spare cells, so that a fix found
+later can be made in the metal and via layers alone. It replaces release 1.2 on the die.
+The specification of the spare base is ``doc/plan.rst`` (Spare cells for metal-only
+changes); the groups and their places are listed in ``doc/spare_groups.rst``.
+
+The release is signed off by signoff-spares-2 (``runs/signoff-spares-1.rst``). It was built
+from commit 129c92f by the release run from a clean checkout (``runs/release-1.3.rst``),
+which built and signed off all four levels and release 1.3 again with the release bars;
+every figure of release 1.3's report equalled signoff-spares-2's.
+
+What changes for the chip
+-------------------------
+
+* The netlist and GDS carry 912 spare cells named ``spare_gNN_*``: 741 logic spares with
+  every input tied low and every output open, 57 tie cells and 114 spare scan flops (110 on
+  core_clk, 4 on cfg_clk). A chip-level netlist check will list the open outputs.
+* The scan chains hold the spare flops too: 871 flops in chains 0 and 1 (outputs inverted)
+  and 872 in chains 2 to 7, 6,974 in all (``views/1.3/cqm_scan.txt``).
+* The pins, their order and the outline are release 1.2's, and the LEF view equals it. The
+  Liberty views are new, since the layout is new.
+* Clocks and port budgets are the grade's. Every port group keeps 40 ps of setup beyond its
+  budget at SS, so that a gate can be added on a port path in the metal alone.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - where
+   * - RTL and netlist
+     - the grade's: ``rtl/`` with revision 2's patch (``make grade-sources``), synthesized
+       by ``make grade-synth``
+   * - constraints
+     - ``constraints/cqm_1ghz/func.sdc`` and ``shift.sdc``
+   * - flow
+     - ``flow/spares.mk`` and ``flow/spares_config.mk`` on the grade's stages, with
+       ``flow/spare_cells.tcl`` (the groups), ``flow/trunk_padding.tcl``,
+       ``flow/port_margin.tcl``, ``flow/port_groups.tcl``,
+       ``flow/macro_route_capacity.tcl``, the route hooks and the post-route ECO stage
+       ``flow/eco_spares.mk``
+   * - own checks
+     - ``scripts/spare_check.py`` (``make spare-check``) beside the grade's
+   * - sign-off configuration
+     - ``signoff/cqm_1ghz_spares.toml``, which includes the locked
+       ``signoff/cqm_1ghz_spares.limits.toml``
+   * - committed views
+     - ``views/1.3/``, the same six files as release 1.0
+   * - run records
+     - ``runs/layout-spares-1.rst``, ``runs/eco-spares-1.rst``,
+       ``runs/signoff-spares-1.rst``, ``runs/drc-spares-1.rst``, ``runs/release-1.3.rst``
+
+Rebuilding
+----------
+
+From a clean checkout of the release commit, with ``build/`` empty::
+
+    make signoff
+    signoff run signoff/cqm_1ghz_spares.toml --release
+    make views
+
+``make signoff`` signs off release 1.0 and revision 2 on one line and, beside them, the
+grade and then release 1.3 on the other. ``make spares-signoff`` lays out release 1.3 from
+the grade's netlist, runs the post-route ECO stage, builds the views, runs the whole
+sign-off of ``cqm_1ghz_spares``, compares the flow's final timing with it and runs the
+project's own scripts and simulations on the layout.
+
+Sign-off
+--------
+
+================================ ============================ ==============================
+target                           specification                release 1.3, signoff-spares-2
+================================ ============================ ==============================
+core_clk setup, SS 0.63 V 100 C  1.0 ns, 40 ps uncertainty,   +40.7 ps
+                                 5% OCV
+hold, FF, both modes             8 ps uncertainty             +8.3 ps func, +8.3 ps shift
+scan shift setup                 100 MHz                      +5.54 ns
+core_clk skew                    at most 80 ps                34.9 ps slow, 22.1 ps fast
+grant and completion rate        100% each                    100% / 100%
+outline and pins                 those of release 1.2         frozen table passed
+SLVT share                       at most 35% of instances     1.08%
+static IR drop                   at most 2.5% per rail        1.08%, 3.75 mW a macro
+power at the workload, TT        reported, no bound           81.5 mW
+reserved M6/M7 tracks            no shape                     0 shapes
+clock above leaves on M5/M6      a single pin's access only   0 shapes off M5/M6
+one cell beside each pin         within 5 um                  471 of 471, 3.94 um at most
+spare groups                     every cell within 20 um      57 groups, 18.04 um at most
+port paths' setup                40 ps added margin           40.7 ps or more in every group
+utilization, placed, spares      52% +/- 2 points             53.97%
+global route overflow            none before detailed route   none
+line / branch coverage           90% each                     99.6% / 99.6%
+mutants caught                   85% all, 70% control         100% / 100%
+flow's final timing              within 1 ps of sign-off      equal
+Liberty arcs against sign-off    within 1 ps                  1,876 of 1,876, 0.5 ps at most
+================================ ============================ ==============================
+
+Known limits
+------------
+
+* Hold at FF is +8.3 ps, and 26 timed ends have under 45 ps of setup at SS.
+* The placed utilization is 53.97%, near the top of its band.
+* The cfg_clk spare flops stand beside the AXI4-Lite slave, 51.8 um from the farthest
+  cfg_clk register.
+* The macros keep a typical-only Liberty view, an empty layout cell and an estimated power,
+  as in the earlier releases.
