@@ -78,6 +78,9 @@ eco-spares-1    ECO, unchanged    +19.3    0.0        +8.3      n/a      n/a   n
 so-spares-1     SIGNOFF PASS      +19.3    0.0        +8.3      0        4     0   6,418    `signoff-spares-1.rst`_
 eco-spares-2    ECO, 92 Vt swaps  +40.7    0.0        +8.3      n/a      n/a   0   6,418    `eco-spares-1.rst`_
 so-spares-2     SIGNOFF PASS      +40.7    0.0        +8.3      0        4     0   6,418    `signoff-spares-1.rst`_
+rel-1.3-try     release, failed   n/a      n/a        n/a       n/a      n/a   n/a n/a      `release-1.3.rst`_
+rel-1.3         SIGNOFF PASS      +40.7    0.0        +8.3      0        4     0   6,418    `release-1.3.rst`_
+drc-spares-1    DRC draws         n/a      n/a        n/a       n/a      n/a   0   n/a      `drc-spares-1.rst`_
 =============== ================= ======== ========== ========= ======== ===== === ======== =======================
 
 .. _synth-1.rst: synth-1.rst
@@ -112,3 +115,5 @@ so-spares-2     SIGNOFF PASS      +40.7    0.0        +8.3      0        4     0
 .. _layout-spares-1.rst: layout-spares-1.rst
 .. _eco-spares-1.rst: eco-spares-1.rst
 .. _signoff-spares-1.rst: signoff-spares-1.rst
+.. _release-1.3.rst: release-1.3.rst
+.. _drc-spares-1.rst: drc-spares-1.rst
