@@ -149,8 +149,9 @@ spares-signoff: spares-final
 
 # Draws of the DRC deck on the layout of release 1.3, searched by seed as for the grade. The
 # seeds run in full are those that make spares-drc-tally chose from the probes of seeds 1 to
-# 111, and the windows that none of them draws are listed with what they hold.
-SPARES_DRC_SEEDS ?= 1 47 59 6 98 107 3 49 96 19 32 65 9 30 109 4 24 35 37 38 43 52 67 71
+# 111, less seed 30, whose two windows seed 71 and the sign-off run's own draw reach; the
+# windows that no probe draws are listed with what they hold.
+SPARES_DRC_SEEDS ?= 1 47 59 6 98 107 3 49 96 19 32 65 9 109 4 24 35 37 38 43 52 67 71
 SPARES_DRC_NEVER_DRAWN ?= 0,0 0,1 0,2 17,2 3,3 17,3
 SPARES_DRC_RUNS = $(wildcard build/signoff/spares-drc-seed-*/drc)
 SPARES_DRC_WORK ?= build/drc-search-spares
