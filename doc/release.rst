@@ -412,9 +412,8 @@ Known limits
 * The placed utilization is 53.97%, near the top of its band.
 * The cfg_clk spare flops stand beside the AXI4-Lite slave, 51.8 um from the farthest
   cfg_clk register.
-* The DRC deck has judged 179 of the 198 windows of release 1.3's layout in 15 draws, all
-  passing. 13 more are drawn by searched seeds whose full runs had not finished when this
-  was written, and 6 windows over the macros by no searched seed
-  (``runs/drc-spares-1.rst``).
+* The DRC deck has judged 192 of the 198 windows of release 1.3's layout in 24 draws, all
+  passing, every window that a searched seed (up to 111) draws; 6 windows over the macros
+  were drawn by no searched seed and were never judged (``runs/drc-spares-1.rst``).
 * The macros keep a typical-only Liberty view, an empty layout cell and an estimated power,
   as in the earlier releases.

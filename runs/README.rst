@@ -80,7 +80,7 @@ eco-spares-2    ECO, 92 Vt swaps  +40.7    0.0        +8.3      n/a      n/a   0
 so-spares-2     SIGNOFF PASS      +40.7    0.0        +8.3      0        4     0   6,418    `signoff-spares-1.rst`_
 rel-1.3-try     release, failed   n/a      n/a        n/a       n/a      n/a   n/a n/a      `release-1.3.rst`_
 rel-1.3         SIGNOFF PASS      +40.7    0.0        +8.3      0        4     0   6,418    `release-1.3.rst`_
-drc-spares-1    DRC draws         n/a      n/a        n/a       n/a      n/a   0   n/a      `drc-spares-1.rst`_
+drc-spares-1    DRC, 192 windows  n/a      n/a        n/a       n/a      n/a   0   n/a      `drc-spares-1.rst`_
 =============== ================= ======== ========== ========= ======== ===== === ======== =======================
 
 .. _synth-1.rst: synth-1.rst

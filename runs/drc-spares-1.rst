@@ -28,28 +28,29 @@ reach every window that any of the 112 probes draws:
    chosen seeds: 1 47 59 6 98 107 3 49 96 19 32 65 9 30 109 4 24 35 37 38 43 52 67 71
    drawn by no searched seed: 0,0 0,1 0,2 17,2 3,3 17,3
 
-Run in full (``make spares-drc-seeds``, four threads each, 15 to 17 minutes a run beside
+Run in full (``make spares-drc-seeds``, four threads each, 16 to 18 minutes a run beside
 the release run and the other streams):
 
 .. code-block:: text
 
-   seeds 1 3 4 6 9 19 47 49 52 59 71 96 98 107:
+   seeds 1 3 4 6 9 19 24 32 35 37 38 43 47 49 52 59 65 67 71 96 98 107 109:
       PASS  drc  3 of 3 items passed
 
-The tally (``scripts/drc_seed_search.py judged``) held each of these runs, and the whole
-sign-off run's own draw as the default seed, to its probe: all 15 drew the windows of their
-probes, and every run passed its three items (the GDS wires, the GDS cells and the deck):
+Seed 30, one of the 24 chosen, was not run: its two windows, 4,1 and 16,2, were drawn by
+seed 71 and by the default draw. The tally (``make spares-drc-tally``,
+``scripts/drc_seed_search.py judged``) held each of the 23 runs, and the whole sign-off
+run's own draw as the default seed, to its probe: all 24 drew the windows of their probes,
+and every run passed its three items (the GDS wires, the GDS cells and the deck):
 
 .. code-block:: text
 
-   targets judged by these runs: 179 of 198
-   drawn by a searched seed, not run in full: 4,0 3,1 6,1 16,1 17,1 4,2 5,2 13,2 14,2 0,3 1,3 2,3 17,7
+   targets judged by these runs: 192 of 198
+   drawn by a searched seed, not run in full: none
    drawn by no searched seed: 0,0 0,1 0,2 17,2 3,3 17,3
 
-Not yet run in full when this record was written: seeds 109, 35 and 43 were running, and
-24, 38, 37, 65, 32 and 67 were waiting. Those nine reach the 13 windows above. Seed 30,
-one of the 24 chosen, is not needed: its two windows, 4,1 and 16,2, were drawn by seed 71
-and by the default draw.
+So 192 of release 1.3's 198 windows were judged, every window that a searched seed draws.
+The runs went in up to six streams; three seeds of one stream (32, 65 and 67) were stopped
+once and run again from the start.
 
 Six windows were drawn by none of the 112 probes. What the layout holds in each (``make
 spares-drc-holds``, on the DEF of the searched layout):
