@@ -16,11 +16,16 @@ Cycle n is the core_clk period that ends at the rising edge n + 1. The value of
 a register in cycle n is its value during that period. An input in cycle n is
 sampled at the edge that ends it, and a register written at the end of cycle n
 shows its new value in cycle n + 1. A transfer on a valid/ready interface takes
-place in a cycle in which valid and ready are both high. run(n) is 1 when the
-core domain is out of reset in cycle n (see Resets).
+place in a cycle in which valid and ready are both high. Only a transfer
+counts, so ``cpl_valid`` and ``cpl_port`` may change or fall while
+``cpl_ready`` is low, and so may ``grant_valid`` and ``grant_data`` while
+``grant_ready`` is low. run(n) is 1 when the core domain is out of reset in
+cycle n (see Resets).
 
 The parameters are NUM_QUEUES (96 to 128, default 128) and ELIG_RESERVE
-(default 2). There are always 64 ports of 16 entries and eight credit pools.
+(default 2). ELIG_RESERVE is 2 for a scheduler that grants in cycle t on the
+bits of cycle t - 1, and one more for each cycle by which the scheduler decides
+earlier. There are always 64 ports of 16 entries and eight credit pools.
 
 Revision 2 (release 1.1) adds the configuration lock. Each change that it makes
 is marked as revision 2, and everything else holds for release 1.0 and
@@ -408,11 +413,14 @@ q taken in cycle 0:
 #. At the end of cycle 0, ERR_STATUS bit 0 is set if ``elig_queue[q]`` was 0 in
    cycle -1, bit 1 if ``elig_port[p]`` was 0 in cycle -1, and bit 3 if q is at
    or above NUM_QUEUES. Such a queue also sets bit 0, because its eligibility
-   bit is always 0. The bits of cycle -1 are those on which the scheduler
-   decided, and the block keeps a registered copy of them, which is 0 after a
-   core reset. The last of back-to-back grants at a limit, taken in the cycle
-   in which its bits fall, therefore sets neither bit, and a grant taken in
-   the first cycle in which a bit shows high again sets it.
+   bit is always 0. The bits of cycle -1 are those on which the scheduler of
+   ELIG_RESERVE = 2 decided, and the block keeps a registered copy of them,
+   which is 0 after a core reset. The last of back-to-back grants at a limit,
+   taken in the cycle in which its bits fall, therefore sets neither bit, and a
+   grant taken in the first cycle in which a bit shows high again sets it. The
+   block judges the bits of cycle -1 for every ELIG_RESERVE, so a scheduler
+   that decides on the bits of cycle -2 (ELIG_RESERVE = 3) can set bits 0 and 1
+   with grants that keep its contract.
 #. In cycle 1 the grant is stored if port p's list holds fewer than 16 entries
    after the completion handled in the same cycle, if any, has been popped.
 #. A stored grant is appended to the list at the end of cycle 1, and at that
@@ -464,10 +472,13 @@ The second term of each bit covers the last place below a limit. A bit that is
 only one grant and may rise with one place left. It may do so only in the
 cycles in which ph is 1, so that such queue and port bits rise in the same
 cycles and the scheduler can pair them. An idle queue or port with one place
-left therefore shows its bit in every second cycle. A limit of 1 allows one
-event at a time, and a limit of 0 never makes a queue or port eligible. When the
-scheduler grants in cycle t only on bits that were high in cycle t - 1, no count
-exceeds its limit.
+left therefore shows its bit in every second cycle. With ELIG_RESERVE = 2, a
+limit of 1 allows one event at a time, and a limit of 0 never makes a queue or
+port eligible. With ELIG_RESERVE = 3, the second term lets a bit rise with two
+places left instead of one, so a limit of 1 never makes a queue or port
+eligible, and sparse grants fill a queue or port only to one below its limit.
+When the scheduler grants in cycle t only on bits that were high in cycle t - 1,
+no count exceeds its limit.
 A count can fall below 0 only when an injected error of three or more bits in
 the queue and pool field is decoded as a single error, and it then wraps modulo
 2,048.
@@ -537,9 +548,12 @@ each event. Each completion that sends a release returns the event's credit to
 its pool, and the pool passes the credits it holds back to the producers in
 credit updates. A write of POOL_SIZE changes only the bound that returns are
 checked against, and offers nothing. When software changes a size, it changes
-the producers' credits by the same amount. A size written below the credits
-that the pool holds keeps them, and they are still offered, but every return is
-dropped until the pool holds fewer than the new size.
+the producers' credits by the same amount. A size is lowered by d only while the
+producers hold at least d credits, and software takes those d from them. The
+pool then never holds more than the new size, and no return is dropped. A size
+written below the credits that the pool holds keeps them, and they are still
+offered, but every return is dropped until the pool holds fewer than the new
+size.
 
 A core reset clears every pool and size. The credits held in the pools and
 those of events in flight are lost, so the producers' credit counters must be
@@ -1009,9 +1023,11 @@ the reset.
   outputs are also 0 in the first cfg cycle after it, so a request offered
   then is taken at the end of the second cfg cycle after the reset at the
   earliest.
-* An access in progress is abandoned without a response. A write that the
-  slave started at an edge that ends a cfg cycle out of reset still takes
-  effect at the following middle edge.
+* An access in progress is abandoned without a response. The chip's AXI4-Lite
+  master must be reset with the cfg domain, whose reset is the one reset of the
+  interface, so that the master abandons the access too. A write that the slave
+  started at an edge that ends a cfg cycle out of reset still takes effect at
+  the following middle edge.
 * Nothing else in the core domain changes, and traffic goes on. In revision 2
   LOCK keeps its value, and a write of CFG_LOCK that the slave started before
   the reset still sets it.
@@ -1056,7 +1072,8 @@ Requests that meet
    * - AXI write of INJECT_ARM and the stored grant that takes the mask at one
        edge
      - The grant uses the arm and mask as they were in its cycle. INJECT_ARM
-       takes the written value, because the AXI write wins.
+       takes the written value, because the AXI write wins. A write with
+       strobe 0 low writes nothing to INJECT_ARM, so the grant's clear stands.
    * - AXI write of INJECT_LO or INJECT_HI and a stored grant at one edge
      - The grant uses the old mask.
    * - write and read both held at an IDLE edge of the slave

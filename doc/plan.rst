@@ -256,9 +256,11 @@ grant of cycle y + 2 and may rise with one place left. The block raises a bit
 on its last place only in a bit that was low in the cycle before, and only in
 every second cycle, on a phase shared by every queue and port. Without the
 shared phase, a queue and a port with one place left each could show their
-bits in alternate cycles and never be granted together. With it, a limit of 1
-gives one event at a time, a queue fills to its limit under back-to-back and
-sparse grants, and only a limit of 0 leaves a queue never eligible. Decrements
+bits in alternate cycles and never be granted together. With it and the
+reserve of 2, a limit of 1 gives one event at a time, a queue fills to its limit
+under back-to-back and sparse grants, and only a limit of 0 leaves a queue never
+eligible. With a reserve of 3, a limit of 1 also leaves a queue never eligible,
+and sparse grants fill a queue only to one below its limit. Decrements
 are not anticipated, so a completion raises a bit two cycles after its
 decrement, which only delays eligibility.
 
