@@ -35,6 +35,7 @@ include flow/rev2.mk
 include flow/views_rev2.mk
 include flow/grade.mk
 include flow/spares.mk
+include flow/rev3.mk
 include flow/checks.mk
 include flow/drc_search.mk
 
@@ -79,7 +80,7 @@ ci-early: $(LAYOUT_RESULTS)/3_place.odb
 	signoff run signoff/cqm.toml --early $(LAYOUT_RESULTS)/3_place.def $(SIGNOFF_CORES)
 
 ci-floorplan: $(LAYOUT_RESULTS)/3_place.odb
-	python3 scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py $(RESERVED_SHARE_ARGS)
 	python3 -m pytest -q tests
 
 ci-sim: $(LAYOUT_RESULTS)/3_place.odb
