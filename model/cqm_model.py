@@ -29,7 +29,7 @@ OUTPUTS = [
 
 # register map
 ID_VALUE = 0x43514D01
-ID_VALUES = {1: ID_VALUE, 2: 0x43514D02}
+ID_VALUES = {1: ID_VALUE, 2: 0x43514D02, 3: 0x43514D03}
 REG_ID = 0x000
 REG_CONFIG = 0x004
 REG_ERR_STATUS = 0x008
@@ -43,6 +43,7 @@ REG_PARITY_LOG = 0x024
 REG_OVERFLOW_LOG = 0x028
 REG_ECC_HANDLE = 0x02C
 REG_CFG_LOCK = 0x030
+REG_QUEUE_RETURN = 0x034
 REG_POOL_SIZE = 0x100
 REG_POOL_CREDIT = 0x140
 REG_QUEUE_LIMIT = 0x400
@@ -143,6 +144,8 @@ def register_mapped(address, revision=1):
     if address <= REG_ECC_HANDLE:
         return True
     if revision >= 2 and address == REG_CFG_LOCK:
+        return True
+    if revision >= 3 and address == REG_QUEUE_RETURN:
         return True
     if REG_POOL_SIZE <= address < REG_POOL_SIZE + 4 * POOLS:
         return True
@@ -249,6 +252,10 @@ class CqmModel:
         self.inject_hi = 0
         self.inject_arm = 0
         self.cfg_lock = 0
+        self.return_pending = 0
+        self.return_queue = 0
+        # queues whose places double errors left, for software to return
+        self.lost = []
         self.read_data = 0
         self.read_ok = 0
         self.write_ok = 0
@@ -462,6 +469,11 @@ class CqmModel:
         axi_read = self.state == RD1 and self.phase_q
         read_value = self.read_register(self.ar_addr) if axi_read else None
 
+        # revision 3: a QUEUE_RETURN write with strobe 0 makes a return pending from the next cycle
+        return_request = None
+        if axi_write and self.revision >= 3 and (self.aw_addr & 0xFFC) == REG_QUEUE_RETURN and self.w_strb & 1:
+            return_request = self.w_data & 0x7F
+
         # grant at the pins (cycle 0)
         take = x["grant_valid"] and outputs["grant_ready"]
         pin_queue = pin_port = None
@@ -496,7 +508,7 @@ class CqmModel:
                 self.empty_log = [saturate(self.empty_log[0]), port]
                 next_c2 = {"empty": True, "port": port}
             else:
-                index, entry = self.lists[port].pop(0)
+                index, entry, granted = self.lists[port].pop(0)
                 assert index == self.head[port]
                 write = self.write_request
                 if write is not None and write[0] == port:
@@ -504,7 +516,7 @@ class CqmModel:
                 elif write is not None and write[0] >> 3 == port >> 3:
                     self._count("read beside write")
                 self.head[port] = (self.head[port] + 1) % ENTRIES
-                next_c2 = {"empty": False, "port": port, "index": index, "entry": entry}
+                next_c2 = {"empty": False, "port": port, "index": index, "entry": entry, "granted": granted}
 
         # grant stage 1: store or drop
         inc_queue = inc_port = None
@@ -519,7 +531,7 @@ class CqmModel:
                     entry ^= (self.inject_hi << 32) | self.inject_lo
                     inject_taken = True
                 index = self.tail[port]
-                self.lists[port].append((index, entry))
+                self.lists[port].append((index, entry, fields["queue"]))
                 self.tail[port] = (index + 1) % ENTRIES
                 next_write = (port, index, entry)
                 inc_port = port
@@ -553,6 +565,8 @@ class CqmModel:
                 events |= ERR_DOUBLE
                 self.ecc_log = [self.ecc_log[0], saturate(self.ecc_log[1]), port, self.d3["index"]]
                 self.ecc_handle = fields["handle"]
+                if self.d3["granted"] < nq:
+                    self.lost.append(self.d3["granted"])
             else:
                 if fields["queue"] < nq:
                     dec_queue = fields["queue"]
@@ -581,6 +595,32 @@ class CqmModel:
             self._count("port filled to limit")
         if inc_queue is not None and dec_queue == inc_queue:
             self._count("queue inc and dec merged")
+
+        # from revision 3 on no decrement takes a queue count below 0
+        dec_held = dec_queue is not None and self.revision >= 3 and self.queue_count[dec_queue] == 0
+        if dec_held:
+            self._count("queue decrement at 0 held")
+
+        # a pending return waits for a cycle in which no completion decrements a queue
+        returned = None
+        return_next = 0
+        if self.return_pending:
+            queue = self.return_queue
+            if dec_queue is not None:
+                return_next = 1
+                self._count("return waits")
+            elif queue >= nq:
+                self._count("return above NUM_QUEUES")
+            elif self.queue_count[queue] == 0:
+                self._count("return to a count of 0" + (" meets increment" if inc_queue == queue else ""))
+            else:
+                returned = queue
+                self._count("return" + (" meets increment" if inc_queue == queue else ""))
+        return_queue_next = self.return_queue
+        if return_request is not None:
+            assert not return_next, f"cycle {self.cycle}: a return written while one is pending"
+            return_next = 1
+            return_queue_next = return_request
 
         # counters and eligibility
         # with a bit low now, the scheduler can't grant in the next cycle, so a bit may rise
@@ -611,14 +651,16 @@ class CqmModel:
                 self._count("port bit on its last place")
         if inc_queue is not None:
             self.queue_count[inc_queue] += 1
-        if dec_queue is not None:
+        if dec_queue is not None and not dec_held:
             self.queue_count[dec_queue] -= 1
+        if returned is not None:
+            self.queue_count[returned] -= 1
         if inc_port is not None:
             self.port_count[inc_port] += 1
         if dec_port is not None:
             self.port_count[dec_port] -= 1
 
-        # a miscorrected queue field can take a count below 0, and it wraps
+        # up to revision 2 a miscorrected queue field can take a count below 0, and it wraps
         for q in (inc_queue, dec_queue):
             if q is not None and not 0 <= self.queue_count[q] <= COUNT_MASK:
                 assert self.allow_wrap, f"cycle {self.cycle}: queue {q} count wrapped"
@@ -634,8 +676,11 @@ class CqmModel:
         # release fifo and cpl_ready
         inflight = int(bool(cpl_take)) + (self.c1 is not None) + (self.c2 is not None) + (self.d3 is not None)
         free = FIFO_DEPTH - len(self.fifo)
-        next_cpl_ready = int(free >= inflight + 1)
-        if not next_cpl_ready:
+        room = free >= inflight + 1
+        next_cpl_ready = int(room and not return_next)
+        if room and return_next:
+            self._count("cpl_ready held for a return")
+        if not room:
             self._count("cpl_ready low")
         if len(self.fifo) == FIFO_DEPTH:
             self._count("release fifo full")
@@ -721,6 +766,8 @@ class CqmModel:
         self.elig_queue_sampled = outputs["elig_queue"]
         self.elig_port_sampled = outputs["elig_port"]
         self.cpl_ready = next_cpl_ready
+        self.return_pending = return_next
+        self.return_queue = return_queue_next
         self.phase_q = x["cfg_phase"]
         self.elig_phase = 1 - self.elig_phase
 

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cqm_model import (  # noqa: E402
     CqmModel, INPUTS, OUTPUTS, NUM_PORTS, ENTRIES, POOLS, FIFO_DEPTH, COUNT_MASK, make_record, record_fields,
-    register_mapped, register_locked, REG_CFG_LOCK,
+    register_mapped, register_locked, REG_CFG_LOCK, REG_QUEUE_RETURN,
     REG_ID, REG_CONFIG, REG_ERR_STATUS, REG_INJECT_LO, REG_INJECT_HI, REG_INJECT_ARM, REG_DROP_LOG,
     REG_EMPTY_LOG, REG_ECC_LOG, REG_PARITY_LOG, REG_OVERFLOW_LOG, REG_ECC_HANDLE, REG_POOL_SIZE, REG_POOL_CREDIT,
     REG_QUEUE_LIMIT, REG_QUEUE_COUNT, REG_PORT_LIMIT, REG_PORT_COUNT, OKAY, SLVERR,
@@ -352,11 +352,11 @@ class Harness:
     def axi_busy(self):
         return bool(self.write_ops or self.read_ops or self.write_current or self.read_current)
 
-    # directed tests of revision 2, marked in the lines of their cycles
+    # directed tests of revisions 2 and 3, marked in the lines of their cycles
 
     def begin(self, name):
-        number, run, _ = DIRECTED[name]
-        assert run == self.name and self.revision >= 2, (name, self.name)
+        number, run, _ = directed_tests(self.revision)[name]
+        assert run == self.name, (name, self.name)
         self.test = number
         self.tests_begun.add(name)
 
@@ -720,6 +720,8 @@ def run_core_reset(h):
     part_axi_reset(h)
     if h.revision >= 2:
         part_lock_core_reset(h)
+    if h.revision >= 3:
+        part_return_core_reset(h)
 
 
 def run_cfg_reset(h):
@@ -954,6 +956,9 @@ def run_grant_errors(h):
 
     # releases around entries with double errors
     part_double_error(h)
+    if h.revision >= 3:
+        part_recover(h, "recover_limit_one", 13, 9, 1)
+        part_recover(h, "recover_locked", 77, 40, 1, lock=True)
 
 
 def inject(h, mask):
@@ -1208,6 +1213,44 @@ def wrap_counts(h, ports):
     h.settle_axi()
 
 
+# From revision 3 on the partner's count stays at 0 instead. The second queue of each pair is then
+# granted on its high bit, and its completion takes the first one's place, so its own place is left
+# and software returns it.
+def strand_counts(h, ports):
+    h.scheduler = None
+    h.write(REG_INJECT_LO, 0)
+    h.write(REG_INJECT_HI, WRAP_MASK >> 32)
+    h.settle_axi()
+    held = stat(h, "queue decrement at 0 held")
+    for order in (0, 1):
+        h.consumer = random_consumer(1.0)
+        for pair in range(64):
+            first = 2 * pair + order
+            for queue in (first, first ^ 1):
+                before = stat(h, "queue decrement at 0 held")
+                h.write(REG_INJECT_ARM, 1)
+                h.run_until(lambda: h.model.inject_arm and h.eligible_ports(ports) and h.eligible_queues([queue]), 40)
+                h.grant(h.rng.choice(h.eligible_ports(ports)), queue)
+                h.step()
+                assert not h.model.inject_arm
+                if queue == first:
+                    h.run_until(lambda: stat(h, "queue decrement at 0 held") > before, 40)
+        h.settle_axi()
+        h.drain()
+        assert h.model.queue_count == [int(q & 1 != order) for q in range(128)]
+        for pair in range(64):
+            h.write(REG_QUEUE_RETURN, (2 * pair + order) ^ 1)
+        h.settle_axi()
+        h.run(6)
+    assert stat(h, "queue decrement at 0 held") - held == 128
+    assert not any(h.model.queue_count)
+    h.write(REG_INJECT_HI, 0)
+    h.read(REG_ECC_LOG, lambda value: value & 0xFF == 0xFF)
+    h.read(REG_ERR_STATUS, ERR_SINGLE)
+    h.write(REG_ERR_STATUS, ERR_SINGLE)
+    h.settle_axi()
+
+
 def run_queue_sweep(h):
     h.power_up()
     traffic_ports = list(range(56, 64))
@@ -1233,8 +1276,11 @@ def run_queue_sweep(h):
     # every queue count incremented and decremented in one cycle
     merged_updates(h, [(traffic_ports[q % 8], q) for q in range(128)])
 
-    # every queue count taken through 2047 by a miscorrected queue field
-    wrap_counts(h, traffic_ports)
+    # miscorrected queue fields, which take every count through 2047 up to revision 2
+    if h.revision >= 3:
+        strand_counts(h, traffic_ports)
+    else:
+        wrap_counts(h, traffic_ports)
     for q in range(0, 128, 7):
         h.read(queue_count(q), 0)
     h.read(REG_ERR_STATUS, 0)
@@ -1409,6 +1455,8 @@ def run_back_to_back(h):
     h.read(REG_ERR_STATUS, 0)
     h.settle_axi()
     h.run(4)
+    if h.revision >= 3:
+        part_return_every_queue(h)
 
 
 # ports below 16 stop at their limit, and every eighth port is capped by its 16 entries
@@ -1804,6 +1852,8 @@ def run_axi_race(h):
     h.read(REG_ERR_STATUS, 0)
     h.settle_axi()
     h.run(4)
+    if h.revision >= 3:
+        part_return_races(h)
 
 
 def pool_overflows(h, queues, ports):
@@ -1931,6 +1981,8 @@ def run_registers(h):
 
     # what pool sizes offer and bound
     part_pool_credits(h)
+    if h.revision >= 3:
+        part_return_register(h)
 
 
 def part_release_stall(h):
@@ -2312,8 +2364,8 @@ DIRECTED = {
 def part_lock_registers(h):
     h.scheduler = None
     h.consumer = None
-    h.begin("id_revision_2")
-    h.read(REG_ID, 0x43514D02)
+    h.begin("id_revision_3" if h.revision >= 3 else "id_revision_2")
+    h.read(REG_ID, h.model.id_value)
     h.end()
 
     h.begin("lock_read")
@@ -2518,6 +2570,462 @@ def part_lock_queues(h):
     h.run(4)
 
 
+# revision 3: the queue return
+
+# name: (number, run, what it shows). The carried runs keep the numbers of revision 2, whose ID
+# test gives way to the one of revision 3.
+REPAIR = {
+    "id_revision_3": (13, "registers", "ID reads 0x43514D03"),
+    "return_register": (14, "registers", "QUEUE_RETURN reads 0 with OKAY and takes writes with OKAY, also while "
+                                         "locked, and 0x038 and 0x03C still answer SLVERR"),
+    "recover_limit_one": (15, "grant_errors", "a queue of limit 1 that lost its place to a double error "
+                                              "(INJECT_HI 0x01040000) is recovered by software with QUEUE_RETURN, "
+                                              "takes grants again and fills to its limit"),
+    "recover_locked": (16, "grant_errors", "the same recovery with CFG_LOCK set before it, and the return is "
+                                           "performed"),
+    "return_no_strobe": (17, "back_to_back", "QUEUE_RETURN writes without strobe 0 are answered OKAY and return "
+                                             "nothing"),
+    "return_every_queue": (18, "back_to_back", "each of the 128 queues held at its limit of 1 by a double error is "
+                                               "returned, with data bits 31 to 7 set, and takes a grant again"),
+    "return_meets_grant": (19, "axi_race", "a return in the cycle in which a grant to its queue is stored, and both "
+                                           "count"),
+    "return_waits": (20, "axi_race", "a return waits one cycle for the queue decrement of a completion, and not "
+                                     "for a double error or an empty completion"),
+    "return_back_to_back": (21, "axi_race", "under back-to-back completions cpl_ready falls, the return is done in "
+                                            "its fourth cycle and completions resume"),
+    "return_count_zero": (22, "axi_race", "a return to a count of 0 is ignored and the count never wraps, also when "
+                                          "an increment of the queue falls in its cycle"),
+    "return_core_reset": (23, "core_reset", "a core reset clears a waiting return, and a QUEUE_RETURN write cut "
+                                            "short by a core reset is answered SLVERR"),
+    "return_above_queues": (24, "queues96", "returns to queues at and above NUM_QUEUES = 96 are ignored, and the "
+                                            "completion of such a queue does not hold a return"),
+    "recover_reserve3": (25, "reserve3", "the recovery of recover_limit_one at ELIG_RESERVE = 3 with a limit of 2 "
+                                         "and the scheduler two cycles late"),
+}
+
+
+def directed_tests(revision):
+    if revision >= 3:
+        tests = {name: test for name, test in DIRECTED.items() if name != "id_revision_2"}
+        tests.update(REPAIR)
+        return tests
+    return DIRECTED if revision == 2 else {}
+
+
+# INJECT_HI 0x01040000 flips entry bits 50 and 56, pool bit 2 and queue bit 5, a double error
+LOST_MASK = 0x01040000 << 32
+
+
+def stat(h, name):
+    return h.model.stats.get(name, 0)
+
+
+# cycle m - 1 of the write in flight, which ends at M1, the edge at which the write takes effect
+def to_write_edge(h):
+    h.run_until(lambda: h.model.state == WR1 and h.model.phase_q == 1, 40)
+
+
+# cycle m - 3, the first after the edge that takes the later of the address and data
+def to_write_start(h):
+    h.run_until(lambda: h.model.state == 0 and h.model.aw_full and h.model.w_full and h.model.phase_q == 1, 40)
+    assert h.model.aw_addr & 0xFFC == REG_QUEUE_RETURN
+
+
+def queue_scheduler(queue, ports):
+    def choose(h):
+        eligible_ports = h.eligible_ports(ports)
+        if not h.eligible_queues([queue]) or not eligible_ports:
+            return None
+        return h.record(h.rng.choice(eligible_ports), queue, pool=0)
+    return choose
+
+
+# an event whose entry takes a double error, so that its completion leaves a place of its queue
+def lose_place(h, port, queue):
+    assert not h.pending[port]
+    inject(h, LOST_MASK)
+    h.run_until(lambda: h.eligible_queues([queue]) and h.eligible_ports([port]), 40)
+    h.grant(port, queue, pool=0)
+    h.complete(port)
+    h.run(6)
+
+
+def part_recover(h, name, queue, port, limit, lock=False):
+    h.scheduler = None
+    h.consumer = None
+    h.to_phase(0)
+    pulse_core_reset(h, 2, 0)
+    h.begin(name)
+    program(h, port_limits={port: 16}, queue_limits={queue: limit}, pool_sizes={0: 16})
+    h.write(REG_INJECT_LO, 0)
+    h.write(REG_INJECT_HI, LOST_MASK >> 32)
+    h.write(REG_INJECT_ARM, 1)
+    if lock:
+        h.write(REG_CFG_LOCK, 1)
+    h.settle_axi()
+
+    # the first event takes the mask, and its completion finds a double error
+    h.run_until(lambda: h.eligible_queues([queue]) and h.eligible_ports([port]), 40)
+    record = h.grant(port, queue, pool=0)
+    handle = record_fields(record)["handle"]
+    h.run(2)
+    assert not h.model.inject_arm
+    h.read(queue_count(queue), 1)
+    h.settle_axi()
+    released = len(h.releases)
+    credits = h.credits[0]
+    h.complete(port)
+    h.run(8)
+    assert len(h.releases) == released and h.credits[0] == credits
+
+    # a late scheduler's grants on bits that have just fallen set bits 0 and 1 as well
+    late = ERR_INELIG_QUEUE | ERR_INELIG_PORT if h.model.scheduler_delay > 1 else 0
+    h.read(REG_ERR_STATUS, lambda value: value & ~late == ERR_DOUBLE)
+    h.read(REG_ECC_LOG, (1 << 8) | (port << 16))
+    h.read(REG_ECC_HANDLE, handle)
+    h.read(port_count(port), 0)
+    h.read(queue_count(queue), 1)
+    h.read(pool_credit(0), 0)
+    h.settle_axi()
+    for _ in range(8):
+        assert not h.step()["credit_valid"] and not h.eligible_queues([queue])
+
+    # software reads the logs, returns the place of the event's queue and clears bit 6
+    h.read(REG_ECC_LOG)
+    h.read(REG_ECC_HANDLE, handle)
+    h.write(REG_QUEUE_RETURN, queue)
+    h.write(REG_ERR_STATUS, ERR_DOUBLE | late)
+    h.read(REG_ERR_STATUS, 0)
+    h.read(queue_count(queue), 0)
+    if lock:
+        h.read(REG_CFG_LOCK, 1)
+    h.settle_axi()
+
+    # grants on every bit the scheduler sees high fill the queue to its limit, and its bit stays low
+    grants = h.grants
+    h.scheduler = queue_scheduler(queue, [port])
+    h.run(40)
+    assert h.model.queue_count[queue] == limit and h.grants - grants == limit
+    h.read(queue_count(queue), limit)
+    h.settle_axi()
+    h.scheduler = None
+    for _ in range(8):
+        assert not h.step()["elig_queue"] >> queue & 1
+
+    # normal completions free places until the bit shows again, and the queue fills once more
+    freed = 0
+    shown = False
+    while not shown:
+        h.complete(port)
+        freed += 1
+        for _ in range(8):
+            shown = shown or bool(h.step()["elig_queue"] >> queue & 1)
+    assert freed == h.model.elig_reserve - 1, freed
+    h.scheduler = queue_scheduler(queue, [port])
+    h.run(30)
+    assert h.model.queue_count[queue] == limit
+    h.scheduler = None
+    h.drain()
+    h.run(4)
+    assert len(h.releases) - released == h.grants - grants
+    h.read(queue_count(queue), 0)
+    h.read(port_count(port), 0)
+    h.read(REG_ERR_STATUS, lambda value: value & ~late == 0)
+    h.read(REG_ECC_LOG, (1 << 8) | (port << 16))
+    h.settle_axi()
+    h.end()
+    h.run(4)
+
+
+def part_return_register(h):
+    h.begin("return_register")
+    h.read(REG_QUEUE_RETURN, 0)
+    h.write(REG_QUEUE_RETURN, 0x7F)
+    h.read(REG_QUEUE_RETURN, 0)
+    h.write(REG_CFG_LOCK, 1)
+    h.read(REG_CFG_LOCK, 1)
+    h.write(REG_QUEUE_RETURN, 0xFFFFFFFF)
+    h.write(REG_QUEUE_RETURN, 0x55, strobe=0x0)
+    h.read(REG_QUEUE_RETURN, 0)
+    for address in (0x038, 0x03C):
+        h.write(address, 0x7F)
+        h.read(address, 0)
+    h.read(REG_QUEUE_RETURN | 0x3, 0)
+    h.read(queue_count(127), 0)
+    h.read(REG_ERR_STATUS, 0)
+    h.end()
+    h.settle_axi()
+    h.run(4)
+
+
+def part_return_every_queue(h):
+    h.scheduler = None
+    h.consumer = None
+    h.begin("return_no_strobe")
+    for queue, strobe in ((0, 0x0), (45, 0xE), (127, 0x2), (86, 0x8)):
+        h.write(REG_QUEUE_RETURN, queue * 0x01010101, strobe=strobe)
+    h.settle_axi()
+    h.run(8)
+    assert h.model.queue_count == [1] * 128 and not h.eligible_queues()
+    for queue in (0, 45, 127, 86):
+        h.read(queue_count(queue), 1)
+    h.end()
+
+    # every place is returned, with the data bits above the queue field set
+    h.begin("return_every_queue")
+    returned = stat(h, "return")
+    for queue in range(128):
+        h.write(REG_QUEUE_RETURN, 0xFFFFFF80 | queue)
+    h.settle_axi()
+    h.run(6)
+    assert stat(h, "return") - returned == 128 and not any(h.model.queue_count)
+    for queue in range(0, 128, 9):
+        h.read(queue_count(queue), 0)
+    h.settle_axi()
+
+    # each queue takes a grant again, which fills it
+    h.scheduler = random_scheduler(range(128), range(16))
+    h.run_until(lambda: h.model.queue_count == [1] * 128, 1500)
+    h.scheduler = None
+    h.run(4)
+    assert not h.eligible_queues()
+    for queue in range(4, 128, 9):
+        h.read(queue_count(queue), 1)
+    h.settle_axi()
+    h.drain()
+    h.run(4)
+    for queue in range(0, 128, 13):
+        h.read(queue_count(queue), 0)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.end()
+    h.run(4)
+
+
+def part_return_races(h):
+    h.scheduler = None
+    h.consumer = None
+    h.to_phase(0)
+    pulse_core_reset(h, 2, 0)
+    program(h, port_limits={p: 16 for p in range(8)}, queue_limits={q: 4 for q in range(20, 28)},
+            pool_sizes={i: 100 for i in range(POOLS)})
+    program(h, queue_limits={q: 40 for q in range(28, 32)})
+    h.settle_axi()
+    h.run(4)
+
+    # the grant taken in the cycle that ends at M1 is stored in the cycle of the return
+    h.begin("return_meets_grant")
+    lose_place(h, 0, 20)
+    h.read(queue_count(20), 1)
+    h.settle_axi()
+    meets = stat(h, "return meets increment")
+    h.write(REG_QUEUE_RETURN, 20)
+    to_write_edge(h)
+    assert h.eligible_queues([20]) and h.eligible_ports([1])
+    h.grant(1, 20)
+    h.step()
+    assert stat(h, "return meets increment") == meets + 1 and h.model.queue_count[20] == 1
+    h.settle_axi()
+    h.read(queue_count(20), 1)
+    h.settle_axi()
+    h.complete(1)
+    h.run(8)
+    h.read(queue_count(20), 0)
+    h.settle_axi()
+    h.end()
+
+    # A completion taken in cycle m - 3 decrements its queue at the end of cycle m, the first cycle
+    # of the return, which then waits one cycle. cpl_ready is low from cycle m to the return.
+    h.begin("return_waits")
+    lose_place(h, 2, 21)
+    h.grant(3, 24)
+    h.run(4)
+    waits = stat(h, "return waits")
+    h.write(REG_QUEUE_RETURN, 21)
+    to_write_start(h)
+    h.forced_completion = 3
+    h.step()
+    assert h.completion_hold is None
+    h.run(2)
+    assert h.model.return_pending == 1
+    h.run(6)
+    assert stat(h, "return waits") == waits + 1 and h.model.queue_count[21] == 0
+
+    # A double error and an empty completion decrement no queue, so the return goes ahead at once.
+    # The first return takes the place that its own completion leaves.
+    inject(h, LOST_MASK)
+    h.run_until(lambda: h.eligible_queues([25]) and h.eligible_ports([5]), 40)
+    h.grant(5, 25)
+    h.run(4)
+    h.write(REG_QUEUE_RETURN, 25)
+    to_write_start(h)
+    h.forced_completion = 5
+    h.step()
+    h.run(8)
+    assert stat(h, "return waits") == waits + 1 and h.model.queue_count[25] == 0
+    lose_place(h, 4, 26)
+    h.write(REG_QUEUE_RETURN, 26)
+    to_write_start(h)
+    h.forced_completion = 6
+    h.step()
+    h.run(8)
+    assert stat(h, "return waits") == waits + 1 and h.model.queue_count[26] == 0
+    for queue in (21, 24, 25, 26):
+        h.read(queue_count(queue), 0)
+    h.read(REG_ERR_STATUS, ERR_DOUBLE | ERR_EMPTY)
+    h.write(REG_ERR_STATUS, 0x1FF)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.end()
+
+    # completions in every cycle, the last three before the return each decrementing a queue
+    h.begin("return_back_to_back")
+    lose_place(h, 7, 22)
+    h.scheduler = random_scheduler(range(28, 32), range(8))
+    h.run(40)
+    h.scheduler = None
+    h.consumer = random_consumer(1.0)
+    h.run(4)
+    waits = stat(h, "return waits")
+    h.write(REG_QUEUE_RETURN, 22)
+    h.run_until(lambda: h.model.return_pending, 40)
+    ready = [h.step()["cpl_ready"] for _ in range(6)]
+    assert ready == [0, 0, 0, 0, 1, 1] and stat(h, "return waits") == waits + 3, (ready, stat(h, "return waits"))
+    h.drain()
+    h.run(4)
+    for queue in (22, 28, 29, 30, 31):
+        h.read(queue_count(queue), 0)
+    h.read(REG_ERR_STATUS, ERR_DOUBLE)
+    h.write(REG_ERR_STATUS, ERR_DOUBLE)
+    h.settle_axi()
+    h.end()
+
+    # returns to an empty queue change nothing, and one that meets an increment leaves a count of 1
+    h.begin("return_count_zero")
+    zero = stat(h, "return to a count of 0")
+    meets = stat(h, "return to a count of 0 meets increment")
+    h.write(REG_QUEUE_RETURN, 23)
+    h.write(REG_QUEUE_RETURN, 23)
+    h.read(queue_count(23), 0)
+    h.settle_axi()
+    h.run(4)
+    assert stat(h, "return to a count of 0") == zero + 2
+    h.write(REG_QUEUE_RETURN, 23)
+    to_write_edge(h)
+    assert h.eligible_queues([23]) and h.eligible_ports([0])
+    h.grant(0, 23)
+    h.step()
+    assert stat(h, "return to a count of 0 meets increment") == meets + 1 and h.model.queue_count[23] == 1
+    h.settle_axi()
+    h.read(queue_count(23), 1)
+    h.settle_axi()
+    h.complete(0)
+    h.run(8)
+    h.read(queue_count(23), 0)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.end()
+    h.run(4)
+
+
+def part_return_core_reset(h):
+    h.begin("return_core_reset")
+    h.scheduler = None
+    h.consumer = None
+    program(h, port_limits={p: 16 for p in range(8)}, queue_limits={30: 4, 31: 40, 32: 40},
+            pool_sizes={i: 64 for i in range(POOLS)})
+    h.settle_axi()
+    h.run(4)
+    lose_place(h, 0, 30)
+    h.scheduler = random_scheduler([31, 32], range(1, 8))
+    h.run(30)
+    h.scheduler = None
+    h.consumer = random_consumer(1.0)
+    h.run(3)
+
+    # the return waits behind the completion of cycle m - 3 and meets a reset that begins at m + 1
+    h.write(REG_QUEUE_RETURN, 30)
+    to_write_start(h)
+    h.drive["core_rst_n"] = 0
+    h.run(3)
+    assert h.model.return_pending and not h.model.core_reset
+    h.step()
+    assert h.model.return_pending and h.model.core_reset
+    h.drive["core_rst_n"] = 1
+    h.step()
+    assert not h.model.return_pending
+    h.run_until(lambda: h.model.core_run, 20)
+    h.consumer = None
+    h.settle_axi()
+    h.run(8)
+
+    # a write whose M1 falls in the first cycle of a reset is not performed
+    h.to_phase(0)
+    h.write(REG_QUEUE_RETURN, 31, resp=SLVERR)
+    h.drive["core_rst_n"] = 0
+    h.run(2)
+    h.drive["core_rst_n"] = 1
+    h.settle_axi()
+    h.run_until(lambda: h.model.core_run, 20)
+    h.run(6)
+    h.read(queue_count(30), 0)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.end()
+    h.run(4)
+
+
+def part_return_above_queues(h):
+    top = h.model.num_queues
+    h.scheduler = None
+    h.consumer = None
+    h.to_phase(0)
+    pulse_core_reset(h, 2, 0)
+    h.begin("return_above_queues")
+    program(h, port_limits={p: 16 for p in range(8)}, queue_limits={top - 1: 1, 63: 1, 31: 1},
+            pool_sizes={i: 100 for i in range(POOLS)})
+    h.settle_axi()
+    h.run(4)
+    for port, queue in ((0, top - 1), (1, 63), (2, 31)):
+        lose_place(h, port, queue)
+
+    # queue 127 is 95 without bit 5 and 63 without bit 6, and both hold a place
+    ignored = stat(h, "return above NUM_QUEUES")
+    for queue in (top, 127, 110):
+        h.write(REG_QUEUE_RETURN, queue)
+    h.settle_axi()
+    h.run(6)
+    assert stat(h, "return above NUM_QUEUES") == ignored + 3
+    for queue in (top - 1, 63, 31):
+        h.read(queue_count(queue), 1)
+    for queue in (top, 127, 110):
+        h.read(queue_count(queue), 0)
+    h.settle_axi()
+
+    # the completion of an event of queue 100 in the first cycle of a return decrements no queue
+    waits = stat(h, "return waits")
+    h.grant(3, 100, allow_break=True)
+    h.run(4)
+    h.write(REG_QUEUE_RETURN, top - 1)
+    to_write_start(h)
+    h.forced_completion = 3
+    h.step()
+    h.run(8)
+    assert stat(h, "return waits") == waits and h.model.queue_count[top - 1] == 0
+    h.write(REG_QUEUE_RETURN, 63)
+    h.write(REG_QUEUE_RETURN, 31)
+    h.settle_axi()
+    h.run(4)
+    for queue in (top - 1, 63, 31):
+        h.read(queue_count(queue), 0)
+    h.read(REG_ERR_STATUS, ERR_DOUBLE | ERR_INELIG_QUEUE | ERR_BAD_QUEUE)
+    h.write(REG_ERR_STATUS, 0x1FF)
+    h.read(REG_ERR_STATUS, 0)
+    h.settle_axi()
+    h.end()
+    h.run(4)
+
+
 # runs with other parameters, written to a folder of their own
 
 def run_queues96(h):
@@ -2620,7 +3128,11 @@ def run_queues96(h):
     h.write(REG_INJECT_HI, ((1 << 58) | (1 << 60) | (1 << 61)) >> 32)
     h.settle_axi()
     h.model.allow_wrap = True
-    for queue, low_bit, count in ((100, False, COUNT_MASK), (68, True, 0), (70, False, 1), (102, False, 0)):
+    counts = ((100, False, COUNT_MASK), (68, True, 0), (70, False, 1), (102, False, 0))
+    if h.revision >= 3:
+        # queue 68 stays at 0, and then keeps the place of its own event, whose decrement goes to 100
+        counts = ((100, False, 0), (68, True, 1), (70, False, 1), (102, False, 0))
+    for queue, low_bit, count in counts:
         h.write(REG_INJECT_ARM, 1)
         h.run_until(lambda: h.model.inject_arm, 20)
         if queue < top and not low_bit:
@@ -2670,6 +3182,8 @@ def run_queues96(h):
     h.run(4)
     if h.revision >= 2:
         part_lock_queues(h)
+    if h.revision >= 3:
+        part_return_above_queues(h)
 
 
 # The scheduler decides on the bits of two cycles back, so a queue or port takes up to ELIG_RESERVE
@@ -2764,6 +3278,8 @@ def run_reserve3(h):
     h.read(REG_ERR_STATUS)
     h.settle_axi()
     h.run(4)
+    if h.revision >= 3:
+        part_recover(h, "recover_reserve3", 21, 6, 2)
 
 
 # long mixed traffic from one seed: grants, completions, stalls, limit and pool writes, reads, resets,
@@ -2876,6 +3392,8 @@ def run_random(h, cycles):
     actions += ["pools", "drain", "core reset", "cfg reset"]
     if h.revision >= 2:
         actions.append("lock")
+    if h.revision >= 3:
+        actions += ["return"] * 2
     while h.cycle < cycles:
         action = rng.choice(actions)
         if action == "traffic":
@@ -2899,6 +3417,9 @@ def run_random(h, cycles):
             configure()
         elif action == "lock":
             h.write(REG_CFG_LOCK, 1)
+        elif action == "return":
+            if h.model.lost:
+                h.write(REG_QUEUE_RETURN, h.model.lost.pop(0))
         else:
             cfg_reset()
         h.run(rng.randint(5, 120))
@@ -2936,8 +3457,8 @@ RANDOM_LIMIT = 60000
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", help="folder of the case files, tests/cases or tests/cases/rev2 by default")
-    parser.add_argument("--revision", type=int, choices=(1, 2), default=1, help="revision of the block")
+    parser.add_argument("--out", help="folder of the case files, tests/cases or tests/cases/revN by default")
+    parser.add_argument("--revision", type=int, choices=(1, 2, 3), default=1, help="revision of the block")
     parser.add_argument("--stats", action="store_true", help="print event counts of each run")
     parser.add_argument("--random", type=int, metavar="SEED", help="write the random run of this seed only")
     parser.add_argument("--cycles", type=int, default=20000, help="length of the random run")
@@ -2946,7 +3467,7 @@ def main():
     if args.out is None:
         args.out = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
         if args.revision >= 2:
-            args.out = os.path.join(args.out, "rev2")
+            args.out = os.path.join(args.out, f"rev{args.revision}")
     if args.random is not None:
         assert 0 < args.cycles <= RANDOM_LIMIT, f"a random run takes 1 to {RANDOM_LIMIT} cycles"
         name = f"random_{args.random}"
@@ -2985,9 +3506,9 @@ def main():
     if not args.runs:
         report_register_coverage(written, read, args.revision)
         if args.revision >= 2:
-            missing = sorted(set(DIRECTED) - begun)
+            missing = sorted(set(directed_tests(args.revision)) - begun)
             assert not missing, "directed tests never run: " + " ".join(missing)
-            write_directed_index(args.out)
+            write_directed_index(args.out, args.revision)
 
 
 # the same run with a lock write that leaves LOCK clear must give the same core outputs, cycle by cycle
@@ -3001,14 +3522,16 @@ def check_lock_leaves_core(h, function, seed):
     print(f"{h.name}: core outputs of all {len(h.core_trace)} cycles equal those of the run without the lock")
 
 
-def write_directed_index(directory):
+# revision 3 lists the tests of the queue return, which must fail on revision 2
+def write_directed_index(directory, revision):
+    tests = REPAIR if revision >= 3 else DIRECTED
     path = os.path.join(directory, "directed.txt")
     with open(path, "w") as handle:
-        handle.write(f"# generated by {COMMAND} --revision 2; do not edit\n")
+        handle.write(f"# generated by {COMMAND} --revision {revision}; do not edit\n")
         handle.write("# number, run, name and what the test shows\n")
-        for name, (number, run, text) in sorted(DIRECTED.items(), key=lambda item: item[1][0]):
+        for name, (number, run, text) in sorted(tests.items(), key=lambda item: item[1][0]):
             handle.write(f"{number} {run} {name} {text}\n")
-    print(f"directed tests: {len(DIRECTED)} -> {os.path.relpath(path)}")
+    print(f"directed tests: {len(tests)} -> {os.path.relpath(path)}")
 
 
 def print_stats(h, enabled):
@@ -3022,6 +3545,8 @@ def report_register_coverage(written, read, revision):
     writable = [REG_ERR_STATUS, REG_INJECT_LO, REG_INJECT_HI, REG_INJECT_ARM]
     if revision >= 2:
         writable.append(REG_CFG_LOCK)
+    if revision >= 3:
+        writable.append(REG_QUEUE_RETURN)
     writable += [pool_size(i) for i in range(POOLS)]
     writable += [queue_limit(q) for q in range(128)] + [port_limit(p) for p in range(NUM_PORTS)]
     missing_read = [a for a in readable if a not in read]
