@@ -38,12 +38,17 @@ check_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap
 # empty keeps the point-by-point pin access reading of releases 1.0 to 1.2
 ACCEPTANCE_ARGS ?=
 
+# Releases 1.0 to 1.3 are rebuilt as released, and their stripes reserve 24.1% of the M6 and M7
+# tracks over the die. Their checks list that shortfall with this reason and pass on; release
+# 1.4 sets the variable empty and is held to the full quarter.
+RESERVED_SHARE_ARGS ?= --known-share-miss "releases 1.0 to 1.3 as released, mended in release 1.4"
+
 acceptance:
 	@test -n "$(ACCEPTANCE_DEF)" || { echo "acceptance: no DEF in $(LAYOUT_RESULTS)"; exit 1; }
 	@mkdir -p $(CHECK_REPORTS)
 	$(PYTHON) scripts/acceptance_report.py --def $(ACCEPTANCE_DEF) --lef $(CHECK_LEFS) \
 		--period-tracks $(RESERVED_PERIOD_TRACKS) --reserved-tracks $(RESERVED_TRACKS) \
-		$(ACCEPTANCE_ARGS) --out $(CHECK_REPORTS)/acceptance.rst
+		$(ACCEPTANCE_ARGS) $(RESERVED_SHARE_ARGS) --out $(CHECK_REPORTS)/acceptance.rst
 
 # two corners side by side, one thread each
 skew:

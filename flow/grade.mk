@@ -122,7 +122,7 @@ grade-early: grade-place
 
 grade-floorplan-checks: grade-place
 	$(PYTHON) scripts/check_floorplan.py --def $(GRADE_RESULTS)/3_place.def --floorplan-def $(GRADE_RESULTS)/2_floorplan.def \
-		--reports $(GRADE)/reports
+		--reports $(GRADE)/reports $(RESERVED_SHARE_ARGS)
 	+$(GRADE_LAYOUT) utilization
 
 grade-port-cells:

@@ -39,8 +39,12 @@ set strap_spacing 1.0
 set strap_margin 0.3
 lassign [free_part M6 [ord::dbu_to_microns [$core yMin]]] m6_pitch m6_low
 lassign [free_part M7 [ord::dbu_to_microns [$core xMin]]] m7_pitch m7_low
-set m6_offset [expr {$m6_low + $strap_margin + $strap_width / 2}]
-set m7_offset [expr {$m7_low + $strap_margin + $strap_width / 2}]
+
+# a layout may move the bands' upper edges and keep its straps, mesh and supply pins in place
+set m6_margin [expr {[info exists ::env(STRAP_MARGIN_M6)] ? $::env(STRAP_MARGIN_M6) : $strap_margin}]
+set m7_margin [expr {[info exists ::env(STRAP_MARGIN_M7)] ? $::env(STRAP_MARGIN_M7) : $strap_margin}]
+set m6_offset [expr {$m6_low + $m6_margin + $strap_width / 2}]
+set m7_offset [expr {$m7_low + $m7_margin + $strap_width / 2}]
 
 # Each M8 or M9 strap covers the M6 or M7 strap of its net, so the vias from M9 down to M6 stack.
 set mesh_width 1.6

@@ -62,7 +62,7 @@ spares-early: spares-place
 
 spares-floorplan-checks: spares-place
 	$(PYTHON) scripts/check_floorplan.py --def $(SPARES_RESULTS)/3_place.def --floorplan-def $(SPARES_RESULTS)/3_place.def \
-		--reports $(SPARES)/reports
+		--reports $(SPARES)/reports $(RESERVED_SHARE_ARGS)
 	$(MAKE) --no-print-directory spares-utilization
 
 spares-utilization: $(SPARES_START_DEF)

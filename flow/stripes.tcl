@@ -2,16 +2,23 @@
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set period_tracks $::env(RESERVED_PERIOD_TRACKS)
-set band_tracks $::env(RESERVED_TRACKS)
 
 foreach layer_name {M6 M7} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set pitch [$layer getPitch]
+  set band_tracks $::env(RESERVED_TRACKS)
+  if {[info exists ::env(RESERVED_TRACKS_$layer_name)] && $::env(RESERVED_TRACKS_$layer_name) ne ""} {
+    set band_tracks $::env(RESERVED_TRACKS_$layer_name)
+  }
   set period [expr {$pitch * $period_tracks}]
   set width [expr {$pitch * $band_tracks}]
 
-  # each band sits in the middle of its period, counted from the die origin
+  # each band sits in the middle of its period, counted from the die origin, unless the
+  # first reserved track is given
   set low [expr {($period - $width) / 2}]
+  if {[info exists ::env(RESERVED_FIRST_TRACK)] && $::env(RESERVED_FIRST_TRACK) ne ""} {
+    set low [expr {$pitch * $::env(RESERVED_FIRST_TRACK)}]
+  }
   if {[$layer getDirection] eq "HORIZONTAL"} {
     set extent [$die yMax]
   } else {

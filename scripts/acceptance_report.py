@@ -14,6 +14,9 @@ from lefdef import (LayoutError, SUPPLY_USES, component_box, def_units, distance
 
 EXAMPLES = 8
 
+# the reserved share of each layer's tracks over the die, in percent
+RESERVED_SHARE = 25.0
+
 # how a trunk shape off the trunk layers is read as pin access
 ACCESS_READINGS = {
     "point-by-point": "every point of them lies within {distance} um of some pin of the same net, which lets "
@@ -56,6 +59,7 @@ class Section:
         self.header = None
         self.notes = []
         self.problems = []
+        self.misses = []
 
     def fail(self, text):
         self.passed = False
@@ -83,7 +87,7 @@ def track_lines(design, layer_name, axis):
     return sorted(set(lines))
 
 
-def cross_check(design, library, layer_name, period_tracks, reserved_tracks, section):
+def cross_check(design, library, layer_name, period_tracks, reserved_tracks, known_miss, section):
     layer = library.layers.get(layer_name)
     if layer is None or layer["direction"] not in ("HORIZONTAL", "VERTICAL") or not layer["pitch"]:
         section.fail(f"{layer_name}: layer, direction or pitch missing from the LEF")
@@ -137,10 +141,21 @@ def cross_check(design, library, layer_name, period_tracks, reserved_tracks, sec
     for problem in problems:
         section.fail(f"{layer_name}: {problem}")
 
-    share = 100 * sum(covered) / len(lines) if lines else 0.0
+    # the share counts every track position across the die, whether or not the DEF lists it
+    die_tracks = (across_high - across_low) // pitch
+    share = 100 * sum(covered) / die_tracks if die_tracks else 0.0
+    listed = 100 * sum(covered) / len(lines) if lines else 0.0
     section.rows.append([layer_name, str(len(stripes)), microns(width, scale), microns(period, scale),
                          f"{min(covered) if covered else 0}-{max(covered) if covered else 0}",
-                         f"{sum(covered)} of {len(lines)} ({share:.1f}%)"])
+                         f"{sum(covered)} of {len(lines)} ({listed:.1f}%)",
+                         f"{sum(covered)} of {die_tracks} ({share:.2f}%)"])
+    if share < RESERVED_SHARE:
+        shortfall = (f"{layer_name}: the stripes reserve {sum(covered)} of the {die_tracks} tracks over the die, "
+                     f"{share:.2f}%, below {RESERVED_SHARE:.0f}%")
+        if known_miss:
+            section.misses.append(f"{shortfall} ({known_miss})")
+        else:
+            section.fail(shortfall)
     return [blockage["rect"] for blockage in design.blockages if blockage["layer"] == layer_name]
 
 
@@ -393,13 +408,20 @@ def check_padding(design, library, args, section):
 
 # report
 
+def verdict_of(section):
+    if not section.passed:
+        return "FAIL"
+    return "PASS, LISTED MISS" if section.misses else "PASS"
+
+
 def render(design_path, sections, passed):
     lines = []
     for section in sections:
-        verdict = "PASS" if section.passed else "FAIL"
-        lines.append(f"{verdict} {section.title}: {section.figure}")
+        lines.append(f"{verdict_of(section)} {section.title}: {section.figure}")
         for problem in section.problems:
             lines.append(f"    {problem}")
+        for miss in section.misses:
+            lines.append(f"    listed miss: {miss}")
     lines.append(f"acceptance: {'PASS' if passed else 'FAIL'} ({design_path})")
     return "\n".join(lines)
 
@@ -411,7 +433,7 @@ def render_rst(design_path, lef_paths, sections, passed):
     lines.append("")
     for section in sections:
         lines += rst_title(section.title[0].upper() + section.title[1:], "-")
-        lines.append(f"**{'PASS' if section.passed else 'FAIL'}**: {section.figure}.")
+        lines.append(f"**{verdict_of(section)}**: {section.figure}.")
         lines.append("")
         for note in section.notes:
             lines.append(note)
@@ -423,6 +445,12 @@ def render_rst(design_path, lef_paths, sections, passed):
             lines.append("")
             for problem in section.problems:
                 lines.append(f"* {problem}")
+            lines.append("")
+        if section.misses:
+            lines.append("Listed misses, not counted as failures:")
+            lines.append("")
+            for miss in section.misses:
+                lines.append(f"* {miss}")
             lines.append("")
     return "\n".join(lines)
 
@@ -443,9 +471,12 @@ def check_reserved(design, library, args, section):
             if len(examples) < EXAMPLES:
                 examples.append(f"{owner}: {kind} on {layer} at {where(rect, library.scale)}")
 
-    section.header = ["layer", "stripes", "width um", "period um", "tracks in each", "tracks over the die"]
+    section.header = ["layer", "stripes", "width um", "period um", "tracks in each", "of the DEF's tracks",
+                      "of the tracks over the die"]
+    layer_tracks = dict(args.layer_tracks)
     for layer in args.reserved_layers:
-        band_rects[layer] = cross_check(design, library, layer, args.period_tracks, args.reserved_tracks, section)
+        band_rects[layer] = cross_check(design, library, layer, args.period_tracks,
+                                        layer_tracks.get(layer, args.reserved_tracks), args.known_share_miss, section)
 
     # wires and vias
     for name, net in design.nets.items():
@@ -480,10 +511,12 @@ def check_reserved(design, library, args, section):
     section.figure = (f"{signal} signal or clock shapes and {supply} supply shapes in the reserved stripes "
                       f"of {layers}, of {tested} shapes on those layers")
     section.notes.append(
-        f"The stripes are the routing blockages of the DEF on {layers}. Each must block {args.reserved_tracks} of "
-        f"every {args.period_tracks} tracks, run the length of the die, and repeat at an even pitch from one die "
-        f"edge to the other. Wires, vias and pins of every net, and the special wiring of the supplies, are tested "
-        f"against them.")
+        f"The stripes are the routing blockages of the DEF on {layers}. Each must block "
+        f"{', '.join(f'{layer_tracks.get(layer, args.reserved_tracks)} on {layer}' for layer in args.reserved_layers)} "
+        f"of every {args.period_tracks} tracks, run the length of the die, and repeat at an even pitch from one die "
+        f"edge to the other. Together they must reserve at least {RESERVED_SHARE:.0f}% of each layer's tracks over "
+        f"the die, counted as the die's width across the layer's direction over its pitch. Wires, vias and pins of "
+        f"every net, and the special wiring of the supplies, are tested against them.")
     if design.routed_nets == 0:
         section.fail("the DEF holds no routed net, so it is not a routed database")
     if special_shapes == 0:
@@ -491,6 +524,11 @@ def check_reserved(design, library, args, section):
     if signal or supply:
         section.fail(", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())))
         section.problems.extend(examples)
+
+
+def layer_count(text):
+    layer, _, count = text.partition("=")
+    return layer, int(count)
 
 
 def main():
@@ -501,6 +539,11 @@ def main():
     parser.add_argument("--reserved-layers", nargs="+", default=["M6", "M7"])
     parser.add_argument("--period-tracks", type=int, default=160)
     parser.add_argument("--reserved-tracks", type=int, default=40)
+    parser.add_argument("--layer-tracks", type=layer_count, action="append", default=[], metavar="LAYER=TRACKS",
+                        help="reserved tracks of each stripe on one layer, where they differ from --reserved-tracks")
+    parser.add_argument("--known-share-miss", metavar="REASON",
+                        help="a layout as released whose stripes hold less than the share: the shortfall is listed "
+                             "with this reason and does not fail the report")
     parser.add_argument("--clock-port", nargs="+", default=["core_clk"])
     parser.add_argument("--clock-gate-cells", nargs="+", default=["ICG*"])
     parser.add_argument("--trunk-layers", nargs="+", default=["M5", "M6"])

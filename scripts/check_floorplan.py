@@ -111,7 +111,7 @@ def check_outline(design, library, settings):
     return passed, figure
 
 
-def check_stripes(design, library, layer_name):
+def check_stripes(design, library, layer_name, known_miss=None):
     layer = library.layers.get(layer_name)
     if layer is None or layer["direction"] not in ("HORIZONTAL", "VERTICAL"):
         raise CheckError(f"layer {layer_name} or its direction is missing from the LEF")
@@ -162,14 +162,22 @@ def check_stripes(design, library, layer_name):
     pitches = [second[0] - first[0] for first, second in zip(stripes, stripes[1:])]
     pitch = sum(pitches) / len(pitches)
     share = covered[0] / (pitch / step)
-    total_share = sum(covered) / len(tracks)
+    die_tracks = (high - low) // step
+    total_share = sum(covered) / die_tracks
     figure = (f"{len(stripes)} stripes of {covered[0]} tracks every {microns(design, pitch):.2f} um, "
-              f"{100 * share:.1f}% of tracks in each period, {100 * total_share:.1f}% of all")
+              f"{100 * share:.1f}% of tracks in each period, {sum(covered)} of the {die_tracks} tracks over "
+              f"the die ({100 * total_share:.2f}%)")
     if max(pitches) - min(pitches) > step or max(widths) - min(widths) > step or len(set(covered)) > 1:
         return False, figure + ", uneven"
     if stripes[0][0] - low > pitch or high - stripes[-1][1] > pitch:
         return False, figure + ", a period without a stripe at the edge"
-    return abs(share - RESERVED_SHARE) <= 1 / (pitch / step) + 1e-9, figure
+    if share < RESERVED_SHARE - 1e-9:
+        return False, figure + f", below {100 * RESERVED_SHARE:.0f}% in each period"
+    if total_share < RESERVED_SHARE - 1e-9:
+        if known_miss:
+            return True, figure + f", listed miss: below {100 * RESERVED_SHARE:.0f}% over the die ({known_miss})"
+        return False, figure + f", below {100 * RESERVED_SHARE:.0f}% over the die"
+    return True, figure
 
 
 def bus_index(name):
@@ -489,6 +497,9 @@ def main():
     parser.add_argument("--flow-dir", default=REPOSITORY / "flow")
     parser.add_argument("--reports", default=REPOSITORY / "build" / "cqm" / "reports")
     parser.add_argument("--first-stage", default="*reset_sync[./]first_stage*")
+    parser.add_argument("--known-share-miss", metavar="REASON",
+                        help="a layout as released whose stripes hold less than the share over the die: "
+                             "the shortfall is listed with this reason and does not fail the check")
     arguments = parser.parse_args()
 
     results = []
@@ -521,7 +532,8 @@ def main():
         results.append(("utilization", *check_utilization(floorplan, floorplan_library)))
         results.append(("outline", *check_outline(design, library, settings)))
         for layer in RESERVED_LAYERS:
-            results.append((f"reserved stripes {layer}", *check_stripes(design, library, layer)))
+            results.append((f"reserved stripes {layer}", *check_stripes(design, library, layer,
+                                                                         arguments.known_share_miss)))
         results.append(("pin sides", *check_pins(design)))
         results.append(("north bus order", *check_bus_order(design)))
         results.extend(check_macros(design, library, core))

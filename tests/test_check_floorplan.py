@@ -17,10 +17,15 @@ def case(tmp_path):
     return tmp_path / "case"
 
 
-def run(case):
+# The case's die spans five and a half M6 periods, so its five M6 stripes reserve 22.7% of the
+# tracks over it: every run lists that, and one test sees it fail without the listing.
+CASE_SHARE_MISS = ("--known-share-miss", "the case's die spans five and a half M6 periods")
+
+
+def run(case, options=CASE_SHARE_MISS):
     result = subprocess.run(
         [sys.executable, str(SCRIPT), "--def", str(case / "cqm_placed.def"), "--floorplan-def", str(case / "cqm_placed.def"),
-         "--flow-dir", str(case), "--reports", str(case / "reports")],
+         "--flow-dir", str(case), "--reports", str(case / "reports"), *options],
         capture_output=True, text=True, timeout=120)
     return result.returncode, result.stdout + result.stderr
 
@@ -112,6 +117,17 @@ def test_blockages_of_one_layer_missing(case):
     code, output = run(case)
     assert code != 0
     assert verdict(output, "reserved stripes M7") == "FAIL"
+
+
+def test_stripes_short_of_the_share_over_the_die(case):
+    code, output = run(case, options=())
+    assert code != 0
+    assert verdict(output, "reserved stripes M6") == "FAIL"
+    assert "200 of the 881 tracks over the die (22.70%), below 25% over the die" in output
+    assert verdict(output, "reserved stripes M7") == "PASS"
+    code, output = run(case)
+    assert code == 0, output
+    assert "listed miss: below 25% over the die (the case's die spans five and a half M6 periods)" in output
 
 
 def test_stripe_too_narrow(case):

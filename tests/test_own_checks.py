@@ -94,6 +94,45 @@ def test_stripe_of_wrong_width(tmp_path, routed):
     assert "M6: stripe widths" in output
 
 
+def wider_die(routed):
+    # two tracks more of die on each axis, stripes to its edges: 80 of 322 tracks reserved, 24.8%
+    wide = edit(routed, "DIEAREA ( 0 0 ) ( 20480 20480 )", "DIEAREA ( 0 0 ) ( 20608 20608 )")
+    for low, high in ((3840, 6400), (14080, 16640)):
+        wide = edit(wide, f"- LAYER M6 RECT ( 0 {low} ) ( 20480 {high} )", f"- LAYER M6 RECT ( 0 {low} ) ( 20608 {high} )")
+        wide = edit(wide, f"- LAYER M7 RECT ( {low} 0 ) ( {high} 20480 )", f"- LAYER M7 RECT ( {low} 0 ) ( {high} 20608 )")
+    return wide
+
+
+def test_stripes_short_of_the_share(tmp_path, routed):
+    wide = wider_die(routed)
+    code, output, report = acceptance(tmp_path, wide)
+    assert code != 0
+    assert verdict(output, "reserved tracks") == "FAIL"
+    assert "M7: the stripes reserve 80 of the 322 tracks over the die, 24.84%, below 25%" in output
+    assert "M6: the stripes reserve 80 of the 322 tracks over the die" in output
+    assert "**FAIL**" in report.read_text()
+
+
+def test_known_share_miss_is_listed(tmp_path, routed):
+    wide = wider_die(routed)
+    code, output, report = acceptance(tmp_path, wide, "--known-share-miss", "as released")
+    assert code == 0, output
+    assert "PASS, LISTED MISS reserved tracks:" in output
+    assert "listed miss: M7: the stripes reserve 80 of the 322 tracks over the die, 24.84%, below 25% (as released)" in output
+    assert "Listed misses, not counted as failures:" in report.read_text()
+
+
+def test_wider_stripes_on_one_layer(tmp_path, routed):
+    wider = edit(routed, "- LAYER M6 RECT ( 0 3840 ) ( 20480 6400 )", "- LAYER M6 RECT ( 0 3776 ) ( 20480 6464 )")
+    wider = edit(wider, "- LAYER M6 RECT ( 0 14080 ) ( 20480 16640 )", "- LAYER M6 RECT ( 0 14016 ) ( 20480 16704 )")
+    code, output, _ = acceptance(tmp_path, wider)
+    assert code != 0
+    assert "M6: stripes cover [42] tracks each, planned 40" in output
+    code, output, _ = acceptance(tmp_path, wider, "--layer-tracks", "M6=42")
+    assert code == 0, output
+    assert verdict(output, "reserved tracks") == "PASS"
+
+
 def test_clock_trunk_on_m7(tmp_path, routed):
     bad = edit(routed, "      NEW M6 ( 8148 10000 ) VIA56\n",
                "      NEW M6 ( 8148 10000 ) VIA67\n      NEW M7 ( 8148 10000 ) ( 8148 12000 )\n"
