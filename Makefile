@@ -41,22 +41,30 @@ include flow/drc_search.mk
 
 # continuous integration: function checks, the flow through placement and its checks,
 # equivalence, the early sign-off run and the floorplan targets, for release 1.0, for the
-# 1 GHz grade and for its spare-cell base. The two lines share no folder, so they run side by
-# side, each in order; the spare-cell base follows the grade, whose netlist it takes.
-.PHONY: ci ci-1.0 ci-later ci-function ci-bench-runs ci-early ci-floorplan ci-sim ci-rev2 ci-rev2-function ci-grade ci-spares
+# 1 GHz grade and its spare-cell base, and for revision 3. The three lines share no folder, so
+# they run side by side, each in order, once the patched sources that the later two read are
+# made; the spare-cell base follows the grade, whose netlist it takes.
+.PHONY: ci ci-1.0 ci-later ci-rev3-line ci-function ci-bench-runs ci-early ci-floorplan ci-sim ci-rev2 ci-rev2-function \
+	ci-grade ci-spares ci-rev3-function ci-rev3 ci-rev3-layout
 CI_STEPS_1.0 := ci-function ci-bench-runs place flow-checks flow-checks-fail equiv ci-early ci-floorplan ci-sim
 CI_STEPS_LATER := ci-rev2-function ci-rev2 ci-grade ci-spares
+CI_STEPS_REV3 := ci-rev3-function ci-rev3 ci-rev3-layout
+CI_SOURCES_HELD = $(SIGNOFF_SOURCES_HELD) -o $(STAMP_DIR)/rev3-sources.sha -o $(REV3_SRC)/applied.txt
 
 # make stops at the first step that fails, so reaching the end means every step passed
 ci:
-	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-1.0 ci-later
-	@echo "ci: $(words $(CI_STEPS_1.0) $(CI_STEPS_LATER)) passed, 0 failed"
+	$(MAKE) --no-print-directory rev2-sources grade-sources rev3-sources
+	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-1.0 ci-later ci-rev3-line
+	@echo "ci: $(words $(CI_STEPS_1.0) $(CI_STEPS_LATER) $(CI_STEPS_REV3)) passed, 0 failed"
 
 ci-1.0:
 	$(MAKE) --no-print-directory -j1 $(CI_STEPS_1.0)
 
 ci-later:
-	$(MAKE) --no-print-directory -j1 $(CI_STEPS_LATER)
+	$(MAKE) --no-print-directory -j1 $(CI_SOURCES_HELD) $(CI_STEPS_LATER)
+
+ci-rev3-line:
+	$(MAKE) --no-print-directory -j1 $(CI_SOURCES_HELD) $(CI_STEPS_REV3)
 
 SIGNOFF_JOBS ?=
 SIGNOFF_CORES = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
@@ -75,6 +83,23 @@ ci-rev2-function: rev2-sources
 
 ci-rev2:
 	$(MAKE) --no-print-directory -f tb/rev2.mk ci-rev2
+
+# revision 3: the sign-off function checks on its sources, its bench runs and the directed tests
+# that must fail on revision 2's RTL, and its layout through placement with the checks of the
+# spare-cell base and the full share of the reserved stripes
+ci-rev3-function: rev3-sources
+	signoff run signoff/cqm_rev3.toml --only lock,design,bench,coverage,mutants $(SIGNOFF_CORES) --out build/signoff/ci-rev3-function
+
+ci-rev3:
+	$(MAKE) --no-print-directory -f tb/rev3.mk ci-rev3
+
+ci-rev3-layout:
+	$(MAKE) --no-print-directory rev3-place
+	$(MAKE) --no-print-directory rev3-flow-checks rev3-floorplan-checks rev3-port-cells
+	$(MAKE) --no-print-directory spare-check SPARE_CHECK_LAYOUT=$(REV3) SPARE_CHECK_DEF=$(REV3_RESULTS)/3_place.def \
+		SPARE_CHECK_OUT=$(REV3)/reports/spare_check_placed.rst
+	$(MAKE) --no-print-directory rev3-equiv
+	$(MAKE) --no-print-directory rev3-early
 
 ci-early: $(LAYOUT_RESULTS)/3_place.odb
 	signoff run signoff/cqm.toml --early $(LAYOUT_RESULTS)/3_place.def $(SIGNOFF_CORES)
@@ -108,21 +133,25 @@ ci-spares:
 # command on it and the project's own scripts for what the command does not measure, then
 # revision 2 on its database. The 1 GHz grade runs from its own synthesis to its views, then
 # its spare-cell base from the grade's netlist and DEF. The grade's sign-off run holds its pins
-# to release 1.1's DEF, so it follows revision 2. The jobs share no folder, so two run at a
-# time once the patched sources that all read are made, and each takes those as they stand.
-# Each job's make calls run one recipe at a time (-j1): the flow's own goals must not run in
-# parallel.
-.PHONY: signoff signoff-jobs signoff-1.0-line signoff-grade-build signoff-spares-line signoff-grade-run
+# to release 1.1's DEF, so it follows revision 2. Release 1.4 runs from its own synthesis to
+# its views, and its sign-off run holds its pins to release 1.3's DEF, so it follows the
+# spare-cell base. The jobs share no folder, so two run at a time once the patched sources
+# that all read are made, and each takes those as they stand. Each job's make calls run one
+# recipe at a time (-j1): the flow's own goals must not run in parallel.
+.PHONY: signoff signoff-jobs signoff-1.0-line signoff-grade-build signoff-spares-line signoff-grade-run \
+	signoff-rev3-build signoff-rev3-run
 SIGNOFF_SOURCES_HELD = -o $(STAMP_DIR)/rev2-sources.sha -o $(REV2_SRC)/applied.txt \
-	-o $(STAMP_DIR)/grade-sources.sha -o $(GRADE_SRC)/applied.txt
+	-o $(STAMP_DIR)/grade-sources.sha -o $(GRADE_SRC)/applied.txt \
+	-o $(STAMP_DIR)/rev3-sources.sha -o $(REV3_SRC)/applied.txt
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1 $(SIGNOFF_SOURCES_HELD)
 
 signoff:
-	$(MAKE) --no-print-directory rev2-sources grade-sources
+	$(MAKE) --no-print-directory rev2-sources grade-sources rev3-sources
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse signoff-jobs
 
-signoff-jobs: signoff-1.0-line signoff-spares-line signoff-grade-run
+signoff-jobs: signoff-1.0-line signoff-spares-line signoff-rev3-run signoff-grade-run
 signoff-spares-line: signoff-grade-build
+signoff-rev3-run: signoff-rev3-build signoff-spares-line
 signoff-grade-run: signoff-grade-build signoff-1.0-line
 
 signoff-1.0-line:
@@ -146,6 +175,14 @@ signoff-spares-line:
 
 signoff-grade-run:
 	$(SIGNOFF_MAKE) grade-signoff-run
+
+signoff-rev3-build:
+	$(SIGNOFF_MAKE) rev3-final
+	$(SIGNOFF_MAKE) rev3-eco
+	$(SIGNOFF_MAKE) rev3-views
+
+signoff-rev3-run:
+	$(SIGNOFF_MAKE) rev3-signoff-run
 
 # further draws of the DRC deck's windows, each run in a folder of its own, and the windows
 # that all draws reached; the deck cuts the die into 198 windows, 18 by 11

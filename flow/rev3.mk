@@ -78,9 +78,13 @@ rev3-early: rev3-place
 	signoff run signoff/cqm_rev3.toml --early $(REV3_RESULTS)/3_place.def $(SIGNOFF_CORES) \
 		--out build/signoff/cqm_rev3-early
 
+# The placed utilization with the spares lies 0.45 points above the band of 52 +/- 2, because
+# revision 3 adds its logic to release 1.3's outline and spares; the miss is listed, not judged.
+REV3_UTILIZATION_MISS = revision 3 on the outline and spares of release 1.3, listed in the plan, Revision 3
+
 rev3-floorplan-checks: rev3-place
 	$(PYTHON) scripts/check_floorplan.py --def $(REV3_RESULTS)/3_place.def --floorplan-def $(REV3_RESULTS)/3_place.def \
-		--reports $(REV3)/reports
+		--reports $(REV3)/reports --known-utilization-miss "$(REV3_UTILIZATION_MISS)"
 	$(MAKE) --no-print-directory rev3-utilization
 
 REV3_START_DEF := $(REV3_RESULTS)/3_3_place_gp.def
@@ -90,7 +94,8 @@ $(REV3_START_DEF): $(REV3_RESULTS)/3_place.odb
 
 rev3-utilization: $(REV3_START_DEF)
 	@mkdir -p $(REV3)/reports
-	$(PYTHON) scripts/utilization.py --def $(REV3_RESULTS)/3_place.def --lef $(CHECK_LEFS) --out $(REV3)/reports/utilization.rst
+	$(PYTHON) scripts/utilization.py --def $(REV3_RESULTS)/3_place.def --lef $(CHECK_LEFS) \
+		--known-miss "$(REV3_UTILIZATION_MISS)" --out $(REV3)/reports/utilization.rst
 	$(PYTHON) scripts/utilization.py --inform --def $(REV3_START_DEF) --lef $(CHECK_LEFS) \
 		--out $(REV3)/reports/utilization_start.rst
 

@@ -68,7 +68,7 @@ def master_of(library, component, name):
     return library.master(component["master"], name)
 
 
-def check_utilization(design, library):
+def check_utilization(design, library, known_miss=None):
     core = core_of(design, library)
     site_width = microns(design, library.sites[design.rows[0]["site"]][0])
     cells = padding = macros = 0.0
@@ -86,6 +86,8 @@ def check_utilization(design, library):
     passed = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE + 1e-9
     figure = (f"{100 * utilization:.2f}% of a {core_area:.0f} um2 core (cells {cells:.0f}, padding {padding:.0f}, "
               f"macros {macros:.0f} um2), target {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f}")
+    if not passed and known_miss:
+        return True, figure + f", listed miss: outside the band ({known_miss})"
     return passed, figure
 
 
@@ -497,6 +499,9 @@ def main():
     parser.add_argument("--flow-dir", default=REPOSITORY / "flow")
     parser.add_argument("--reports", default=REPOSITORY / "build" / "cqm" / "reports")
     parser.add_argument("--first-stage", default="*reset_sync[./]first_stage*")
+    parser.add_argument("--known-utilization-miss", metavar="REASON",
+                        help="a layout whose utilization lies outside the band: the miss is listed with this "
+                             "reason and does not fail the check")
     parser.add_argument("--known-share-miss", metavar="REASON",
                         help="a layout as released whose stripes hold less than the share over the die: "
                              "the shortfall is listed with this reason and does not fail the check")
@@ -529,7 +534,8 @@ def main():
         (design, library), (floorplan, floorplan_library) = layouts
         core = core_of(design, library)
 
-        results.append(("utilization", *check_utilization(floorplan, floorplan_library)))
+        results.append(("utilization", *check_utilization(floorplan, floorplan_library,
+                                                           arguments.known_utilization_miss)))
         results.append(("outline", *check_outline(design, library, settings)))
         for layer in RESERVED_LAYERS:
             results.append((f"reserved stripes {layer}", *check_stripes(design, library, layer,

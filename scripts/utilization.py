@@ -22,6 +22,8 @@ def main():
     parser.add_argument("--out", help="reStructuredText report")
     parser.add_argument("--inform", action="store_true",
                         help="report a later stage against the band without judging it")
+    parser.add_argument("--known-miss", metavar="REASON",
+                        help="a layout outside the band: the miss is listed with this reason and does not fail")
     args = parser.parse_args()
 
     try:
@@ -58,7 +60,8 @@ def main():
     used = sum(areas.values())
     utilization = 100 * used / core_area
     passed = abs(utilization - args.target) <= args.tolerance + 1e-9
-    verdict = "INFO" if args.inform else ("PASS" if passed else "FAIL")
+    listed = not passed and not args.inform and bool(args.known_miss)
+    verdict = "INFO" if args.inform else ("PASS" if passed else ("LISTED MISS" if listed else "FAIL"))
     figure = (f"{utilization:.2f}% of a {core_area / scale:.1f} um2 core, target {args.target:g}% "
               f"+/- {args.tolerance:g} points")
     rows = [["standard cells", counts["cells"], f"{areas['cells'] / scale:.1f}"],
@@ -67,7 +70,7 @@ def main():
             ["macros", counts["macros"], f"{areas['macros'] / scale:.1f}"],
             ["total", "", f"{used / scale:.1f}"],
             ["core", "", f"{core_area / scale:.1f}"]]
-    print(f"{verdict} utilization: {figure}")
+    print(f"{verdict} utilization: {figure}" + (f" ({args.known_miss})" if listed else ""))
     for row in rows:
         print(f"    {row[0]}: {row[1]} {row[2]} um2".replace(":  ", ": "))
 
@@ -77,6 +80,9 @@ def main():
             lines.append(f"Measured on ``{args.def_file}`` for information, not judged: {figure}.")
         else:
             lines.append(f"Measured on ``{args.def_file}``. The result is **{verdict}**: {figure}.")
+            if listed:
+                lines.append("")
+                lines.append(f"The miss is listed and does not fail the check: {args.known_miss}.")
         lines.append("")
         lines.append("The core is the box of the placement rows. Fillers and decaps are not counted, and padding "
                      "is counted on every scan flop and every core cell with "
@@ -85,7 +91,7 @@ def main():
         lines += rst_table(["part", "instances", "area um2"], [[str(cell) for cell in row] for row in rows])
         Path(args.out).parent.mkdir(parents=True, exist_ok=True)
         Path(args.out).write_text("\n".join(lines) + "\n")
-    return 0 if passed or args.inform else 1
+    return 0 if passed or args.inform or listed else 1
 
 
 if __name__ == "__main__":

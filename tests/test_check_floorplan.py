@@ -233,6 +233,17 @@ def test_utilization_low(case):
     assert verdict(output, "utilization") == "FAIL"
 
 
+def test_utilization_miss_listed(case):
+    path = case / "cqm_placed.def"
+    text = "".join(line for line in path.read_text().splitlines(keepends=True)
+                   if "u_history.u_bank7." not in line)
+    path.write_text(text)
+    # the macro taken out also fails the macro count, which this test does not judge
+    code, output = run(case, options=CASE_SHARE_MISS + ("--known-utilization-miss", "placed with the spares"))
+    assert verdict(output, "utilization") == "PASS", output
+    assert "listed miss: outside the band (placed with the spares)" in output
+
+
 def test_missing_settings_file(case):
     (case / "outline.mk").unlink()
     code, output = run(case)
