@@ -580,3 +580,104 @@ in release 1.3. They were not findings of the review.
        (eco-spares-1). On release 1.3 its final timing after the repair equals
        signoff-spares-2 in all eight figures to 0.000 ps (``make
        spares-final-timing-compare``).
+
+Release 1.4
+-----------
+
+The plan's section on revision 3 and the interface specification's queue return were
+reviewed from the requirements and those two documents alone. Nine faults were found. The
+documents were changed for six, and the three layout and design findings are kept as
+weaknesses with their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 26 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - T1
+     - The M7 stripes of release 1.4 start one track lower than release 1.3's, so track
+       99 of each period, reserved in release 1.3, is open to the block's own wiring,
+       and a chip route laid on it over release 1.3 can meet an M7 wire of release 1.4.
+     - high
+     - None in the layout. The stripes start one track lower so that a 17th M7 stripe of
+       40 tracks fits inside the die, with every stripe of one width. The integration
+       notes give release 1.4's stripe positions and say that the chip's stripe grid moves
+       by one track with it.
+     - The acceptance report's stripe table and the LEF abstract of release 1.4.
+     - Open as stated; the M6 stripes of 42 tracks hold release 1.3's 40.
+   * - T2
+     - Release 1.3 placed at 53.97%, 0.03 points under the top of the band, so the cells
+       of revision 3 lift the placed utilization above it.
+     - high
+     - None in release 1.4. The outline, pins and spares are release 1.3's, so the area
+       can't move. The miss is stated in the plan and listed by the checks.
+     - The floorplan check and the utilization script on the placed DEF.
+     - 54.45% placed with the spares, 52.75% at the floorplan (layout-rev3-1).
+   * - T3
+     - The lock does not hold QUEUE_RETURN, so any write of it after the lock lowers a
+       count and lets a queue hold one more event than its locked limit.
+     - medium
+     - None in revision 3. The interface specification says that only the recovery
+       writes the register. A count of unreturned double errors would bound the returns.
+     - Kept as a weakness in the plan and the README.
+     - Open.
+   * - T4
+     - A QUEUE_RETURN write whose response a cfg reset drops may or may not have been
+       performed, and writing it again may return a place twice.
+     - medium
+     - The interface specification says that software treats that case as a lost event.
+     - Documents.
+     - Stated.
+   * - T5
+     - The recovery read ECC_LOG and ECC_HANDLE and cleared bit 6 last. A second double
+       error between the reads gives the second handle, and the clear hides it.
+     - medium
+     - The recovery clears the bit first and reads ECC_LOG, ECC_HANDLE and ECC_LOG again
+       until the two counts agree.
+     - Documents.
+     - Stated.
+   * - T6
+     - A return written after a core reset for a double error logged before it lowers a
+       count that no longer holds that event.
+     - low
+     - The interface specification says that a double error logged before a core reset
+       is not returned after it.
+     - Documents.
+     - Stated.
+   * - T7
+     - The double error count stops at 255, after which a second loss is not seen, and a
+       double error with a parity error on the same entry leaves no trusted handle.
+     - low
+     - Both are named among the cases in which the block and the ordering logic are
+       reset together.
+     - Documents.
+     - Stated.
+   * - T8
+     - "Every write is answered OKAY" contradicted the SLVERR of a write that a core reset
+       cuts short.
+     - low
+     - The sentence excepts writes that a core reset cuts short.
+     - Directed test return_core_reset.
+     - PASS (bench of revision 3).
+   * - T9
+     - The cell counts of the grade and revision 3 were not on one basis: one counted the
+       eight macros, the other did not.
+     - low
+     - The plan gives both without the macros (39,116 and 39,949).
+     - Synthesis counts.
+     - Stated.
+
+The review also checked and found sound: the return's four-cycle bound under back-to-back
+completions, with ``release_ready`` stalls and a full release FIFO; the return in the cycle
+of a double-error completion, of a completion out of range, and beside a completion that
+decrements the same queue; the return and a grant's increment at counts 0, 1 and near the
+limit at both reserves; two writes as close as the slave allows, also around a cfg reset; a
+read after the B handshake; the core reset around the write; NUM_QUEUES 96; the floor at 0
+on queue counts and none on port counts; the rate goals; the eligibility after a return
+with the last-place phase; and the stripe arithmetic, 680 of 2,659 M7 tracks and 420 of
+1,662 M6 tracks over the die, with the power straps clear of the wider M6 stripes.

@@ -103,14 +103,40 @@ Chip routes over the block
 --------------------------
 
 A quarter of the M6 and M7 tracks over the block are reserved for chip routes
-that cross it to the mesh, in stripes of 2.56 um in every 10.24 um, horizontal
-on M6 and vertical on M7. Both sets count from the die origin: the first M6
-stripe runs from y = 3.84 um to 6.40 um and the first M7 stripe from x = 3.84 um
-to 6.40 um, and each repeats every 10.24 um (40 tracks of 0.064 um in every 160),
-giving 10 stripes on M6 and 16 on M7. The block draws no signal, clock or supply shape in
-them. The LEF abstract leaves the stripes open and obstructs the rest of M1 to
-M7, so the chip's router sees exactly where it may cross. Nothing else of the
-chip may route through the block.
+that cross it to the mesh, in stripes horizontal on M6 and vertical on M7, at a
+period of 10.24 um (160 tracks of 0.064 um). In release 1.4 both sets count from
+the die origin with the first stripe starting at track 59, 3.776 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 18 26 20
+
+   * - layer
+     - stripes
+     - width
+     - first and last
+     - tracks over the die
+   * - M6
+     - 10, y = 3.776 + 10.24 k um
+     - 2.688 um, 42 tracks
+     - 3.776 to 6.464 um, 95.936 to 98.624 um
+     - 420 of 1,662 (25.3%)
+   * - M7
+     - 17, x = 3.776 + 10.24 k um
+     - 2.56 um, 40 tracks
+     - 3.776 to 6.336 um, 167.616 to 170.176 um
+     - 680 of 2,659 (25.6%)
+
+The tracks over the die are the die's height or width over the pitch. Releases 1.0
+to 1.3 have stripes of 40 tracks from 3.84 um, 10 on M6 and 16 on M7, which reserve 400
+of 1,662 and 640 of 2,659 tracks (24.1%), so the chip's stripe grid moves by one track
+with release 1.4, and x = 160.0 to 170.208 um gains its M7 stripe. The block draws no
+signal, clock or supply shape in the stripes. The LEF abstract leaves them open and
+obstructs the rest of M1 to M7, so the chip's router sees exactly where it may cross.
+Nothing else of the chip may route through the block. Three M5 pins of release 1.3's
+pin plan, ``elig_queue[24]``, ``elig_port[62]`` and ``elig_port[63]``, lie under M7
+stripes of release 1.4. They are reached on M5 and below, so the M7 tracks above them
+stay free.
 
 
 Power

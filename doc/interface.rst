@@ -31,7 +31,10 @@ Revision 2 (release 1.1) adds the configuration lock. Each change that it makes
 is marked as revision 2, and everything else holds for release 1.0 and
 revision 2 alike. The 1 GHz grade (release 1.2) has the function of revision 2
 with core_clk at 1 GHz. Where its timing differs, it is marked as the 1 GHz
-grade.
+grade. Revision 3 (release 1.4, 1 GHz) adds the queue return, with which
+software gives back the place of an event lost to a double error (see Queue
+return). Its changes are marked as revision 3, and everything else holds for
+it as for revision 2.
 
 
 Ports
@@ -442,7 +445,8 @@ their limits (QUEUE_LIMIT and PORT_LIMIT). In cycle n:
   (its cycle 1), and inc_p(n) is 1 when a grant for port p is stored in
   cycle n.
 * dec_q(n) and dec_p(n) are 1 for the decrements of a completion in its
-  cycle 3 (see Completion).
+  cycle 3 (see Completion), and in revision 3 dec_q(n) is also 1 for a queue
+  return performed in cycle n (see Queue return).
 
 * ph(n) is a phase bit that is 0 in the first cycle after a core reset and
   alternates in every cycle after that.
@@ -481,7 +485,8 @@ When the scheduler grants in cycle t only on bits that were high in cycle t - 1,
 no count exceeds its limit.
 A count can fall below 0 only when an injected error of three or more bits in
 the queue and pool field is decoded as a single error, and it then wraps modulo
-2,048.
+2,048. In revision 3 a decrement of a queue count at 0 is dropped instead, so
+Q[q](n+1) = Q[q](n) + inc_q(n) when Q[q](n) is 0. Port counts wrap as before.
 
 
 Completion and release
@@ -494,7 +499,9 @@ included::
 
     cpl_ready(n+1) = run(n) & run(n+1) & (8 - F(n) >= I(n) + 1)
 
-With ``release_ready`` held high, this takes one completion in every cycle.
+In revision 3 the term & !R(n+1) is added, where R is the pending queue return
+(see Queue return). With ``release_ready`` held high and no return pending, this
+takes one completion in every cycle.
 For a completion with port p taken in cycle 0:
 
 #. In cycle 1, port p's list is looked up. A grant stored for p in the same
@@ -518,13 +525,21 @@ For a completion with port p taken in cycle 0:
 The release of an entry with a double error is suppressed because its queue
 and pool fields can't be trusted and the record has no field to mark it. The
 ordering logic therefore never sees that event, and recovery is left to
-software. On ERR_STATUS bit 6 it reads ECC_LOG and ECC_HANDLE, retires the event
-with that handle in the ordering logic, and returns its credit to the producers
-of the event's pool, which it knows from its own records of the handle. The
-handle is trusted only if no parity error was logged for the same port and
-entry. If the double error count has risen by more than one since software last
-read it, the handles of the earlier events are lost, and the block and the
-ordering logic must be reset together.
+software. On ERR_STATUS bit 6, software first clears the bit, then reads
+ECC_LOG, ECC_HANDLE and ECC_LOG again, and repeats the reads while the two
+double error counts differ. A double error that completes meanwhile sets the bit
+again, so none is missed. Software retires the event with that handle in the
+ordering logic, and returns its credit to the producers of the event's pool,
+which it knows from its own records of the handle. In revision 3 it also writes
+the event's queue, known from the same records, to QUEUE_RETURN, so that the
+queue count no longer holds the lost event. Before revision 3 that place stays
+taken until a core reset, and a queue with a limit of 1 (2 with ELIG_RESERVE =
+3) is never eligible again. The lost event can't be identified, and the block
+and the ordering logic must be reset together, when the double error count has
+risen by more than one since software last read it, when it reads 255, where it
+stops, or when a parity error was logged for the same port and entry, so that
+the handle can't be trusted. A core reset clears every count, so a double error
+logged before a core reset is not returned after it.
 
 The release record carries port p, the queue and pool after correction, and the
 hash and handle as stored. The FIFO holds eight records::
@@ -774,7 +789,7 @@ is that of the default parameters.
    * - 0x000
      - ID
      - RO
-     - 0x43514D01, in revision 2 0x43514D02
+     - 0x43514D01, in revision 2 0x43514D02, in revision 3 0x43514D03
      - [31:0] block identifier
    * - 0x004
      - CONFIG
@@ -837,7 +852,13 @@ is that of the default parameters.
      - CFG_LOCK
      - RW, set only
      - 0
-     - [0] LOCK, revision 2 only (see Configuration lock)
+     - [0] LOCK, revision 2 and later (see Configuration lock)
+   * - 0x034
+     - QUEUE_RETURN
+     - WO
+     - 0
+     - [6:0] queue whose place is returned, revision 3 only (see Queue
+       return), reads 0
    * - 0x100 + 4i
      - POOL_SIZE[i]
      - RW
@@ -869,7 +890,8 @@ is that of the default parameters.
      - 0
      - [10:0] P[p], p from 0 to 63
 
-Every other address is unmapped, and so is 0x030 in release 1.0. For q at or
+Every other address is unmapped, and so are 0x030 in release 1.0 and 0x034
+before revision 3. For q at or
 above NUM_QUEUES, QUEUE_LIMIT[q] and QUEUE_COUNT[q] are mapped, read 0 and
 ignore writes.
 
@@ -907,12 +929,49 @@ is answered SLVERR, whatever its strobes and also with none.
 
 A write is judged on LOCK as it stands in the core cycle that ends at M1 of
 that write, the edge at which an accepted write takes effect. Reads, ERR_STATUS
-clears, writes to read-only registers and to CFG_LOCK, and all traffic are
-unaffected by the lock.
+clears, writes to read-only registers, to CFG_LOCK and to QUEUE_RETURN
+(revision 3), and all traffic are unaffected by the lock.
 
 An injection armed before the lock still takes effect once, because the block
 clears INJECT_ARM without a write. The next stored grant takes the mask as
 usual, and INJECT_ARM can't be set again until a core reset clears LOCK.
+
+Queue return
+~~~~~~~~~~~~
+
+Revision 3 adds QUEUE_RETURN, with which software gives back the place in a
+queue count that a double error has left taken (see Completion and release).
+A write with strobe 0 high requests the return of one place of queue q =
+wdata[6:0]. A write with strobe 0 low changes nothing, and wdata bits [31:7]
+are ignored. Every write that a core reset does not cut short is answered OKAY,
+also while LOCK is 1.
+
+The block holds the pending bit R and the queue RQ, both 0 after a core reset
+and not changed by a cfg reset. A write performed at M1 sets R = 1 and RQ = q
+from the cycle that begins at M1. In each cycle n with R(n) = 1:
+
+* If no completion decrements a queue count at the end of cycle n, the return
+  is performed at the end of cycle n, and R(n+1) = 0. A completion decrements a
+  queue count in its cycle 3 when its entry has no double error and its queue
+  is below NUM_QUEUES.
+* Otherwise the return waits, and R(n+1) = 1.
+
+A return that is performed decrements Q[RQ] when RQ is below NUM_QUEUES and
+Q[RQ](n) is above 0, and changes nothing otherwise. An increment of the same
+queue at the same edge counts as well, so both take effect (see Eligibility).
+While R is 1 no completion is taken (see Completion and release), so a return
+waits at most until cycle 3 of the last completion taken before the cycle that
+begins at M1, which is four cycles. It is therefore performed before the next
+write can reach the register, and a read of QUEUE_COUNT[RQ] that starts after
+the write's B handshake shows it.
+
+The lock does not hold QUEUE_RETURN, so that the recovery works once the limits
+are frozen. A write that returns a place that no double error took lowers the
+count below the events in flight, and the queue can then hold one event more
+than its limit for each such write, so only the recovery writes the register. A
+QUEUE_RETURN write whose response a cfg reset drops may or may not have been
+performed (see Resets, Cfg domain). Writing it again could return a place twice,
+so software treats that case as a lost event.
 
 Errors
 ~~~~~~
@@ -989,7 +1048,8 @@ register takes its reset value. The clock must run during the reset.
   the release FIFO are empty, and the round-robin pointer and the injection arm
   are 0. Grants, completions, releases and credits in flight are lost. In
   revision 2 LOCK is 0 as well, so a limit write taken in the first cfg cycle
-  after the reset is performed.
+  after the reset is performed. In revision 3 a pending queue return is
+  dropped.
 * The cfg domain is not affected. An access that the slave accepted before the
   reset completes with its normal timing. A write takes effect only if the
   core domain is out of reset in the core cycles that end at its E1 and M1
@@ -1101,6 +1161,14 @@ Requests that meet
    * - cfg reset and LOCK (revision 2)
      - LOCK keeps its value. A write of CFG_LOCK whose response the reset
        drops still sets LOCK if the slave had started it.
+   * - queue return and the increment of a grant stored for that queue at one
+       edge (revision 3)
+     - Both take effect, so the count keeps its value. At a count of 0 the
+       decrement is dropped and the count becomes 1.
+   * - queue return and cycle 3 of a completion that decrements a queue
+       (revision 3)
+     - The completion decrements its queue and the return waits for the next
+       cycle without such a decrement, also when both name the same queue.
    * - INJECT_ARM set before the lock and a stored grant (revision 2)
      - The grant takes the mask and INJECT_ARM falls, as without the lock. A
        later write of INJECT_ARM is refused until a core reset.

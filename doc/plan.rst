@@ -706,12 +706,21 @@ measures placement only, so the slack of these paths was not measured with it.
 Reserved tracks
 ~~~~~~~~~~~~~~~
 
-A quarter of the M6 and M7 tracks are reserved for chip routes that cross the
-block to the mesh. M6 and M7 have a pitch of 0.064 um, so a period of 10.24 um
-holds 160 tracks, and a stripe of 2.56 um in every period takes 40 of them,
-25%. The stripes run over the whole block, horizontal on M6 and vertical on
-M7. They carry routing blockages in the layout, hold no signal, clock or supply
-shape, and are left open in the LEF abstract.
+A quarter of the M6 and M7 tracks over the block are reserved for chip routes
+that cross it to the mesh. M6 and M7 have a pitch of 0.064 um, so a period of
+10.24 um holds 160 tracks. The stripes run over the whole block, horizontal on
+M6 and vertical on M7. They carry routing blockages in the layout, hold no
+signal, clock or supply shape, and are left open in the LEF abstract.
+
+The share counts the tracks over the die, its width across each layer's
+direction over the pitch: 2,659 on M7 (170.208 um) and 1,662 on M6 (106.380 um).
+The die is not a whole number of periods, so a stripe of 40 tracks in every
+period is not enough on its own. In release 1.4 the stripes start at track 59
+(3.776 um) of each period, which fits a 17th M7 stripe inside the die, 680
+tracks or 25.6%. The height holds only ten M6 periods, so the M6 stripes are 42
+tracks wide, 420 tracks or 25.3%, and each M6 stripe keeps the 40 tracks that it
+had. Releases 1.0 to 1.3, which are rebuilt as released, start at track 60 with
+40 tracks on both layers and reserve 24.1% of each layer's tracks.
 
 Power grid
 ~~~~~~~~~~
@@ -721,8 +730,9 @@ of:
 
 * M1 and M2 rails along the rows
 * M5 straps over the rows and across the macros' M4 supply pins
-* M6 and M7 straps in the free 7.68 um of each stripe period, where M7 joins
-  M6 to M8 because those two share a direction
+* M6 and M7 straps in the free part of each stripe period, where M7 joins
+  M6 to M8 because those two share a direction, 0.3 um above the stripe of
+  releases 1.0 to 1.3, a place that release 1.4 keeps
 * an M8 and M9 mesh, with the block's supply pins on M9
 
 Static drop must stay within 2.5% per rail with 3 mW per macro.
@@ -1621,6 +1631,101 @@ places of the SLVT groups under Port paths.
      - final timing equals sign-off in all eight figures to 0.000 ps
      - signoff-spares-2, ``make spares-final-timing-compare``
 
+
+Revision 3: the queue return
+----------------------------
+
+Release 1.4 is the block that goes on the die in place of release 1.3. It adds the queue
+return, with which software gives back the place in a queue count that a double error
+leaves taken, and it reserves the full quarter of the M6 and M7 tracks over the die (see
+Reserved tracks). The outline, the pins with their shapes, places and order, and the supply
+pins are those of release 1.3, and clocks, port budgets and limits are the grade's. It is a
+new layout from its own synthesis with the settings of release 1.3, spare groups included.
+Releases 1.0 to 1.3 are kept as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - name
+   * - level
+     - ``cqm_1ghz_spares``, laid out in ``build/cqm_rev3``
+   * - sign-off configuration
+     - ``signoff/cqm_rev3.toml``, which includes the locked
+       ``signoff/cqm_1ghz_spares.limits.toml`` and holds the ports, pins, pin order and
+       outline to release 1.3's routed DEF
+   * - RTL
+     - the grade's copy of revision 2 with ``eco/rev3/rtl.patch``, made by
+       ``make rev3-sources``; the testbench change is ``eco/rev3/tb.patch``
+   * - netlist and constraints
+     - synthesized by ``make rev3-synth`` with the grade's libraries and
+       ``constraints/cqm_1ghz/``
+   * - flow
+     - ``flow/rev3.mk``, with the flow configuration ``flow/rev3_config.mk``, which is
+       release 1.3's with the stripes of Reserved tracks
+   * - release
+     - 1.4
+
+Why the count stays raised
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A double error pops its entry and decrements the port count, but the queue field can't
+be trusted, so no queue count is decremented. Before revision 3 nothing else lowers a queue
+count, so each double error keeps one place of its queue until a core reset. A queue with
+a limit of 1 (2 with ELIG_RESERVE = 3) is then never eligible again, and once CFG_LOCK is set
+software can't raise the limit to make up for it. Software knows the event's queue from
+its own records of the handle in ECC_HANDLE, as it knows the pool, so the repair lets it
+give the place back.
+
+Design
+~~~~~~
+
+QUEUE_RETURN (0x034) takes the queue number in a write with strobe 0 high, at the edge
+at which every write takes effect. The configuration lock does not hold it, so the
+recovery works after the lock is set. The interface specification, Queue return, gives the
+rules cycle by cycle.
+
+The completion engine holds the pending bit and the queue number. The return uses the
+completion's queue-decrement slot, the one path into the counter bank that lowers a
+queue count, in a cycle in which no completion in its cycle 3 decrements a queue. The
+counter bank therefore still sees one queue decrement a cycle at most, and an increment of
+the same queue in that cycle merges with it as with a completion's decrement. While a
+return waits, ``cpl_ready`` is held low, so the completions already taken pass and the slot
+comes free within four cycles, before the next AXI4-Lite write can take effect (eight core
+cycles). A return only needs a free slot, so it costs one to four completion cycles of the
+rate, once per double error.
+
+A queue counter does not decrement at 0. A return that names an empty queue, by a software
+error, would otherwise wrap the count to 2,047 and hold the queue ineligible until a core
+reset. The floor acts on every queue decrement, so a miscorrected completion that meets a
+count of 0 leaves it at 0 as well. Port counters are never 0 at a decrement and keep no
+floor.
+
+The completion's queue decrement and its enable are registered one stage earlier, in
+cycle 2, from the corrected queue field, so that only a select of the queue number lies
+between the registers and the 128 decoders of the counter bank. The floor is one test of
+the count for 0 in each queue counter, and the count is formed by one adder with a step of
++1 or -1. Revision 3 synthesizes to 39,949 cells and the eight macros with the grade's
+settings, 833 cells and 71 um2 more than the grade's 39,116, with the new logic off the
+worst paths (the worst path through it, from the registered enable to a queue count, has
++81.8 ps at synthesis). ID reads 0x43514D03.
+
+The lock does not hold QUEUE_RETURN, because the recovery must work once the limits are
+frozen. A write that returns a place that no double error took therefore lets a queue hold
+one event more than its locked limit. A count of double errors not yet returned, with each
+return allowed only while it is above 0, would bound that, and is not in revision 3.
+
+Area
+~~~~
+
+The outline and the spares are release 1.3's, so the 71 um2 that synthesis adds come on
+top of its 53.97%. The placed utilization with the spares and their padding is 54.45%
+(cells 6,370 um2, padding 602 um2, macros 2,247 um2 of a 16,931 um2 core), 0.45 points
+above the band of 52 +/- 2 that release 1.3 is judged by. The floorplan, without the
+spares, reads 52.75%. The floorplan check and the utilization script list the miss with
+its reason and do not fail on it. The layout routes with no overflow and closes timing at
+that utilization (see Results below).
 
 Verification and sign-off
 -------------------------
