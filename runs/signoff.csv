@@ -55,3 +55,17 @@ cqm_rev2,setup_slack_ns,0.05351
 cqm_rev2,synth_cells,39077
 cqm_rev2,timed_endpoints,30270
 cqm_rev2,wire_length_um,321170
+cqm_rev3,bench_completion_rate_pct,100
+cqm_rev3,bench_grant_rate_pct,100
+cqm_rev3,cell_area_um2,6489.18
+cqm_rev3,core_area_um2,16930.5
+cqm_rev3,die_area_um2,18106.7
+cqm_rev3,excepted_endpoints,0
+cqm_rev3,exceptions,2
+cqm_rev3,hold_slack_ns,0.008408
+cqm_rev3,period_ns,1
+cqm_rev3,power_mw,81.5628
+cqm_rev3,setup_slack_ns,0.034369
+cqm_rev3,synth_cells,39949
+cqm_rev3,timed_endpoints,30538
+cqm_rev3,wire_length_um,310188
