@@ -195,3 +195,21 @@ rev3-signoff-run:
 .PHONY: rev3-picture
 rev3-picture:
 	+$(REV3_LAYOUT) spares-picture-run
+
+# Draws of the DRC deck on the layout of release 1.4, each run in full in a folder of its own,
+# beginning with the seeds chosen for release 1.3, whose draws differ on a new layout by a few
+# windows; the windows that the runs reached are tallied from their cuts.
+REV3_DRC_SEEDS ?= 1 47 59 6 98 107 3 49 96 19 32 65 9 109 4 24 35 37 38 43 52 67 71
+REV3_DRC_RUNS = $(wildcard $(REV3_SIGNOFF)/drc build/signoff/rev3-drc-seed-*/drc)
+
+.PHONY: rev3-drc-seeds rev3-drc-windows
+rev3-drc-seeds:
+	status=0; \
+	for seed in $(REV3_DRC_SEEDS); do \
+		signoff run signoff/cqm_rev3.toml --only drc --seed $$seed -j 4 --out build/signoff/rev3-drc-seed-$$seed || status=1; \
+	done; \
+	exit $$status
+
+rev3-drc-windows:
+	@mkdir -p $(REV3)/reports
+	$(PYTHON_EXE) scripts/drc_windows.py $(REV3_DRC_RUNS) $(GRADE_DRC_GRID) --out $(REV3)/reports/drc_windows.txt

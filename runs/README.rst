@@ -83,6 +83,17 @@ rel-1.3         SIGNOFF PASS      +40.7    0.0        +8.3      0        4     0
 drc-spares-1    DRC, 192 windows  n/a      n/a        n/a       n/a      n/a   0   n/a      `drc-spares-1.rst`_
 =============== ================= ======== ========== ========= ======== ===== === ======== =======================
 
+Release 1.4, revision 3 with the full stripe share, is timed as the grade is, and its rows
+read as release 1.3's.
+
+=============== ================= ======== ========== ========= ======== ===== === ======== =======================
+Run             Stage reached     WNS (ps) TNS (ps)   Hold (ps) Overflow Calls DRC Area um2 Record
+=============== ================= ======== ========== ========= ======== ===== === ======== =======================
+layout-rev3-1   GDS               +19.5    0.0        +8.4      0        2     0   6,489    `layout-rev3-1.rst`_
+eco-rev3-1      ECO, 75 Vt swaps  +34.4    0.0        +8.4      n/a      n/a   0   6,489    `eco-rev3-1.rst`_
+so-rev3-1       SIGNOFF PASS      +34.4    0.0        +8.4      0        2     0   6,489    `signoff-rev3-1.rst`_
+=============== ================= ======== ========== ========= ======== ===== === ======== =======================
+
 .. _synth-1.rst: synth-1.rst
 .. _place-1.rst: place-1.rst
 .. _place-2.rst: place-2.rst
@@ -117,3 +128,6 @@ drc-spares-1    DRC, 192 windows  n/a      n/a        n/a       n/a      n/a   0
 .. _signoff-spares-1.rst: signoff-spares-1.rst
 .. _release-1.3.rst: release-1.3.rst
 .. _drc-spares-1.rst: drc-spares-1.rst
+.. _layout-rev3-1.rst: layout-rev3-1.rst
+.. _eco-rev3-1.rst: eco-rev3-1.rst
+.. _signoff-rev3-1.rst: signoff-rev3-1.rst
