@@ -48,13 +48,17 @@ include flow/drc_search.mk
 	ci-grade ci-spares ci-rev3-function ci-rev3 ci-rev3-layout
 CI_STEPS_1.0 := ci-function ci-bench-runs place flow-checks flow-checks-fail equiv ci-early ci-floorplan ci-sim
 CI_STEPS_LATER := ci-rev2-function ci-rev2 ci-grade ci-spares
-CI_STEPS_REV3 := ci-rev3-function ci-rev3 ci-rev3-layout
+CI_STEPS_REV3 := ci-rev3-layout ci-rev3-function ci-rev3
 CI_SOURCES_HELD = $(SIGNOFF_SOURCES_HELD) -o $(STAMP_DIR)/rev3-sources.sha -o $(REV3_SRC)/applied.txt
 
-# make stops at the first step that fails, so reaching the end means every step passed
+# Make stops at the first step that fails, so reaching the end means every step passed. The
+# three lines share 15 cores, so each sign-off run takes four; the revision 3 line lays out
+# first, so that its function checks don't start beside the other two lines' own.
+CI_SIGNOFF_JOBS ?= 4
+
 ci:
 	$(MAKE) --no-print-directory rev2-sources grade-sources rev3-sources
-	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-1.0 ci-later ci-rev3-line
+	$(MAKE) --no-print-directory -j3 --output-sync=recurse SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-1.0 ci-later ci-rev3-line
 	@echo "ci: $(words $(CI_STEPS_1.0) $(CI_STEPS_LATER) $(CI_STEPS_REV3)) passed, 0 failed"
 
 ci-1.0:

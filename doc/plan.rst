@@ -1727,6 +1727,52 @@ spares, reads 52.75%. The floorplan check and the utilization script list the mi
 its reason and do not fail on it. The layout routes with no overflow and closes timing at
 that utilization (see Results below).
 
+Layout and results
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4 runs release 1.3's stages, hooks, spare groups and post-route ECO stage in
+``build/cqm_rev3``. Only the stripes differ (``flow/rev3_config.mk``): they start at track
+59, the M6 stripes are 42 tracks wide, and the M6 and M7 straps take margins of 0.236 and
+0.364 um above their stripes, which keeps them, the M8 and M9 mesh and the supply pins
+where release 1.3 has them. The pin plan still keeps the pins clear of release 1.3's
+stripes, so the pins are release 1.3's. Three M5 pins lie under M7 stripes of release 1.4
+and are reached on M5 and below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - figure
+     - value
+     - run
+   * - reserved tracks over the die
+     - M6 420 of 1,662 (25.3%), M7 680 of 2,659 (25.6%), 0 shapes in the stripes
+     - layout-rev3-1, routed DEF
+   * - global route overflow after the last repair
+     - none
+     - layout-rev3-1
+   * - detailed routing
+     - 28 violations after the first call, 0 after the second
+     - layout-rev3-1
+   * - setup and hold at sign-off
+     - +34.4 ps at SS, +8.4 ps at FF in both modes; +19.5 ps at SS before the ECO
+       stage's port margin
+     - signoff-rev3-1, eco-rev3-1
+   * - setup of the port paths against the 40 ps margin
+     - 37.0 ps on the south inputs (``credit_ready``), whose worst path is SLVT in every
+       cell after 75 swaps in place, and 41.0 ps or more in every other group
+     - eco-rev3-1, signoff-rev3-1
+   * - spare groups
+     - 57 groups, 912 cells, farthest cell 17.99 um from a group
+     - signoff-rev3-1, own script
+   * - scan chains
+     - 8 chains of 873 flops, 6,984 with the 114 spares, every output inverted
+     - layout-rev3-1
+   * - the ECO stage's figures against sign-off
+     - final timing equals sign-off in all eight figures to 0.000 ps
+     - signoff-rev3-1, ``make rev3-final-timing-compare``
+
+
 Verification and sign-off
 -------------------------
 
@@ -1768,5 +1814,8 @@ constraints, the macro floorplan and the global-route setup, not the RTL.
 Release 1.0 was built from commit 249ae00. Revision 2, the configuration lock,
 is a functional ECO on its routed database: the RTL change is a patch applied to
 a copy, so ``rtl/`` stays the release 1.0 freeze, and release 1.1 was built from
-commit 0f72574. The sign-off results and the run that gave each are in the
+commit 0f72574. Revision 3, the queue return, is a patch in ``eco/rev3/`` applied
+to the grade's copy of revision 2 (commit 0e70c96), for the double error that left
+a queue count raised until a core reset, with the directed tests that fail on
+revision 2's RTL. The sign-off results and the run that gave each are in the
 README and the run records.

@@ -417,3 +417,119 @@ Known limits
   were drawn by no searched seed and were never judged (``runs/drc-spares-1.rst``).
 * The macros keep a typical-only Liberty view, an empty layout cell and an estimated power,
   as in the earlier releases.
+
+
+cqm release 1.4
+===============
+
+Release 1.4 is the release that goes on the die, in place of release 1.3. It is revision 3
+of the function at 1 GHz: revision 2 with the queue return, with which software gives
+back the place in a queue count that a double error leaves taken. Its reserved M6 and M7
+stripes hold the full quarter of the tracks over the die. It is a new layout from its own
+synthesis with release 1.3's settings and spare groups, in release 1.3's outline and pins.
+The specification is ``doc/plan.rst`` (Revision 3: the queue return, and Reserved tracks)
+and ``doc/interface.rst`` (Queue return).
+
+The release is signed off by signoff-rev3-1 (``runs/signoff-rev3-1.rst``). The release run
+from a clean checkout is recorded in ``runs/release-1.4.rst``.
+
+What changes for the chip
+-------------------------
+
+* QUEUE_RETURN at 0x034 and ID 0x43514D03. Software writes the queue of an event lost to
+  a double error there after its recovery. While a return waits, ``cpl_ready`` is held
+  low for one to four cycles. A queue count no longer decrements below 0.
+* The reserved stripes start at track 59 (3.776 um) of each 10.24 um period: 10 M6 stripes
+  of 42 tracks and 17 M7 stripes of 40 tracks, 25.3% and 25.6% of the tracks over the die.
+  The chip's stripe grid moves by one track, and x = 167.616 to 170.176 um gains an M7
+  stripe (``doc/integration.rst``, Chip routes over the block).
+* The pins, their order, the outline and the supply pins are release 1.3's, and so are the
+  M6 to M9 straps. The LEF view differs from release 1.3's only in the stripes it leaves
+  open, and the Liberty views are new, since the layout is new.
+* The scan chains hold 873 flops each, 6,984 in all with the 114 spare flops, and every
+  chain's output is inverted (``views/1.4/cqm_scan.txt``).
+* The spare groups are release 1.3's: 57 groups, 912 cells named ``spare_gNN_*``.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - where
+   * - RTL
+     - revision 2's copy with ``eco/rev3/rtl.patch`` (``make rev3-sources``), synthesized
+       by ``make rev3-synth`` with the grade's settings
+   * - testbench
+     - ``eco/rev3/tb.patch``, the cases in ``tests/cases/rev3/`` written by
+       ``model/gen_cases.py --revision 3``, and ``tb/rev3.mk``
+   * - constraints
+     - ``constraints/cqm_1ghz/func.sdc`` and ``shift.sdc``
+   * - flow
+     - ``flow/rev3.mk`` and ``flow/rev3_config.mk`` on release 1.3's stages, hooks and
+       post-route ECO stage
+   * - sign-off configuration
+     - ``signoff/cqm_rev3.toml``, which includes the locked
+       ``signoff/cqm_1ghz_spares.limits.toml``
+   * - committed views
+     - ``views/1.4/``, the same six files as release 1.0
+   * - run records
+     - ``runs/layout-rev3-1.rst``, ``runs/eco-rev3-1.rst``, ``runs/signoff-rev3-1.rst``,
+       ``runs/release-1.4.rst``
+
+Rebuilding
+----------
+
+From a clean checkout of the release commit, with ``build/`` empty::
+
+    make signoff
+    signoff run signoff/cqm_rev3.toml --release
+    make views
+
+``make signoff`` now also builds release 1.4 from its synthesis to its views, and runs its
+sign-off once release 1.3's DEF, to which its pins are held, is built. ``make
+rev3-signoff`` runs the layout, the post-route ECO stage, the views, the whole sign-off of
+``cqm_rev3``, final timing against it, the own scripts and simulations, and the share
+check's failing case on release 1.3's layout.
+
+Sign-off
+--------
+
+================================ ============================ ==============================
+target                           specification                release 1.4, signoff-rev3-1
+================================ ============================ ==============================
+core_clk setup, SS 0.63 V 100 C  1.0 ns, 40 ps uncertainty,   +34.4 ps
+                                 5% OCV
+hold, FF, both modes             8 ps uncertainty             +8.4 ps func, +8.4 ps shift
+scan shift setup                 100 MHz                      +5.54 ns
+core_clk skew                    at most 80 ps                34.3 ps slow, 23.9 ps fast
+grant and completion rate        100% each                    100% / 100%
+outline and pins                 those of release 1.3         frozen table passed
+SLVT share                       at most 35% of instances     0.91%
+static IR drop                   at most 2.5% per rail        1.08%, 3.75 mW a macro
+power at the workload, TT        reported, no bound           81.6 mW
+reserved M6/M7 tracks            25% over the die, no shape   25.3% / 25.6%, 0 shapes
+clock above leaves on M5/M6      a single pin's access only   0 shapes off M5/M6
+one cell beside each pin         within 5 um                  471 of 471, 4.28 um at most
+spare groups                     every cell within 20 um      57 groups, 17.99 um at most
+port paths' setup                40 ps where swaps give it    37.0 ps south inputs, all
+                                                              SLVT; 41.0 ps or more else
+utilization, placed, spares      52% +/- 2 points             54.45%, listed miss
+global route overflow            none before detailed route   none
+line / branch coverage           90% each                     99.6% / 99.6%
+mutants caught                   85% all, 70% control         100% / 100%
+flow's final timing              within 1 ps of sign-off      equal
+================================ ============================ ==============================
+
+Known limits
+------------
+
+* The placed utilization is 54.45%, above the band of 52 +/- 2 that release 1.3 is
+  judged by; the checks list it.
+* The south inputs keep 37.0 ps of the 40 ps port margin at SS.
+* The lock does not hold QUEUE_RETURN, so a return of a place that no double error took
+  lets a queue hold one event more than its locked limit.
+* The macros keep a typical-only Liberty view, an empty layout cell and an estimated power,
+  as in the earlier releases.

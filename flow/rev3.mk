@@ -202,7 +202,11 @@ rev3-picture:
 REV3_DRC_SEEDS ?= 1 47 59 6 98 107 3 49 96 19 32 65 9 109 4 24 35 37 38 43 52 67 71
 REV3_DRC_RUNS = $(wildcard $(REV3_SIGNOFF)/drc build/signoff/rev3-drc-seed-*/drc)
 
-.PHONY: rev3-drc-seeds rev3-drc-windows
+REV3_DRC_NEVER_DRAWN ?=
+REV3_DRC_WORK ?= build/drc-search-rev3
+REV3_DRC_SEARCH_SEEDS ?= default 1-111
+
+.PHONY: rev3-drc-seeds rev3-drc-windows rev3-drc-search rev3-drc-tally rev3-drc-holds
 rev3-drc-seeds:
 	status=0; \
 	for seed in $(REV3_DRC_SEEDS); do \
@@ -213,3 +217,23 @@ rev3-drc-seeds:
 rev3-drc-windows:
 	@mkdir -p $(REV3)/reports
 	$(PYTHON_EXE) scripts/drc_windows.py $(REV3_DRC_RUNS) $(GRADE_DRC_GRID) --out $(REV3)/reports/drc_windows.txt
+
+# The search: each seed's run on a copy of the layout is stopped once its windows are cut, and
+# the tally holds the full runs to their probes, as for release 1.3.
+rev3-drc-search:
+	mkdir -p $(REV3_DRC_WORK)/layout
+	cp $(REV3)/final/cqm.def $(REV3)/final/cqm.gds $(REV3_DRC_WORK)/layout/
+	$(PYTHON) scripts/drc_seed_search.py search $(GRADE_DRC_GRID) --config signoff/cqm_rev3.toml \
+		--layout $(abspath $(REV3_DRC_WORK))/layout --seeds $(REV3_DRC_SEARCH_SEEDS) \
+		--work $(REV3_DRC_WORK)/probes --listing $(REV3_DRC_WORK)/draws.txt --parallel 2 --threads 2
+
+rev3-drc-holds:
+	$(PYTHON) scripts/drc_seed_search.py holds $(GRADE_DRC_GRID) --def $(REV3_DRC_WORK)/layout/cqm.def \
+		--lef $(DRC_LEFS) --cells $(REV3_DRC_NEVER_DRAWN) --out $(REV3_DRC_WORK)/holds.txt
+
+rev3-drc-tally:
+	$(PYTHON) scripts/drc_seed_search.py judged $(GRADE_DRC_GRID) --listing $(REV3_DRC_WORK)/draws.txt \
+		--targets $(GRADE_DRC_ALL) --out $(REV3_DRC_WORK)/judged.txt $(wildcard build/signoff/rev3-drc-seed-*/drc) \
+		$(if $(wildcard $(REV3_SIGNOFF)/drc/window*.gds),default=$(REV3_SIGNOFF)/drc)
+	$(PYTHON) scripts/drc_seed_search.py choose --listing $(REV3_DRC_WORK)/draws.txt --targets $(GRADE_DRC_ALL) \
+		--grid 18 11 --out $(REV3_DRC_WORK)/choice.txt
