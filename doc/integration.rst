@@ -680,3 +680,53 @@ clock tree is new, so the insertion delays differ from release 1.2's: sign-off g
 mean core_clk arrival of 232.2 ps at SS and 136.0 ps at FF.
 
 .. include:: views_timing_1_3.rst
+
+
+Release 1.4
+-----------
+
+Release 1.4 is revision 3 at 1 GHz, laid out again with release 1.3's spare groups, and it
+takes release 1.3's place on the die. The outline, the pins with their shapes, places and
+order, and the supply pins with the M6 to M9 straps are those of release 1.3, and sign-off
+holds the ports, pins, pin order and outline to release 1.3's routed DEF. The reserved
+stripes are those of the table in Chip routes over the block, one track lower than release
+1.3's, with a 17th M7 stripe at the east edge. Clocks, port budgets and the chip's side of
+every interface are the grade's, with one change on the completion port: while a queue
+return waits, ``cpl_ready`` is low for one to four cycles.
+
+Software gains QUEUE_RETURN (0x034) and reads ID 0x43514D03. Its recovery from a double
+error writes the event's queue there, as the interface specification gives in Completion
+and release, so a queue no longer keeps the lost event's place until a core reset. The
+lock does not hold the register, so only that recovery may write it.
+
+Views of release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+The views are committed under ``views/1.4/`` with the same files as release 1.0, built
+from release 1.4's database by ``make rev3-views`` (``rev3-views-update`` copies them) and
+written as the grade's. ``make rev3-views-check`` reads them alone in each mode at each
+corner, and ``make rev3-views-timing`` compares every arc of the Liberty views with
+sign-off's timing of its port and fails on a difference of more than 1 ps either way. The
+LEF differs from release 1.3's only in the M6 and M7 obstructions, which leave release
+1.4's stripes open. The netlist, the parasitics and the Liberty views are new.
+
+Scan of release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+The eight chains hold 873 flops each, 6,984 in all with the 114 spare flops, and every
+chain has an odd number of inverting hops, so every ``scan_out`` is inverted. The chains
+are stitched by location after the last global placement, and the scan chain view of
+``views/1.4/`` is the reference.
+
+Port timing of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below come from ``make rev3-views-timing`` on the layout of release 1.4, beside
+the sign-off run signoff-rev3-1 on that layout (setup +34.4 ps, hold +8.4 ps), arranged as
+for the grade. All 1,876 arcs of the Liberty views agree with sign-off within 1 ps; the
+largest difference is 0.8 ps, pessimistic, on the AXI4-Lite clock-to-output arc of
+``s_axi_rdata[1]`` at SS. The clock tree is new, so the insertion delays differ from
+release 1.3's: sign-off gives a mean core_clk arrival of 221.5 ps at SS and 132.3 ps at
+FF.
+
+.. include:: views_timing_1_4.rst
