@@ -224,7 +224,8 @@ port count, but leaves the queue count and the pool unchanged because their
 fields can't be trusted, and sends no release, because the record has no field
 that could mark it as untrusted. The entry's handle is kept in the ECC_HANDLE
 register, so that software can retire that event in the ordering logic and
-return its credit. A parity error in the hash or handle is logged and the
+return its credit, and in revision 3 return the queue's place (see Revision 3:
+the queue return). A parity error in the hash or handle is logged and the
 release is still sent. An AXI register can flip
 chosen bits of the next history write, so every error case can be reached from
 the ports.
