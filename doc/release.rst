@@ -430,8 +430,10 @@ synthesis with release 1.3's settings and spare groups, in release 1.3's outline
 The specification is ``doc/plan.rst`` (Revision 3: the queue return, and Reserved tracks)
 and ``doc/interface.rst`` (Queue return).
 
-The release is signed off by signoff-rev3-1 (``runs/signoff-rev3-1.rst``). The release run
-from a clean checkout is recorded in ``runs/release-1.4.rst``.
+The release is signed off by signoff-rev3-1 (``runs/signoff-rev3-1.rst``). It was built from
+commit 4549e0c by the release run from a clean checkout (``runs/release-1.4.rst``), which
+built and signed off all five levels and release 1.4 again with the release bars; every
+figure of release 1.4's report equalled signoff-rev3-1's.
 
 What changes for the chip
 -------------------------

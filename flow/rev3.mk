@@ -196,13 +196,14 @@ rev3-signoff-run:
 rev3-picture:
 	+$(REV3_LAYOUT) spares-picture-run
 
-# Draws of the DRC deck on the layout of release 1.4, each run in full in a folder of its own,
-# beginning with the seeds chosen for release 1.3, whose draws differ on a new layout by a few
-# windows; the windows that the runs reached are tallied from their cuts.
-REV3_DRC_SEEDS ?= 1 47 59 6 98 107 3 49 96 19 32 65 9 109 4 24 35 37 38 43 52 67 71
+# Draws of the DRC deck on the layout of release 1.4, each run in full in a folder of its own:
+# twelve of the seeds chosen for release 1.3, then those that make rev3-drc-tally chose for the
+# windows that the first twelve and the sign-off run's own draw left; the windows that no probe
+# draws are listed with what they hold.
+REV3_DRC_SEEDS ?= 1 47 59 6 98 107 3 49 96 19 32 65 44 30 4 9 11 24 33 35 38 40 43 52 62 67 71 97
 REV3_DRC_RUNS = $(wildcard $(REV3_SIGNOFF)/drc build/signoff/rev3-drc-seed-*/drc)
 
-REV3_DRC_NEVER_DRAWN ?=
+REV3_DRC_NEVER_DRAWN ?= 0,0 0,1 0,2 17,2 17,3
 REV3_DRC_WORK ?= build/drc-search-rev3
 REV3_DRC_SEARCH_SEEDS ?= default 1-111
 

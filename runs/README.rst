@@ -92,6 +92,7 @@ Run             Stage reached     WNS (ps) TNS (ps)   Hold (ps) Overflow Calls D
 layout-rev3-1   GDS               +19.5    0.0        +8.4      0        2     0   6,489    `layout-rev3-1.rst`_
 eco-rev3-1      ECO, 75 Vt swaps  +34.4    0.0        +8.4      n/a      n/a   0   6,489    `eco-rev3-1.rst`_
 so-rev3-1       SIGNOFF PASS      +34.4    0.0        +8.4      0        2     0   6,489    `signoff-rev3-1.rst`_
+rel-1.4         SIGNOFF PASS      +34.4    0.0        +8.4      0        2     0   6,489    `release-1.4.rst`_
 =============== ================= ======== ========== ========= ======== ===== === ======== =======================
 
 .. _synth-1.rst: synth-1.rst
@@ -131,3 +132,4 @@ so-rev3-1       SIGNOFF PASS      +34.4    0.0        +8.4      0        2     0
 .. _layout-rev3-1.rst: layout-rev3-1.rst
 .. _eco-rev3-1.rst: eco-rev3-1.rst
 .. _signoff-rev3-1.rst: signoff-rev3-1.rst
+.. _release-1.4.rst: release-1.4.rst
