@@ -533,5 +533,8 @@ Known limits
 * The south inputs keep 37.0 ps of the 40 ps port margin at SS.
 * The lock does not hold QUEUE_RETURN, so a return of a place that no double error took
   lets a queue hold one event more than its locked limit.
+* The DRC deck has judged 193 of the 198 windows of release 1.4's layout in 29 draws, all
+  passing, every window that a searched seed (up to 111) draws; 5 windows over the outer
+  macros were drawn by no searched seed and were never judged (``runs/drc-rev3-1.rst``).
 * The macros keep a typical-only Liberty view, an empty layout cell and an estimated power,
   as in the earlier releases.

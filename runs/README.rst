@@ -93,6 +93,7 @@ layout-rev3-1   GDS               +19.5    0.0        +8.4      0        2     0
 eco-rev3-1      ECO, 75 Vt swaps  +34.4    0.0        +8.4      n/a      n/a   0   6,489    `eco-rev3-1.rst`_
 so-rev3-1       SIGNOFF PASS      +34.4    0.0        +8.4      0        2     0   6,489    `signoff-rev3-1.rst`_
 rel-1.4         SIGNOFF PASS      +34.4    0.0        +8.4      0        2     0   6,489    `release-1.4.rst`_
+drc-rev3-1      DRC, 193 windows  n/a      n/a        n/a       n/a      n/a   0   n/a      `drc-rev3-1.rst`_
 =============== ================= ======== ========== ========= ======== ===== === ======== =======================
 
 .. _synth-1.rst: synth-1.rst
@@ -133,3 +134,4 @@ rel-1.4         SIGNOFF PASS      +34.4    0.0        +8.4      0        2     0
 .. _eco-rev3-1.rst: eco-rev3-1.rst
 .. _signoff-rev3-1.rst: signoff-rev3-1.rst
 .. _release-1.4.rst: release-1.4.rst
+.. _drc-rev3-1.rst: drc-rev3-1.rst
