@@ -36,6 +36,7 @@ include flow/views_rev2.mk
 include flow/grade.mk
 include flow/spares.mk
 include flow/rev3.mk
+include flow/bound.mk
 include flow/checks.mk
 include flow/drc_search.mk
 
