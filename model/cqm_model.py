@@ -175,11 +175,13 @@ class ContractError(AssertionError):
 
 
 class CqmModel:
-    def __init__(self, num_queues=128, elig_reserve=2, scheduler_delay=1, revision=1):
+    def __init__(self, num_queues=128, elig_reserve=2, scheduler_delay=1, revision=1, return_bound=False):
         assert 96 <= num_queues <= 128
         assert elig_reserve >= scheduler_delay + 1
         assert revision in ID_VALUES
+        assert revision >= 3 or not return_bound
         self.revision = revision
+        self.return_bound = return_bound
         self.id_value = ID_VALUES[revision]
         self.num_queues = num_queues
         self.elig_reserve = elig_reserve
@@ -254,6 +256,8 @@ class CqmModel:
         self.cfg_lock = 0
         self.return_pending = 0
         self.return_queue = 0
+        # release 1.5: double errors that await a return
+        self.returns_owed = 0
         # queues whose places double errors left, for software to return
         self.lost = []
         self.read_data = 0
@@ -413,6 +417,7 @@ class CqmModel:
         self.events_mask = 0
         self.axi_write_done = False
         self.inject_taken = False
+        self.return_refused = False
 
         # core domain
         if self.core_reset is None:
@@ -469,10 +474,16 @@ class CqmModel:
         axi_read = self.state == RD1 and self.phase_q
         read_value = self.read_register(self.ar_addr) if axi_read else None
 
-        # revision 3: a QUEUE_RETURN write with strobe 0 makes a return pending from the next cycle
+        # revision 3: a QUEUE_RETURN write with strobe 0 makes a return pending from the next cycle, and
+        # with the bound of release 1.5 only while a double error awaits it
         return_request = None
+        return_refused = False
         if axi_write and self.revision >= 3 and (self.aw_addr & 0xFFC) == REG_QUEUE_RETURN and self.w_strb & 1:
-            return_request = self.w_data & 0x7F
+            if self.return_bound and self.returns_owed == 0:
+                return_refused = True
+                self._count("return refused with none owed")
+            else:
+                return_request = self.w_data & 0x7F
 
         # grant at the pins (cycle 0)
         take = x["grant_valid"] and outputs["grant_ready"]
@@ -575,6 +586,20 @@ class CqmModel:
             if self.d3["parity"]:
                 events |= ERR_PARITY
                 self.parity_log = [saturate(self.parity_log[0]), port, self.d3["index"]]
+
+        # double errors that await a return, with one counted and one returned at an edge cancelling
+        if self.return_bound:
+            double = self.d3 is not None and not self.d3["empty"] and self.d3["double"]
+            if double and return_request is not None:
+                self._count("return taken as a double error counts")
+            elif double and self.returns_owed == 255:
+                self._count("double error beyond 255 owed")
+            elif double:
+                self.returns_owed += 1
+            elif return_request is not None:
+                self.returns_owed -= 1
+            if double and return_refused:
+                self._count("return refused as a double error counts")
 
         # case counts
         for name in ("single", "double", "parity"):
@@ -736,6 +761,7 @@ class CqmModel:
             self._count("locked write refused")
         elif axi_write:
             clear, arm_written = self._write_register(self.aw_addr, self.w_data, self.w_strb)
+        refused = refused or return_refused
 
         # status and injection
         if clear & events:
@@ -774,6 +800,7 @@ class CqmModel:
         self.events_mask = events
         self.axi_write_done = axi_write
         self.inject_taken = inject_taken
+        self.return_refused = return_refused
 
     def _write_register(self, address, data, strobe):
         address &= 0xFFC

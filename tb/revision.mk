@@ -1,7 +1,8 @@
-# The testbench runs of a revision, shared by tb/rev2.mk and tb/rev3.mk. The including file sets
-# BENCH_MAKEFILE (its own name), BENCH_SRC (the patched copy of rtl/ and tb/), BENCH_DIR, CASES,
-# PERIOD_NS, REVISION, the RTL of the release before (PRIOR_RTL, PRIOR_DEPS, PRIOR_NAME), the
-# goal names FAILS_GOAL and CI_GOAL, and the parameter runs that CI builds (CI_PARAM_RUNS).
+# The testbench runs of a revision, shared by tb/rev2.mk, tb/rev3.mk and tb/bound.mk. The including
+# file sets BENCH_MAKEFILE (its own name), BENCH_SRC (the patched copy of rtl/ and tb/), BENCH_DIR,
+# CASES, PERIOD_NS, REVISION, the RTL of the release before (PRIOR_RTL, PRIOR_DEPS, PRIOR_NAME), the
+# goal names FAILS_GOAL and CI_GOAL, and the parameter runs that CI builds (CI_PARAM_RUNS). It may set
+# GENERATOR_OPTIONS, which the random runs pass to the case generator after the revision.
 
 BENCH_THREADS ?= 4
 DIRECTED := $(CASES)/directed.txt
@@ -104,8 +105,9 @@ RANDOM_LOGS := $(foreach seed,$(SEEDS),$(BENCH_DIR)/random/random_$(seed).log)
 
 $(RANDOM_LOGS): $(BENCH_DIR)/random/%.log: $(BENCH_DIR)/obj/Vcqm_tb model/gen_cases.py model/cqm_model.py FORCE
 	@mkdir -p $(RANDOM_DIR)
-	python3 model/gen_cases.py --revision $(REVISION) --random $(patsubst random_%,%,$*) --cycles $(RANDOM_CYCLES) \
-	  --out $(RANDOM_DIR) > $@ 2>&1 && $< +cases=$(RANDOM_DIR) +test=$* +period_ns=$(PERIOD_NS) >> $@ 2>&1 || true
+	python3 model/gen_cases.py $(strip --revision $(REVISION) $(GENERATOR_OPTIONS)) \
+	  --random $(patsubst random_%,%,$*) --cycles $(RANDOM_CYCLES) --out $(RANDOM_DIR) > $@ 2>&1 \
+	  && $< +cases=$(RANDOM_DIR) +test=$* +period_ns=$(PERIOD_NS) >> $@ 2>&1 || true
 
 random: $(RANDOM_LOGS)
 	@for seed in $(SEEDS); do printf 'seed %-9s %s\n' $$seed "$$(grep -E '^BENCH' $(BENCH_DIR)/random/random_$$seed.log || echo 'no result')"; done
