@@ -8,7 +8,11 @@ BOUND_SRC := $(BOUND)/src
 BOUND_PATCHES := $(sort $(wildcard eco/rev3/*.patch)) $(sort $(wildcard eco/bound/*.patch))
 BOUND_VARS = REV3=$(BOUND) REV3_ID=bound REV3_RELEASE=1.5 REV3_TOML=signoff/cqm_bound.toml \
 	REV3_PATCHES="$(BOUND_PATCHES)" REV3_DRC_SEEDS="$(BOUND_DRC_SEEDS)" \
-	REV3_DRC_NEVER_DRAWN="$(BOUND_DRC_NEVER_DRAWN)"
+	REV3_DRC_NEVER_DRAWN="$(BOUND_DRC_NEVER_DRAWN)" ECO_PORT_AIM=$(BOUND_PORT_AIM)
+
+# The swaps make another path of the south inputs worst, which the repair session reads about
+# 0.5 ps kinder than final timing, so the port repair aims 1 ps further.
+BOUND_PORT_AIM ?= 1
 
 # the seeds that drew release 1.4's windows, and the windows that no probe drew there
 BOUND_DRC_SEEDS ?= 1 47 59 6 98 107 3 49 96 19 32 65 44 30 4 9 11 24 33 35 38 40 43 52 62 67 71 97

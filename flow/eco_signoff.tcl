@@ -371,7 +371,8 @@ if {"slew" in $kinds || "cap" in $kinds} {
 
 # The port paths under their margin: threshold-voltage swaps alone, with the functional
 # constraints' maximum port delays raised by the margin, as after the clock tree. Where the
-# session reads a group's slack kinder than final timing, the repair aims further by that much.
+# session reads a group's slack kinder than final timing, the repair aims further by that much,
+# and by ECO_PORT_AIM more for the paths that the swaps make worst.
 if {"port" in $kinds} {
   set port_offset 0.0
   set final_ports [eco_ports_under $before]
@@ -382,6 +383,9 @@ if {"port" in $kinds} {
         set port_offset $change
       }
     }
+  }
+  if {[info exists ::env(ECO_PORT_AIM)] && $::env(ECO_PORT_AIM) ne ""} {
+    set port_offset [expr {$port_offset + $::env(ECO_PORT_AIM)}]
   }
   eco_puts $report [format "port repair: groups under the margin %s, threshold-voltage swaps aiming %.3f ps\
     beyond the margin" [dict keys $final_ports] $port_offset]

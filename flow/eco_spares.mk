@@ -8,9 +8,12 @@ ECO_SCENES := func_slow func_fast shift_slow shift_fast
 # The port paths keep the margin that the repair after the tree gave them (PORT_SETUP_MARGIN in
 # flow/spares_config.mk), where threshold-voltage swaps in place give it on the routed layout.
 ECO_PORT_MARGIN ?= 40
+# The swaps change which path is worst in a group, and the repair session can read the new one
+# kinder than final timing does, so release 1.5 aims that much further (ps).
+ECO_PORT_AIM ?= 0
 ECO_STEP_ARGS = ECO_TIMING_WORK=$(abspath $(ECO_TIMING_WORK)) ECO_REPORT=$(abspath $(ECO_REPORT)) \
 	ECO_SDC='$(abspath $(ECO_SDC))' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_PORT_MARGIN=$(ECO_PORT_MARGIN)
+	ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) ECO_PORT_AIM=$(ECO_PORT_AIM)
 ECO_TIMING_FLOW = $(FLOW) FLOW_VARIANT=eco OPENROAD_EXE=$(shell command -v $(OPENROAD)) $(ECO_STEP_ARGS)
 
 # $(call eco_timing,STAGE,DATABASE): final timing of DATABASE in ECO_TIMING_WORK/STAGE
