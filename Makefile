@@ -42,25 +42,28 @@ include flow/drc_search.mk
 
 # continuous integration: function checks, the flow through placement and its checks,
 # equivalence, the early sign-off run and the floorplan targets, for release 1.0, for the
-# 1 GHz grade and its spare-cell base, and for revision 3. The three lines share no folder, so
-# they run side by side, each in order, once the patched sources that the later two read are
-# made; the spare-cell base follows the grade, whose netlist it takes.
-.PHONY: ci ci-1.0 ci-later ci-rev3-line ci-function ci-bench-runs ci-early ci-floorplan ci-sim ci-rev2 ci-rev2-function \
-	ci-grade ci-spares ci-rev3-function ci-rev3 ci-rev3-layout
+# 1 GHz grade and its spare-cell base, and for releases 1.4 and 1.5. The four lines share no
+# folder, so they run side by side, each in order, once the patched sources that the later
+# three read are made; the spare-cell base follows the grade, whose netlist it takes.
+.PHONY: ci ci-1.0 ci-later ci-rev3-line ci-bound-line ci-function ci-bench-runs ci-early ci-floorplan ci-sim ci-rev2 \
+	ci-rev2-function ci-grade ci-spares ci-rev3-function ci-rev3 ci-rev3-layout ci-bound-function ci-bound ci-bound-layout
 CI_STEPS_1.0 := ci-function ci-bench-runs place flow-checks flow-checks-fail equiv ci-early ci-floorplan ci-sim
 CI_STEPS_LATER := ci-rev2-function ci-rev2 ci-grade ci-spares
 CI_STEPS_REV3 := ci-rev3-layout ci-rev3-function ci-rev3
-CI_SOURCES_HELD = $(SIGNOFF_SOURCES_HELD) -o $(STAMP_DIR)/rev3-sources.sha -o $(REV3_SRC)/applied.txt
+CI_STEPS_BOUND := ci-bound-layout ci-bound-function ci-bound
+CI_SOURCES_HELD = $(SIGNOFF_SOURCES_HELD)
 
 # Make stops at the first step that fails, so reaching the end means every step passed. The
-# three lines share 15 cores, so each sign-off run takes four; the revision 3 line lays out
-# first, so that its function checks don't start beside the other two lines' own.
-CI_SIGNOFF_JOBS ?= 4
+# four lines share 15 cores, so each sign-off run takes three; the lines of releases 1.4 and
+# 1.5 lay out first, so that their function checks don't start beside the other two lines'
+# own.
+CI_SIGNOFF_JOBS ?= 3
 
 ci:
-	$(MAKE) --no-print-directory rev2-sources grade-sources rev3-sources
-	$(MAKE) --no-print-directory -j3 --output-sync=recurse SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-1.0 ci-later ci-rev3-line
-	@echo "ci: $(words $(CI_STEPS_1.0) $(CI_STEPS_LATER) $(CI_STEPS_REV3)) passed, 0 failed"
+	$(MAKE) --no-print-directory rev2-sources grade-sources rev3-sources bound-sources
+	$(MAKE) --no-print-directory -j4 --output-sync=recurse SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-1.0 ci-later ci-rev3-line \
+		ci-bound-line
+	@echo "ci: $(words $(CI_STEPS_1.0) $(CI_STEPS_LATER) $(CI_STEPS_REV3) $(CI_STEPS_BOUND)) passed, 0 failed"
 
 ci-1.0:
 	$(MAKE) --no-print-directory -j1 $(CI_STEPS_1.0)
@@ -70,6 +73,9 @@ ci-later:
 
 ci-rev3-line:
 	$(MAKE) --no-print-directory -j1 $(CI_SOURCES_HELD) $(CI_STEPS_REV3)
+
+ci-bound-line:
+	$(MAKE) --no-print-directory -j1 $(CI_SOURCES_HELD) $(CI_STEPS_BOUND)
 
 SIGNOFF_JOBS ?=
 SIGNOFF_CORES = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
@@ -97,6 +103,17 @@ ci-rev3-function: rev3-sources
 
 ci-rev3:
 	$(MAKE) --no-print-directory -f tb/rev3.mk ci-rev3
+
+# release 1.5: the same, with the directed tests that must fail on release 1.4's RTL; its layout
+# runs release 1.4's goals through the names of flow/bound.mk
+ci-bound-function: bound-sources
+	signoff run signoff/cqm_bound.toml --only lock,design,bench,coverage,mutants $(SIGNOFF_CORES) --out build/signoff/ci-bound-function
+
+ci-bound:
+	$(MAKE) --no-print-directory -f tb/bound.mk ci-bound
+
+ci-bound-layout:
+	$(MAKE) --no-print-directory $(BOUND_VARS) ci-rev3-layout
 
 ci-rev3-layout:
 	$(MAKE) --no-print-directory rev3-place
@@ -140,24 +157,27 @@ ci-spares:
 # its spare-cell base from the grade's netlist and DEF. The grade's sign-off run holds its pins
 # to release 1.1's DEF, so it follows revision 2. Release 1.4 runs from its own synthesis to
 # its views, and its sign-off run holds its pins to release 1.3's DEF, so it follows the
-# spare-cell base. The jobs share no folder, so two run at a time once the patched sources
-# that all read are made, and each takes those as they stand. Each job's make calls run one
-# recipe at a time (-j1): the flow's own goals must not run in parallel.
+# spare-cell base. Release 1.5 does the same, and its sign-off run holds its pins to release
+# 1.4's DEF. The jobs share no folder, so two run at a time once the patched sources that all
+# read are made, and each takes those as they stand. Each job's make calls run one recipe at
+# a time (-j1): the flow's own goals must not run in parallel.
 .PHONY: signoff signoff-jobs signoff-1.0-line signoff-grade-build signoff-spares-line signoff-grade-run \
-	signoff-rev3-build signoff-rev3-run
+	signoff-rev3-build signoff-rev3-run signoff-bound-build signoff-bound-run
 SIGNOFF_SOURCES_HELD = -o $(STAMP_DIR)/rev2-sources.sha -o $(REV2_SRC)/applied.txt \
 	-o $(STAMP_DIR)/grade-sources.sha -o $(GRADE_SRC)/applied.txt \
-	-o $(STAMP_DIR)/rev3-sources.sha -o $(REV3_SRC)/applied.txt
+	-o $(STAMP_DIR)/rev3-sources.sha -o $(REV3_SRC)/applied.txt \
+	-o $(STAMP_DIR)/bound-sources.sha -o $(BOUND_SRC)/applied.txt
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1 $(SIGNOFF_SOURCES_HELD)
 
 signoff:
-	$(MAKE) --no-print-directory rev2-sources grade-sources rev3-sources
+	$(MAKE) --no-print-directory rev2-sources grade-sources rev3-sources bound-sources
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse signoff-jobs
 
-signoff-jobs: signoff-1.0-line signoff-spares-line signoff-rev3-run signoff-grade-run
+signoff-jobs: signoff-1.0-line signoff-spares-line signoff-rev3-run signoff-grade-run signoff-bound-run
 signoff-spares-line: signoff-grade-build
 signoff-rev3-run: signoff-rev3-build signoff-spares-line
 signoff-grade-run: signoff-grade-build signoff-1.0-line
+signoff-bound-run: signoff-bound-build signoff-rev3-build
 
 signoff-1.0-line:
 	$(SIGNOFF_MAKE) final
@@ -188,6 +208,14 @@ signoff-rev3-build:
 
 signoff-rev3-run:
 	$(SIGNOFF_MAKE) rev3-signoff-run
+
+signoff-bound-build:
+	$(SIGNOFF_MAKE) bound-final
+	$(SIGNOFF_MAKE) bound-eco
+	$(SIGNOFF_MAKE) bound-views
+
+signoff-bound-run:
+	$(SIGNOFF_MAKE) bound-signoff-run
 
 # further draws of the DRC deck's windows, each run in a folder of its own, and the windows
 # that all draws reached; the deck cuts the die into 198 windows, 18 by 11
