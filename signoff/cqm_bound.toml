@@ -55,9 +55,10 @@ patch = "tests/cases/faults/lock_not_enforced.patch"
 build = "make bound-sources"
 fails = "bench"
 
-# a queue return that never reaches the queue count must fail the bench
+# a queue return that never reaches the queue count must fail the bench; release 1.5 rewrites
+# the line that release 1.4's fault of this kind changes, so its fault is its own
 [[fault]]
-patch = "tests/cases/faults/queue_return_dropped.patch"
+patch = "tests/cases/faults/queue_return_dropped_bound.patch"
 build = "make bound-sources"
 fails = "bench"
 
