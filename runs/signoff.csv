@@ -41,6 +41,20 @@ cqm_1ghz_spares,setup_slack_ns,0.040738
 cqm_1ghz_spares,synth_cells,39116
 cqm_1ghz_spares,timed_endpoints,30498
 cqm_1ghz_spares,wire_length_um,307769
+cqm_bound,bench_completion_rate_pct,100
+cqm_bound,bench_grant_rate_pct,100
+cqm_bound,cell_area_um2,6513.05
+cqm_bound,core_area_um2,16930.5
+cqm_bound,die_area_um2,18106.7
+cqm_bound,excepted_endpoints,0
+cqm_bound,exceptions,2
+cqm_bound,hold_slack_ns,0.007673
+cqm_bound,period_ns,1
+cqm_bound,power_mw,81.7884
+cqm_bound,setup_slack_ns,0.037153
+cqm_bound,synth_cells,40025
+cqm_bound,timed_endpoints,30566
+cqm_bound,wire_length_um,314558
 cqm_rev2,bench_completion_rate_pct,100
 cqm_rev2,bench_grant_rate_pct,100
 cqm_rev2,cell_area_um2,6289.86
