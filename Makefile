@@ -158,9 +158,10 @@ ci-spares:
 # to release 1.1's DEF, so it follows revision 2. Release 1.4 runs from its own synthesis to
 # its views, and its sign-off run holds its pins to release 1.3's DEF, so it follows the
 # spare-cell base. Release 1.5 does the same, and its sign-off run holds its pins to release
-# 1.4's DEF. The jobs share no folder, so two run at a time once the patched sources that all
-# read are made, and each takes those as they stand. Each job's make calls run one recipe at
-# a time (-j1): the flow's own goals must not run in parallel.
+# 1.4's DEF and its share check reads release 1.3's, so it follows release 1.4's run. The
+# jobs share no folder, so two run at a time once the patched sources that all read are made,
+# and each takes those as they stand. Each job's make calls run one recipe at a time (-j1):
+# the flow's own goals must not run in parallel.
 .PHONY: signoff signoff-jobs signoff-1.0-line signoff-grade-build signoff-spares-line signoff-grade-run \
 	signoff-rev3-build signoff-rev3-run signoff-bound-build signoff-bound-run
 SIGNOFF_SOURCES_HELD = -o $(STAMP_DIR)/rev2-sources.sha -o $(REV2_SRC)/applied.txt \
@@ -177,7 +178,7 @@ signoff-jobs: signoff-1.0-line signoff-spares-line signoff-rev3-run signoff-grad
 signoff-spares-line: signoff-grade-build
 signoff-rev3-run: signoff-rev3-build signoff-spares-line
 signoff-grade-run: signoff-grade-build signoff-1.0-line
-signoff-bound-run: signoff-bound-build signoff-rev3-build
+signoff-bound-run: signoff-bound-build signoff-rev3-run
 
 signoff-1.0-line:
 	$(SIGNOFF_MAKE) final
