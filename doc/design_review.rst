@@ -622,15 +622,19 @@ weaknesses with their figures.
      - The lock does not hold QUEUE_RETURN, so any write of it after the lock lowers a
        count and lets a queue hold one more event than its locked limit.
      - medium
-     - None in revision 3. The interface specification says that only the recovery
-       writes the register. A count of unreturned double errors would bound the returns.
-     - Kept as a weakness in the plan and the README.
-     - Open.
+     - None in release 1.4. Release 1.5 counts the double errors that await a return and
+       takes a return only while one awaits, answering SLVERR otherwise (plan, The bound
+       on returns).
+     - Directed tests 26 to 33 of release 1.5, each failing on release 1.4's RTL, and the
+       sign-off fault that removes the bound.
+     - Open in release 1.4; closed in release 1.5 (signoff-bound-1).
    * - T4
      - A QUEUE_RETURN write whose response a cfg reset drops may or may not have been
        performed, and writing it again may return a place twice.
      - medium
      - The interface specification says that software treats that case as a lost event.
+       In release 1.5 a second write can still take the place of a double error counted
+       meanwhile (B1 below), so the rule stands.
      - Documents.
      - Stated.
    * - T5
@@ -646,9 +650,10 @@ weaknesses with their figures.
        count that no longer holds that event.
      - low
      - The interface specification says that a double error logged before a core reset
-       is not returned after it.
-     - Documents.
-     - Stated.
+       is not returned after it. In release 1.5 the core reset clears the count of double
+       errors that await a return, so such a return is refused.
+     - Documents; directed test bound_core_reset of release 1.5.
+     - Stated; PASS (bench of release 1.5).
    * - T7
      - The double error count stops at 255, after which a second loss is not seen, and a
        double error with a parity error on the same entry leaves no trusted handle.
@@ -681,3 +686,94 @@ read after the B handshake; the core reset around the write; NUM_QUEUES 96; the 
 on queue counts and none on port counts; the rate goals; the eligibility after a return
 with the last-place phase; and the stripe arithmetic, 680 of 2,659 M7 tracks and 420 of
 1,662 M6 tracks over the die, with the power straps clear of the wider M6 stripes.
+
+Release 1.5
+-----------
+
+The bound on queue returns was reviewed from the interface specification, the plan's
+section on revision 3 and the RTL of release 1.5, with a simulation of its own on that RTL
+(a return with none owed, after a double error, repeated, and a double error moved over 16
+cycles around the write's M1). Eight findings were made. None needed a change of the RTL.
+The documents were changed for six, and two are kept as limits of the recovery.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 26 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - B1
+     - A draft said that software may write a return again after a cfg reset drops its
+       response, if no other double error awaits. A double error counted between the two
+       writes lets the second one take its place, so a queue stays one place low and the
+       other double error's return is refused.
+     - high
+     - The sentence is gone. Software treats a dropped response as a lost event, as in
+       release 1.4.
+     - Documents; the simulation reproduced the case.
+     - Stated.
+   * - B2
+     - A double error on an entry whose queue is at or above NUM_QUEUES raises no count but
+       is counted as awaiting a return, so a stray write can then lower another queue.
+     - medium
+     - The block can't read the queue of a double error. The specification says that the
+       bound is on the number of returns and that the recovery returns every double
+       error, also one whose queue is at or above NUM_QUEUES, where the return changes no
+       count.
+     - Documents; the simulation reproduced the case at NUM_QUEUES = 96.
+     - Stated, kept as a limit.
+   * - B3
+     - While a double error awaits its return, a stray write of another queue is taken, and
+       the recovery's own return is then refused.
+     - medium
+     - A recovery's return answered SLVERR means that another write took its place, and
+       the block and the ordering logic are reset together. Binding a return to the port
+       and entry in ECC_LOG would narrow this and is not in revision 3.
+     - Documents.
+     - Stated, kept as a limit.
+   * - B4
+     - "Risen by more than one since software last read it" let a recovery that read the
+       count twice miss a double error counted between two recoveries.
+     - low
+     - The count is compared with its value at the end of the last recovery.
+     - Documents.
+     - Stated.
+   * - B5
+     - An error of three or more bits decoded as a single error lowers the wrong queue and
+       counts as no double error, so no return can mend it.
+     - low
+     - Stated in Queue return.
+     - Documents.
+     - Stated.
+   * - B6
+     - After scan shift, the count of returns owed, the lock and every count hold shifted
+       data.
+     - low
+     - Functional operation begins with a core and a cfg reset after scan shift.
+     - Documents.
+     - Stated.
+   * - B7
+     - Revision 3's tests of the return wrote QUEUE_RETURN with no double error awaiting,
+       which release 1.5 refuses.
+     - medium
+     - Release 1.5's cases (``tests/cases/bound``) make a double error await where the
+       test needs the return to be taken, and add tests 26 to 33.
+     - Bench of release 1.5; every new directed test fails on release 1.4's RTL.
+     - PASS (signoff-bound-1).
+   * - B8
+     - "When both fall on one edge" did not say which two events, and the lock section's
+       exception left out B1 and B2.
+     - low
+     - Reworded.
+     - Documents.
+     - Stated.
+
+The review also checked and found sound: the edge at which a return is judged against the
+edge at which ERR_STATUS bit 6 and ECC_LOG show a double error, so a return written after
+software has read them is never refused for timing; the stop at 255 against ECC_LOG's
+count; strobes and the lock; a refused return leaving no pending return and ``cpl_ready``
+as it was; and core and cfg resets around the write.

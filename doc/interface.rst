@@ -31,10 +31,11 @@ Revision 2 (release 1.1) adds the configuration lock. Each change that it makes
 is marked as revision 2, and everything else holds for release 1.0 and
 revision 2 alike. The 1 GHz grade (release 1.2) has the function of revision 2
 with core_clk at 1 GHz. Where its timing differs, it is marked as the 1 GHz
-grade. Revision 3 (release 1.4, 1 GHz) adds the queue return, with which
+grade. Revision 3 (release 1.5, 1 GHz) adds the queue return, with which
 software gives back the place of an event lost to a double error (see Queue
 return). Its changes are marked as revision 3, and everything else holds for
-it as for revision 2.
+it as for revision 2. Release 1.4 is revision 3 without the count of double
+errors that await a return, so it takes every return that is written.
 
 
 Ports
@@ -536,7 +537,7 @@ queue count no longer holds the lost event. Before revision 3 that place stays
 taken until a core reset, and a queue with a limit of 1 (2 with ELIG_RESERVE =
 3) is never eligible again. The lost event can't be identified, and the block
 and the ordering logic must be reset together, when the double error count has
-risen by more than one since software last read it, when it reads 255, where it
+risen by more than one since the end of the last recovery, when it reads 255, where it
 stops, or when a parity error was logged for the same port and entry, so that
 the handle can't be trusted. A core reset clears every count, so a double error
 logged before a core reset is not returned after it.
@@ -762,8 +763,9 @@ The response is OKAY (0) for a mapped address and SLVERR (2) for any other. A
 write to an unmapped address changes nothing, and a read of one returns 0. An
 access that a core reset cuts short is also answered SLVERR (see Resets). In
 revision 2, a write that the configuration lock refuses is answered SLVERR as
-well (see Configuration lock). OKAY therefore always means that the access was
-performed.
+well (see Configuration lock), and in revision 3 so is a queue return that no
+double error awaits (see Queue return). OKAY therefore always means that the
+access was performed.
 Address bits [1:0] and the protection bits are ignored. Only the bytes whose
 strobe is 1 change, so a write with no strobe changes nothing and is answered
 OKAY, unless the lock refuses it. A write to a read-only register is answered
@@ -929,8 +931,13 @@ is answered SLVERR, whatever its strobes and also with none.
 
 A write is judged on LOCK as it stands in the core cycle that ends at M1 of
 that write, the edge at which an accepted write takes effect. Reads, ERR_STATUS
-clears, writes to read-only registers, to CFG_LOCK and to QUEUE_RETURN
-(revision 3), and all traffic are unaffected by the lock.
+clears, writes to read-only registers and to CFG_LOCK, and all traffic are
+unaffected by the lock. A QUEUE_RETURN write (revision 3) is judged instead on
+the count of double errors that await a return, so that the returns taken are
+never more than the double errors counted (see Queue return). With LOCK set, a
+write can let a queue take more events than its frozen limit only while a
+double error awaits its return, and only by naming another queue than the
+event that the double error lost.
 
 An injection armed before the lock still takes effect once, because the block
 clears INJECT_ARM without a write. The next stored grant takes the mask as
@@ -941,14 +948,29 @@ Queue return
 
 Revision 3 adds QUEUE_RETURN, with which software gives back the place in a
 queue count that a double error has left taken (see Completion and release).
+The block counts the double errors that await a return in D, from 0 to 255. D
+rises by one at the end of cycle 3 of each completion with a double error, the
+edge at which ECC_LOG counts it, and falls by one at the edge at which a return
+is taken. When a double error is counted and a return is taken at one edge, D
+keeps its value. D stops at 255, as the double error count of ECC_LOG does,
+and never exceeds that count.
+
 A write with strobe 0 high requests the return of one place of queue q =
-wdata[6:0]. A write with strobe 0 low changes nothing, and wdata bits [31:7]
-are ignored. Every write that a core reset does not cut short is answered OKAY,
-also while LOCK is 1.
+wdata[6:0]. It is judged on D(n), where n is the core cycle that ends at M1 of
+the write, the cycle in which the lock judges a write.
+
+* If D(n) is above 0, the return is taken at M1, D(n+1) = D(n) - 1 (or D(n) when
+  a double error is counted at the same edge), and the write is answered OKAY.
+* If D(n) is 0, nothing changes and the write is answered SLVERR, also when a
+  double error is counted at the end of cycle n.
+
+A write with strobe 0 low changes nothing and is answered OKAY, and wdata bits
+[31:7] are ignored. The lock does not hold QUEUE_RETURN, so the same rules
+apply while LOCK is 1. D can't be read.
 
 The block holds the pending bit R and the queue RQ, both 0 after a core reset
-and not changed by a cfg reset. A write performed at M1 sets R = 1 and RQ = q
-from the cycle that begins at M1. In each cycle n with R(n) = 1:
+and not changed by a cfg reset. A return taken at M1 sets R = 1 and RQ = q from
+the cycle that begins at M1. In each cycle n with R(n) = 1:
 
 * If no completion decrements a queue count at the end of cycle n, the return
   is performed at the end of cycle n, and R(n+1) = 0. A completion decrements a
@@ -965,13 +987,21 @@ begins at M1, which is four cycles. It is therefore performed before the next
 write can reach the register, and a read of QUEUE_COUNT[RQ] that starts after
 the write's B handshake shows it.
 
-The lock does not hold QUEUE_RETURN, so that the recovery works once the limits
-are frozen. A write that returns a place that no double error took lowers the
-count below the events in flight, and the queue can then hold one event more
-than its limit for each such write, so only the recovery writes the register. A
-QUEUE_RETURN write whose response a cfg reset drops may or may not have been
-performed (see Resets, Cfg domain). Writing it again could return a place twice,
-so software treats that case as a lost event.
+The returns taken are never more than the double errors counted since the
+last core reset, and a write with no double error awaiting, stray or repeated,
+changes no count, with LOCK set or not. The block can't tell which queue a double error's
+event belonged to, so D counts every double error, and the recovery writes a
+return for each, also for an event whose queue is at or above NUM_QUEUES, where
+the return changes no count. While a double error awaits its return, a return
+that names another queue lowers that queue's count instead, and the queue can
+then take one event more than its limit. Software names the queue from its
+records of the handle. A recovery's return answered SLVERR means that another
+write took its place, and the block and the ordering logic are then reset
+together. A QUEUE_RETURN write whose response a cfg reset drops may or may not
+have been taken (see Resets, Cfg domain). A second write could take the place of
+a double error counted meanwhile, so software treats that case as a lost event.
+An error of three or more bits that is decoded as a single error is not a double
+error. It lowers the wrong queue and leaves D as it is, so no return mends it.
 
 Errors
 ~~~~~~
@@ -1037,7 +1067,10 @@ Core domain
 If ``core_rst_n`` is first sampled low at core_clk edge e and first sampled high
 again at edge f, the core domain is in reset, with run = 0, in the cycles that
 begin at edges e + 3 to f + 2. At the end of each of these cycles every core
-register takes its reset value. The clock must run during the reset.
+register takes its reset value. The clock must run during the reset. Scan shift
+leaves shifted data in every register, the lock and the count D of revision 3
+included, so functional operation begins with a core reset and a cfg reset after
+``scan_en`` was last high.
 
 * ``grant_ready`` is 0 in every cycle of the reset.
 * ``cpl_ready``, ``release_valid``, ``credit_valid`` and every eligibility bit
@@ -1049,7 +1082,8 @@ register takes its reset value. The clock must run during the reset.
   are 0. Grants, completions, releases and credits in flight are lost. In
   revision 2 LOCK is 0 as well, so a limit write taken in the first cfg cycle
   after the reset is performed. In revision 3 a pending queue return is
-  dropped.
+  dropped and D is 0, so a double error counted before the reset is not
+  returned after it.
 * The cfg domain is not affected. An access that the slave accepted before the
   reset completes with its normal timing. A write takes effect only if the
   core domain is out of reset in the core cycles that end at its E1 and M1
@@ -1090,7 +1124,9 @@ the reset.
   the following middle edge.
 * Nothing else in the core domain changes, and traffic goes on. In revision 2
   LOCK keeps its value, and a write of CFG_LOCK that the slave started before
-  the reset still sets it.
+  the reset still sets it. In revision 3 D, R and RQ keep their values, and a
+  QUEUE_RETURN write that the slave started before the reset is still judged
+  on D and, if taken, performed.
 
 
 Requests that meet
@@ -1169,6 +1205,12 @@ Requests that meet
        (revision 3)
      - The completion decrements its queue and the return waits for the next
        cycle without such a decrement, also when both name the same queue.
+   * - queue return taken and a double error counted at one edge (revision 3)
+     - Both count, so D keeps its value and the next return is judged on it.
+   * - queue return judged on D = 0 and a double error counted at the end of
+       that cycle (revision 3)
+     - The return is refused with SLVERR, because software can't yet know of
+       that double error, and D becomes 1.
    * - INJECT_ARM set before the lock and a stored grant (revision 2)
      - The grant takes the mask and INJECT_ARM falls, as without the lock. A
        later write of INJECT_ARM is refused until a core reset.

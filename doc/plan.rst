@@ -716,7 +716,7 @@ signal, clock or supply shape, and are left open in the LEF abstract.
 The share counts the tracks over the die, its width across each layer's
 direction over the pitch: 2,659 on M7 (170.208 um) and 1,662 on M6 (106.380 um).
 The die is not a whole number of periods, so a stripe of 40 tracks in every
-period is not enough on its own. In release 1.4 the stripes start at track 59
+period is not enough on its own. In releases 1.4 and 1.5 the stripes start at track 59
 (3.776 um) of each period, which fits a 17th M7 stripe inside the die, 680
 tracks or 25.6%. The height holds only ten M6 periods, so the M6 stripes are 42
 tracks wide, 420 tracks or 25.3%, and each M6 stripe keeps the 40 tracks that it
@@ -733,7 +733,7 @@ of:
 * M5 straps over the rows and across the macros' M4 supply pins
 * M6 and M7 straps in the free part of each stripe period, where M7 joins
   M6 to M8 because those two share a direction, 0.3 um above the stripe of
-  releases 1.0 to 1.3, a place that release 1.4 keeps
+  releases 1.0 to 1.3, a place that releases 1.4 and 1.5 keep
 * an M8 and M9 mesh, with the block's supply pins on M9
 
 Static drop must stay within 2.5% per rail with 3 mW per macro.
@@ -1636,13 +1636,15 @@ places of the SLVT groups under Port paths.
 Revision 3: the queue return
 ----------------------------
 
-Release 1.4 is the block that goes on the die in place of release 1.3. It adds the queue
-return, with which software gives back the place in a queue count that a double error
-leaves taken, and it reserves the full quarter of the M6 and M7 tracks over the die (see
-Reserved tracks). The outline, the pins with their shapes, places and order, and the supply
-pins are those of release 1.3, and clocks, port budgets and limits are the grade's. It is a
-new layout from its own synthesis with the settings of release 1.3, spare groups included.
-Releases 1.0 to 1.3 are kept as they are.
+Release 1.5 is the block that goes on the die in place of releases 1.3 and 1.4. Revision 3
+adds the queue return, with which software gives back the place in a queue count that a
+double error leaves taken, and it reserves the full quarter of the M6 and M7 tracks over
+the die (see Reserved tracks). Release 1.4 took every return that was written. Release 1.5
+takes a return only while a double error awaits it, so that the returns are never more than
+the double errors. The outline, the pins with their shapes, places and order, and the
+supply pins are those of release 1.3, and clocks, port budgets and limits are the grade's.
+Each of the two releases is a new layout from its own synthesis with the settings of
+release 1.3, spare groups included. Releases 1.0 to 1.4 are kept as they are.
 
 .. list-table::
    :header-rows: 1
@@ -1651,22 +1653,24 @@ Releases 1.0 to 1.3 are kept as they are.
    * - item
      - name
    * - level
-     - ``cqm_1ghz_spares``, laid out in ``build/cqm_rev3``
+     - ``cqm_1ghz_spares``, laid out in ``build/cqm_bound`` (release 1.5) and
+       ``build/cqm_rev3`` (release 1.4)
    * - sign-off configuration
-     - ``signoff/cqm_rev3.toml``, which includes the locked
-       ``signoff/cqm_1ghz_spares.limits.toml`` and holds the ports, pins, pin order and
-       outline to release 1.3's routed DEF
+     - ``signoff/cqm_bound.toml`` and ``signoff/cqm_rev3.toml``, which include the locked
+       ``signoff/cqm_1ghz_spares.limits.toml`` and hold the ports, pins, pin order and
+       outline to the routed DEF of the release before (1.4 and 1.3)
    * - RTL
      - the grade's copy of revision 2 with ``eco/rev3/rtl.patch``, made by
-       ``make rev3-sources``; the testbench change is ``eco/rev3/tb.patch``
+       ``make rev3-sources`` for release 1.4, and with ``eco/bound/rtl.patch`` after it,
+       made by ``make bound-sources`` for release 1.5; the testbench change is
+       ``eco/rev3/tb.patch``
    * - netlist and constraints
-     - synthesized by ``make rev3-synth`` with the grade's libraries and
-       ``constraints/cqm_1ghz/``
+     - synthesized by ``make bound-synth`` and ``make rev3-synth`` with the grade's
+       libraries and ``constraints/cqm_1ghz/``
    * - flow
      - ``flow/rev3.mk``, with the flow configuration ``flow/rev3_config.mk``, which is
-       release 1.3's with the stripes of Reserved tracks
-   * - release
-     - 1.4
+       release 1.3's with the stripes of Reserved tracks; ``flow/bound.mk`` runs its goals
+       for release 1.5 as ``bound-*``
 
 Why the count stays raised
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1707,72 +1711,114 @@ The completion's queue decrement and its enable are registered one stage earlier
 cycle 2, from the corrected queue field, so that only a select of the queue number lies
 between the registers and the 128 decoders of the counter bank. The floor is one test of
 the count for 0 in each queue counter, and the count is formed by one adder with a step of
-+1 or -1. Revision 3 synthesizes to 39,949 cells and the eight macros with the grade's
++1 or -1. Release 1.4 synthesizes to 39,949 cells and the eight macros with the grade's
 settings, 833 cells and 71 um2 more than the grade's 39,116, with the new logic off the
 worst paths (the worst path through it, from the registered enable to a queue count, has
 +81.8 ps at synthesis). ID reads 0x43514D03.
 
+The bound on returns
+~~~~~~~~~~~~~~~~~~~~
+
 The lock does not hold QUEUE_RETURN, because the recovery must work once the limits are
-frozen. A write that returns a place that no double error took therefore lets a queue hold
-one event more than its locked limit. A count of double errors not yet returned, with each
-return allowed only while it is above 0, would bound that, and is not in revision 3.
+frozen. In release 1.4 a write that returns a place that no double error took therefore
+lets a queue hold one event more than its locked limit, once for each write. Release 1.5
+counts the double errors that await a return and takes a return only while that count is
+above 0. The count rises with each double error, at the edge at which ECC_LOG counts it,
+and falls with each return taken, and a double error and a return at one edge leave it as
+it is, so neither is lost. It is eight bits wide and stops at 255, as the double error count
+of ECC_LOG does. It can't pass that count, and once that count reads 255 the recovery
+resets the block and the ordering logic together. A core reset clears it with the queue
+counts, so a double error before the reset is never returned after it. A cfg reset leaves
+it, as it leaves every core register.
+
+The register access unit holds the count, beside the double error log, and judges a
+return in the same cycle in which the lock judges a write, the core cycle that ends at the
+write's M1. A return refused is answered SLVERR, as a write refused by the lock is, so that
+software sees that nothing was returned. The refusal acts only on the return's enable and
+on the write's acknowledge, and leaves the write strobe that every other register decodes
+as it was, since that strobe reaches every limit register.
+
+The block can't tell which queue a double error's event belonged to, so the bound is on
+the number of returns, and the recovery returns every double error, also one whose queue
+is at or above NUM_QUEUES. A return that names another queue than the lost event's while a
+double error awaits still lowers that queue, and software names the queue from its records
+of the handle.
+
+Release 1.5 synthesizes to 40,025 cells and the eight macros, 76 cells and 8.9 um2 more
+than release 1.4. The ID is unchanged, since release 1.4 goes on no die. A metal-only
+change on release 1.4's spares is not used. The count needs eight flops, each with a hold,
+and an adder of eight bits, while a spare group holds two flops, one AO22 and one XOR2, so
+the change would take the logic of eight or more groups spread over the block. Release 1.5
+is therefore a new layout, as release 1.4 was.
 
 Area
 ~~~~
 
 The outline and the spares are release 1.3's, so the 71 um2 that synthesis adds come on
-top of its 53.97%. The placed utilization with the spares and their padding is 54.45%
-(cells 6,370 um2, padding 602 um2, macros 2,247 um2 of a 16,931 um2 core), 0.45 points
-above the band of 52 +/- 2 that release 1.3 is judged by. The floorplan, without the
-spares, reads 52.75%. The floorplan check and the utilization script list the miss with
-its reason and do not fail on it. The layout routes with no overflow and closes timing at
-that utilization (see Results below).
+top of its 53.97%. The placed utilization of release 1.4 with the spares and their
+padding is 54.45% (cells 6,370 um2, padding 602 um2, macros 2,247 um2 of a 16,931 um2
+core), 0.45 points above the band of 52 +/- 2 that release 1.3 is judged by. The
+floorplan, without the spares, reads 52.75%. Release 1.5 adds 8.9 um2 at synthesis and
+places at 54.46% (cells 6,371 um2, with one spare group fewer). The floorplan check and the
+utilization script list the miss with its reason and do not fail on it. Both layouts route
+with no overflow and close timing at that utilization (see Results below).
 
 Layout and results
 ~~~~~~~~~~~~~~~~~~
 
 Release 1.4 runs release 1.3's stages, hooks, spare groups and post-route ECO stage in
-``build/cqm_rev3``. Only the stripes differ (``flow/rev3_config.mk``): they start at track
-59, the M6 stripes are 42 tracks wide, and the M6 and M7 straps take margins of 0.236 and
-0.364 um above their stripes, which keeps them, the M8 and M9 mesh and the supply pins
-where release 1.3 has them. The pin plan still keeps the pins clear of release 1.3's
-stripes, so the pins are release 1.3's. Three M5 pins lie under M7 stripes of release 1.4
-and are reached on M5 and below.
+``build/cqm_rev3``, and release 1.5 runs the same in ``build/cqm_bound``. Only the stripes
+differ from release 1.3 (``flow/rev3_config.mk``): they start at track 59, the M6 stripes
+are 42 tracks wide, and the M6 and M7 straps take margins of 0.236 and 0.364 um above their
+stripes, which keeps them, the M8 and M9 mesh and the supply pins where release 1.3 has
+them. The pin plan still keeps the pins clear of release 1.3's stripes, so the pins are
+release 1.3's. Three M5 pins lie under M7 stripes of release 1.4 and are reached on M5 and
+below. The ECO stage of release 1.5 aims its port swaps 1 ps beyond the margin, because
+the swaps make another path of the south inputs worst, which its repair session reads
+about 0.5 ps kinder than final timing (``ECO_PORT_AIM``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 34 26
+   :widths: 26 30 30 14
 
    * - figure
-     - value
-     - run
+     - release 1.4
+     - release 1.5
+     - runs
    * - reserved tracks over the die
      - M6 420 of 1,662 (25.3%), M7 680 of 2,659 (25.6%), 0 shapes in the stripes
-     - layout-rev3-1, routed DEF
+     - the same
+     - layout-rev3-1, layout-bound-1
    * - global route overflow after the last repair
      - none
-     - layout-rev3-1
+     - none
+     - layout-rev3-1, layout-bound-1
    * - detailed routing
      - 28 violations after the first call, 0 after the second
-     - layout-rev3-1
+     - 0 violations after the first call
+     - layout-rev3-1, layout-bound-1
    * - setup and hold at sign-off
-     - +34.4 ps at SS, +8.4 ps at FF in both modes; +19.5 ps at SS before the ECO
-       stage's port margin
-     - signoff-rev3-1, eco-rev3-1
+     - +34.4 ps at SS, +8.4 ps at FF in both modes
+     - +37.2 ps at SS, +7.7 ps at FF in both modes
+     - signoff-rev3-1, signoff-bound-1
    * - setup of the port paths against the 40 ps margin
      - 37.0 ps on the south inputs (``credit_ready``), whose worst path is SLVT in every
        cell after 75 swaps in place, and 41.0 ps or more in every other group
-     - eco-rev3-1, signoff-rev3-1
+     - 40.7 ps or more in every group after 134 swaps in place
+     - eco-rev3-1, eco-bound-1
    * - spare groups
      - 57 groups, 912 cells, farthest cell 17.99 um from a group
-     - signoff-rev3-1, own script
+     - 56 groups, 896 cells, farthest cell 18.21 um from a group
+     - signoff-rev3-1, signoff-bound-1
    * - scan chains
      - 8 chains of 873 flops, 6,984 with the 114 spares, every output inverted
-     - layout-rev3-1
+     - 2 chains of 873 and 6 of 874 flops, 6,990 with the 112 spares, chains 0 and 1
+       inverted
+     - layout-rev3-1, layout-bound-1
    * - the ECO stage's figures against sign-off
      - final timing equals sign-off in all eight figures to 0.000 ps
-     - signoff-rev3-1, ``make rev3-final-timing-compare``
-
+     - the same
+     - signoff-rev3-1, signoff-bound-1
 
 Verification and sign-off
 -------------------------
