@@ -104,8 +104,8 @@ Chip routes over the block
 
 A quarter of the M6 and M7 tracks over the block are reserved for chip routes
 that cross it to the mesh, in stripes horizontal on M6 and vertical on M7, at a
-period of 10.24 um (160 tracks of 0.064 um). In release 1.4 both sets count from
-the die origin with the first stripe starting at track 59, 3.776 um:
+period of 10.24 um (160 tracks of 0.064 um). In releases 1.4 and 1.5 both sets count
+from the die origin with the first stripe starting at track 59, 3.776 um:
 
 .. list-table::
    :header-rows: 1
@@ -730,3 +730,53 @@ release 1.3's: sign-off gives a mean core_clk arrival of 221.5 ps at SS and 132.
 FF.
 
 .. include:: views_timing_1_4.rst
+
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with the bound on queue returns, laid out again from its own
+synthesis, and it takes release 1.4's place on the die. The outline, the pins with their
+shapes, places and order, the supply pins with the M6 to M9 straps and the reserved
+stripes are those of release 1.4, and sign-off holds the ports, pins, pin order and
+outline to release 1.4's routed DEF. Clocks, port budgets and the chip's side of every
+interface are release 1.4's.
+
+Software sees one change. A QUEUE_RETURN write with strobe 0 high is taken only while a
+double error awaits its return, and is otherwise answered SLVERR and changes nothing. The
+recovery writes a return for every double error, also for an event whose queue is at or
+above NUM_QUEUES, and a return that it writes and that is answered SLVERR means that the
+block and the ordering logic must be reset together (``doc/interface.rst``, Queue return).
+Firmware written for release 1.4 that returns only the double errors it recovers works
+unchanged.
+
+Views of release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+The views are committed under ``views/1.5/`` with the same files as release 1.0, built
+from release 1.5's database by ``make bound-views`` (``bound-views-update`` copies them)
+and written as release 1.4's. ``make bound-views-check`` reads them alone in each mode at
+each corner, and ``make bound-views-timing`` compares every arc of the Liberty views with
+sign-off's timing of its port. The LEF is byte for byte release 1.4's. The netlist, the
+parasitics and the Liberty views are new.
+
+Scan of release 1.5
+~~~~~~~~~~~~~~~~~~~
+
+The eight chains hold 6,990 flops with the 112 spare flops: chains 0 and 1 hold 873 and
+invert their output, and chains 2 to 7 hold 874 and do not. The chains are stitched by
+location after the last global placement, and the scan chain view of ``views/1.5/`` is
+the reference.
+
+Port timing of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below come from ``make bound-views-timing`` on the layout of release 1.5,
+beside the sign-off run signoff-bound-1 on that layout (setup +37.2 ps, hold +7.7 ps),
+arranged as for the grade. All 1,876 arcs of the Liberty views agree with sign-off within
+1 ps; the largest difference is 0.7 ps, pessimistic, on the clock-to-output arc of
+``elig_queue[0]`` at SS. The clock tree is new, so the insertion delays differ from
+release 1.4's: sign-off gives a mean core_clk arrival of 231.3 ps at SS and 140.4 ps at
+FF.
+
+.. include:: views_timing_1_5.rst
