@@ -1864,5 +1864,6 @@ a copy, so ``rtl/`` stays the release 1.0 freeze, and release 1.1 was built from
 commit 0f72574. Revision 3, the queue return, is a patch in ``eco/rev3/`` applied
 to the grade's copy of revision 2 (commit 0e70c96), for the double error that left
 a queue count raised until a core reset, with the directed tests that fail on
-revision 2's RTL. The sign-off results and the run that gave each are in the
+revision 2's RTL. The bound on queue returns is a further patch in ``eco/bound/`` (commit
+ea0c386), with the directed tests that fail on release 1.4's RTL. The sign-off results and the run that gave each are in the
 README and the run records.
