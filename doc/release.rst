@@ -422,8 +422,8 @@ Known limits
 cqm release 1.4
 ===============
 
-Release 1.4 is the release that goes on the die, in place of release 1.3. It is revision 3
-of the function at 1 GHz: revision 2 with the queue return, with which software gives
+Release 1.4 was made to go on the die in place of release 1.3, and release 1.5 takes its
+place there. It is revision 3 of the function at 1 GHz: revision 2 with the queue return, with which software gives
 back the place in a queue count that a double error leaves taken. Its reserved M6 and M7
 stripes hold the full quarter of the tracks over the die. It is a new layout from its own
 synthesis with release 1.3's settings and spare groups, in release 1.3's outline and pins.
@@ -531,10 +531,129 @@ Known limits
 * The placed utilization is 54.45%, above the band of 52 +/- 2 that release 1.3 is
   judged by; the checks list it.
 * The south inputs keep 37.0 ps of the 40 ps port margin at SS.
-* The lock does not hold QUEUE_RETURN, so a return of a place that no double error took
-  lets a queue hold one event more than its locked limit.
+* Release 1.4 takes every QUEUE_RETURN write, so a return of a place that no double error
+  took lets a queue hold one event more than its locked limit. Release 1.5 mends it.
 * The DRC deck has judged 193 of the 198 windows of release 1.4's layout in 29 draws, all
   passing, every window that a searched seed (up to 111) draws; 5 windows over the outer
   macros were drawn by no searched seed and were never judged (``runs/drc-rev3-1.rst``).
+* The macros keep a typical-only Liberty view, an empty layout cell and an estimated power,
+  as in the earlier releases.
+
+
+cqm release 1.5
+===============
+
+Release 1.5 is the release that goes on the die, in place of release 1.4. It is revision 3
+with the bound on queue returns: the block counts the double errors that await a return
+and takes a QUEUE_RETURN write only while one awaits, so that a stray or repeated return,
+under the lock or not, changes no queue count. It is a new layout from its own synthesis
+with release 1.4's settings, stripes and spare rules, in release 1.4's outline and pins.
+The specification is ``doc/plan.rst`` (Revision 3: the queue return, The bound on returns)
+and ``doc/interface.rst`` (Queue return).
+
+The release is signed off by signoff-bound-1 (``runs/signoff-bound-1.rst``). It was built
+from commit f838a2f by the release run from a clean checkout (``runs/release-1.5.rst``),
+which built and signed off all six levels and release 1.5 again with the release bars;
+every figure of release 1.5's report equalled signoff-bound-1's.
+
+What changes for the chip
+-------------------------
+
+* A QUEUE_RETURN write with strobe 0 high that finds no double error awaiting is answered
+  SLVERR and changes nothing. The recovery writes a return for every double error, also
+  for an event whose queue is at or above NUM_QUEUES, and an SLVERR on its own return means
+  that the block and the ordering logic are reset together. The ID stays 0x43514D03.
+* The pins, their order, the outline, the supply pins, the straps and the reserved stripes
+  are release 1.4's, and the LEF view is byte for byte release 1.4's. The Liberty views are
+  new, since the layout is new.
+* The scan chains hold 6,990 flops with the 112 spare flops: chains 0 and 1 hold 873 and
+  invert their output, chains 2 to 7 hold 874 and do not (``views/1.5/cqm_scan.txt``).
+* The spare groups follow release 1.4's rules: 56 groups, 896 cells named ``spare_gNN_*``.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - where
+   * - RTL
+     - revision 3's copy with ``eco/bound/rtl.patch`` (``make bound-sources``),
+       synthesized by ``make bound-synth`` with the grade's settings
+   * - testbench
+     - ``eco/bound/tb.patch``, the cases in ``tests/cases/bound/`` written by
+       ``model/gen_cases.py --revision 3 --return-bound``, and ``tb/bound.mk``
+   * - constraints
+     - ``constraints/cqm_1ghz/func.sdc`` and ``shift.sdc``
+   * - flow
+     - ``flow/rev3.mk`` run through ``flow/bound.mk``, with ``flow/rev3_config.mk`` on
+       release 1.3's stages, hooks and post-route ECO stage
+   * - sign-off configuration
+     - ``signoff/cqm_bound.toml``, which includes the locked
+       ``signoff/cqm_1ghz_spares.limits.toml``
+   * - committed views
+     - ``views/1.5/``, the same six files as release 1.0
+   * - run records
+     - ``runs/layout-bound-1.rst``, ``runs/eco-bound-1.rst``,
+       ``runs/signoff-bound-1.rst``, ``runs/release-1.5.rst``
+
+Rebuilding
+----------
+
+From a clean checkout of the release commit, with ``build/`` empty::
+
+    make signoff
+    signoff run signoff/cqm_bound.toml --release
+    make views
+
+``make signoff`` now also builds release 1.5 from its synthesis to its views, and runs its
+sign-off after release 1.4's, whose DEF holds its pins. ``make bound-signoff`` runs the
+layout, the post-route ECO stage, the views, the whole sign-off of ``cqm_bound``, final
+timing against it, the own scripts and simulations, and the share check's failing case
+on release 1.3's layout.
+
+Sign-off
+--------
+
+================================ ============================ ==============================
+target                           specification                release 1.5, signoff-bound-1
+================================ ============================ ==============================
+core_clk setup, SS 0.63 V 100 C  1.0 ns, 40 ps uncertainty,   +37.2 ps
+                                 5% OCV
+hold, FF, both modes             8 ps uncertainty             +7.7 ps func, +7.7 ps shift
+scan shift setup                 100 MHz                      +5.54 ns
+core_clk skew                    at most 80 ps                45.4 ps slow, 30.1 ps fast
+grant and completion rate        100% each                    100% / 100%
+outline and pins                 those of release 1.4         frozen table passed
+SLVT share                       at most 35% of instances     1.02%
+static IR drop                   at most 2.5% per rail        1.08%, 3.75 mW a macro
+power at the workload, TT        reported, no bound           81.8 mW
+reserved M6/M7 tracks            25% over the die, no shape   25.3% / 25.6%, 0 shapes
+clock above leaves on M5/M6      a single pin's access only   0 shapes off M5/M6
+one cell beside each pin         within 5 um                  471 of 471, 3.96 um at most
+spare groups                     every cell within 20 um      56 groups, 18.21 um at most
+port paths' setup                40 ps where swaps give it    40.7 ps or more, every group
+utilization, placed, spares      52% +/- 2 points             54.46%, listed miss
+global route overflow            none before detailed route   none
+line / branch coverage           90% each                     99.6% / 99.6%
+mutants caught                   85% all, 70% control         100% / 100%
+flow's final timing              within 1 ps of sign-off      equal
+================================ ============================ ==============================
+
+Known limits
+------------
+
+* The placed utilization is 54.46%, above the band of 52 +/- 2 that release 1.3 is
+  judged by; the checks list it.
+* The bound is on the number of returns. While a double error awaits its return, a
+  return that names another queue lowers that queue's count, and the recovery's own
+  return is then refused. A double error on an entry whose queue is at or above
+  NUM_QUEUES counts as awaiting a return like any other.
+* A QUEUE_RETURN write whose response a cfg reset drops may or may not have been taken,
+  so software treats it as a lost event.
+* The DRC deck judged the 40 windows of the sign-off run's own draw of release 1.5's
+  layout, all passing; the other windows of the 198 are judged only by further draws.
 * The macros keep a typical-only Liberty view, an empty layout cell and an estimated power,
   as in the earlier releases.

@@ -96,6 +96,17 @@ rel-1.4         SIGNOFF PASS      +34.4    0.0        +8.4      0        2     0
 drc-rev3-1      DRC, 193 windows  n/a      n/a        n/a       n/a      n/a   0   n/a      `drc-rev3-1.rst`_
 =============== ================= ======== ========== ========= ======== ===== === ======== =======================
 
+Release 1.5, revision 3 with the bound on queue returns, is timed as release 1.4 is.
+
+=============== ================= ======== ========== ========= ======== ===== === ======== =======================
+Run             Stage reached     WNS (ps) TNS (ps)   Hold (ps) Overflow Calls DRC Area um2 Record
+=============== ================= ======== ========== ========= ======== ===== === ======== =======================
+layout-bound-1  GDS               +18.7    0.0        +7.7      0        1     0   6,513    `layout-bound-1.rst`_
+eco-bound-1     ECO, 134 Vt swaps +37.2    0.0        +7.7      n/a      n/a   0   6,513    `eco-bound-1.rst`_
+so-bound-1      SIGNOFF PASS      +37.2    0.0        +7.7      0        1     0   6,513    `signoff-bound-1.rst`_
+rel-1.5         SIGNOFF PASS      +37.2    0.0        +7.7      0        1     0   6,513    `release-1.5.rst`_
+=============== ================= ======== ========== ========= ======== ===== === ======== =======================
+
 .. _synth-1.rst: synth-1.rst
 .. _place-1.rst: place-1.rst
 .. _place-2.rst: place-2.rst
@@ -135,3 +146,8 @@ drc-rev3-1      DRC, 193 windows  n/a      n/a        n/a       n/a      n/a   0
 .. _signoff-rev3-1.rst: signoff-rev3-1.rst
 .. _release-1.4.rst: release-1.4.rst
 .. _drc-rev3-1.rst: drc-rev3-1.rst
+.. _layout-bound-1.rst: layout-bound-1.rst
+.. _eco-bound-1.rst: eco-bound-1.rst
+.. _signoff-bound-1.rst: signoff-bound-1.rst
+.. _release-1.5.rst: release-1.5.rst
+.. _drc-bound-1.rst: drc-bound-1.rst
