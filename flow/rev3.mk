@@ -210,6 +210,7 @@ REV3_DRC_RUNS = $(wildcard $(REV3_SIGNOFF)/drc build/signoff/$(REV3_ID)-drc-seed
 REV3_DRC_NEVER_DRAWN ?= 0,0 0,1 0,2 17,2 17,3
 REV3_DRC_WORK ?= build/drc-search-$(REV3_ID)
 REV3_DRC_SEARCH_SEEDS ?= default 1-111
+REV3_DRC_PARALLEL ?= 2
 
 .PHONY: rev3-drc-seeds rev3-drc-windows rev3-drc-search rev3-drc-tally rev3-drc-holds
 rev3-drc-seeds:
@@ -230,7 +231,7 @@ rev3-drc-search:
 	cp $(REV3)/final/cqm.def $(REV3)/final/cqm.gds $(REV3_DRC_WORK)/layout/
 	$(PYTHON) scripts/drc_seed_search.py search $(GRADE_DRC_GRID) --config $(REV3_TOML) \
 		--layout $(abspath $(REV3_DRC_WORK))/layout --seeds $(REV3_DRC_SEARCH_SEEDS) \
-		--work $(REV3_DRC_WORK)/probes --listing $(REV3_DRC_WORK)/draws.txt --parallel 2 --threads 2
+		--work $(REV3_DRC_WORK)/probes --listing $(REV3_DRC_WORK)/draws.txt --parallel $(REV3_DRC_PARALLEL) --threads 2
 
 rev3-drc-holds:
 	$(PYTHON) scripts/drc_seed_search.py holds $(GRADE_DRC_GRID) --def $(REV3_DRC_WORK)/layout/cqm.def \
