@@ -653,7 +653,8 @@ Known limits
   NUM_QUEUES counts as awaiting a return like any other.
 * A QUEUE_RETURN write whose response a cfg reset drops may or may not have been taken,
   so software treats it as a lost event.
-* The DRC deck judged the 40 windows of the sign-off run's own draw of release 1.5's
-  layout, all passing; the other windows of the 198 are judged only by further draws.
+* The DRC deck has judged 193 of the 198 windows of release 1.5's layout in 34 draws, all
+  passing, every window that a searched seed (up to 111) draws; 5 windows over the outer
+  macros were drawn by no searched seed and were never judged (``runs/drc-bound-1.rst``).
 * The macros keep a typical-only Liberty view, an empty layout cell and an estimated power,
   as in the earlier releases.

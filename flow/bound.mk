@@ -14,8 +14,10 @@ BOUND_VARS = REV3=$(BOUND) REV3_ID=bound REV3_RELEASE=1.5 REV3_TOML=signoff/cqm_
 # 0.5 ps kinder than final timing, so the port repair aims 1 ps further.
 BOUND_PORT_AIM ?= 1
 
-# the seeds that drew release 1.4's windows, and the windows that no probe drew there
-BOUND_DRC_SEEDS ?= 1 47 59 6 98 107 3 49 96 19 32 65 44 30 4 9 11 24 33 35 38 40 43 52 62 67 71 97
+# Release 1.4's 28 seeds, then the five that make bound-drc-tally chose for the windows that
+# they left on release 1.5's layout, and the windows that no probe of seeds up to 111 draws
+BOUND_DRC_SEEDS ?= 1 47 59 6 98 107 3 49 96 19 32 65 44 30 4 9 11 24 33 35 38 40 43 52 62 67 71 97 \
+	18 31 37 46 94
 BOUND_DRC_NEVER_DRAWN ?= 0,0 0,1 0,2 17,2 17,3
 
 BOUND_GOALS := sources synth floorplan place cts route final eco flow-checks equiv early floorplan-checks \

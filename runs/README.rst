@@ -105,6 +105,7 @@ layout-bound-1  GDS               +18.7    0.0        +7.7      0        1     0
 eco-bound-1     ECO, 134 Vt swaps +37.2    0.0        +7.7      n/a      n/a   0   6,513    `eco-bound-1.rst`_
 so-bound-1      SIGNOFF PASS      +37.2    0.0        +7.7      0        1     0   6,513    `signoff-bound-1.rst`_
 rel-1.5         SIGNOFF PASS      +37.2    0.0        +7.7      0        1     0   6,513    `release-1.5.rst`_
+drc-bound-1     DRC, 193 windows  n/a      n/a        n/a       n/a      n/a   0   n/a      `drc-bound-1.rst`_
 =============== ================= ======== ========== ========= ======== ===== === ======== =======================
 
 .. _synth-1.rst: synth-1.rst
